@@ -39,7 +39,7 @@ puts "cts: [llength $macro_clocks] macro clock pins held out of the tree, clocke
 # Build the tree
 set buffers [lmap size [setting CTS_BUFFERS] {format "BUFx%s_ASAP7_75t_%s" $size $primary_tag}]
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
-    -sink_clustering_enable -repair_clock_nets
+    -sink_clustering_enable -repair_clock_nets {*}[setting CTS_ARGS]
 set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf*]]
 
 # Time the tree before the macros join it

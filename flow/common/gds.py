@@ -1,6 +1,7 @@
 # GDS stream of a level
 
 import os
+import re
 import sys
 
 import pya
@@ -43,6 +44,58 @@ for cell in layout.each_cell():
 for path in gds_files:
     layout.read(path)
     print(f"gds: merged {path}")
+
+# Place the hardened blocks again from the DEF
+# The DEF reader places a mirrored block as if the block were no taller than its abstract's shapes, so a
+# slice in FS stood one slice height below its place. Each block instance is set here from its DEF
+# location, orientation and the block's LEF size.
+blocks = os.environ.get("BLOCKS", "").split()
+if blocks:
+    sizes = {}
+    for path in lef_files:
+        name = os.path.splitext(os.path.basename(path))[0]
+        if name not in blocks:
+            continue
+        with open(path) as handle:
+            text = handle.read()
+        size = re.search(r"^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)\s*;", text, re.M)
+        origin = re.search(r"^\s*ORIGIN\s+([-0-9.]+)\s+([-0-9.]+)\s*;", text, re.M)
+        if size is None:
+            fail(f"{path} gives no SIZE")
+        if origin is not None and (float(origin.group(1)) != 0.0 or float(origin.group(2)) != 0.0):
+            fail(f"{path} has an ORIGIN other than 0 0")
+        sizes[name] = (float(size.group(1)), float(size.group(2)))
+    for name in blocks:
+        if name not in sizes:
+            fail(f"no LEF for block {name}")
+    with open(def_path) as handle:
+        text = handle.read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    if units is None:
+        fail(f"{def_path} gives no UNITS")
+    per_micron = float(units.group(1))
+    pattern = r"^\s*- (\S+) (" + "|".join(re.escape(name) for name in blocks) + \
+        r") \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (N|S|E|W|FN|FS|FE|FW) ;"
+    placements = re.findall(pattern, text, re.M)
+    orientations = {"N": pya.Trans.R0, "S": pya.Trans.R180, "W": pya.Trans.R90, "E": pya.Trans.R270,
+                    "FN": pya.Trans.M90, "FS": pya.Trans.M0, "FW": pya.Trans.M45, "FE": pya.Trans.M135}
+    removed = 0
+    for inst in list(top.each_inst()):
+        if inst.cell.name in blocks:
+            inst.delete()
+            removed += 1
+    if removed != len(placements):
+        fail(f"{removed} block instances in the layout, {len(placements)} in the DEF")
+    for instance, master, x, y, orient in placements:
+        width, height = sizes[master]
+        box = pya.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+        rotation = pya.Trans(orientations[orient], 0, 0)
+        turned = box.transformed(rotation)
+        left = round(int(x) / per_micron / layout.dbu)
+        bottom = round(int(y) / per_micron / layout.dbu)
+        placed = pya.Trans(left - turned.left, bottom - turned.bottom) * rotation
+        top.insert(pya.CellInstArray(layout.cell(master).cell_index(), placed))
+        print(f"gds: {instance} ({master}) at {int(x) / per_micron:.3f} {int(y) / per_micron:.3f} {orient}")
 
 # Copy the design's own tree
 stream = pya.Layout()

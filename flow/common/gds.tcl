@@ -27,5 +27,6 @@ set ::env(GDS) $out/final.tmp.gds
 set ::env(LEFS) $lefs
 set ::env(GDS_FILES) $layouts
 set ::env(ALLOW_EMPTY) [setting KIT_MACROS]
+set ::env(BLOCKS) [setting BLOCKS]
 puts [exec klayout -b -r flow/common/gds.py 2>@1]
 file rename -force $out/final.tmp.gds $out/final.gds

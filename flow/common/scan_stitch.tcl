@@ -326,6 +326,8 @@ proc insert_lockup {launch net chain} {
     [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
     set out [odb::dbNet_create $::block "scan_lockup_${chain}_${::lockup_count}_q"]
     [$latch findITerm Q] connect $out
+    # The chain description names the latch's cell, so repair may neither resize nor remove it.
+    $latch setDoNotTouch 1
     return [list $latch $out]
 }
 
@@ -622,6 +624,53 @@ if {$standalone} {
             -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
             -buffer_name scan_port_buffer_[incr port_buffers]
     }
+    # Buffer the other switching ports
+    # Sign-off wants a buffer at each port that switches; repair leaves a port with a single load or driver
+    # as it is, such as a chain's last flop on scan_out or an input into one gate. Clock ports keep their
+    # tree's own buffering.
+    set clock_nets {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            if {[get_property $source is_port]} {
+                set bterm [$block findBTerm [get_property $source full_name]]
+                if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+                    lappend clock_nets [[$bterm getNet] getName]
+                }
+            }
+        }
+    }
+    set ports_buffered 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getName] in $clock_nets} {
+            continue
+        }
+        set direction [$bterm getIoType]
+        set cells {}
+        foreach iterm [$net getITerms] {
+            if {($direction eq "OUTPUT" && [$iterm isOutputSignal]) || ($direction eq "INPUT" && [$iterm isInputSignal])} {
+                lappend cells [[$iterm getInst] getMaster]
+            }
+        }
+        if {[llength $cells] == 0} {
+            continue
+        }
+        set buffered 1
+        foreach master $cells {
+            if {![string match BUF* [$master getName]]} {
+                set buffered 0
+            }
+        }
+        if {$buffered} {
+            continue
+        }
+        lassign [port_point $bterm] x y
+        set um [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$primary_tag -net [$net getName] \
+            -location [list [expr {double($x) / $um}] [expr {double($y) / $um}]] \
+            -buffer_name port_buffer_[incr ports_buffered]
+    }
+    puts "scan: $ports_buffered ports buffered, $port_buffers block outputs buffered"
     estimate_parasitics -placement
     repair_design
     repair_timing -setup

@@ -54,6 +54,11 @@ PLACE_SETUP_MARGIN = 20
 # Clock tree
 # Tree buffers come from the first flavour. Margins are in ps, at SS for setup and FF for hold.
 CTS_BUFFERS = 4 8 12
+# Further arguments of the tree builder
+# Run T2 left 285 clock pins over the 60 ps clock slew limit at TT (worst 124.8 ps), all on leaf nets of
+# 20 to 30 registers behind the update engine's payload gates and the request port's configuration gate,
+# spread over the table: leaves take at most 12 registers within 40 um.
+CTS_ARGS = -sink_clustering_size 12 -sink_clustering_max_diameter 40
 MACRO_CLOCK_BUFFER = 12
 # Macro and slice clock branches, in ps: the two buffers' delay, and the table macros' arrival against the
 # registers' mean. Each slice's clock pin is aimed at the registers' mean less its insertion delay.

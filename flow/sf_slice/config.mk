@@ -16,7 +16,9 @@ ABC_SCRIPT = speed
 KEEP_HIERARCHY = 1
 
 # Floorplan
-CORE_UTILIZATION = 52
+# The specification's 52% is the routed slice's. Tree, hold and port buffers added 2.5 points after the
+# floorplan of run R3 (54.5% routed), so the floorplan sizes the core for 51%.
+CORE_UTILIZATION = 51
 ASPECT_RATIO = 1.5
 CORE_MARGIN = 0.432 0.54
 MACRO_PLACE_HALO = 2 2
@@ -44,6 +46,8 @@ PLACE_SETUP_MARGIN = 20
 # Clock tree
 # Tree buffers come from the first flavour. Margins are in ps, at SS for setup and FF for hold.
 CTS_BUFFERS = 4 8 12
+# Further arguments of the tree builder
+CTS_ARGS =
 MACRO_CLOCK_BUFFER = 12
 # Macro clock branches, in ps: the two buffers' delay, and each class's arrival against the registers' mean.
 # Tag macros launch the compare path and are clocked early; the pointer macros' inputs are the longer side.
@@ -51,5 +55,6 @@ MACRO_BRANCH_DELAY = 70
 MACRO_CLOCK_WINDOW = 15
 MACRO_CLOCK_OFFSET_TAG = -30
 MACRO_CLOCK_OFFSET_OTHER = 30
-CTS_SETUP_MARGIN = 25
+# Run R3 lost 14 ps of setup between global route and the routed, extracted slice, against a 25 ps margin.
+CTS_SETUP_MARGIN = 35
 CTS_HOLD_MARGIN = 20
