@@ -132,7 +132,10 @@ have dropped their lines too.
 
 trst_n resets the TAP asynchronously and can be held low at any time without
 disturbing the core domain. Hold it low for at least 20 ns. tap_tdo_en is low
-from trst_n on.
+from trst_n on. At power-up, hold trst_n low (or reset the TAP by holding tap_tms
+high for five tck edges) before rst_n rises: until the TAP is reset its test mode
+is unknown, and a memory sweep that runs in test mode writes nothing, while
+cfg_init_done still rises.
 
 Test access
 -----------

@@ -124,7 +124,7 @@ signoff-cluster: $(CLUSTER_DIR)/final.gds
 # The checks run to the end even where one fails, and the target fails if any did.
 signoff:
 	@failed=""; \
-	for target in slice-gds slice-views cluster-gds bumps-bad signoff-slice signoff-cluster flat-timing flat-timing-bad \
+	for target in slice-gds slice-views cluster-gds bumps bumps-bad signoff-slice signoff-cluster flat-timing flat-timing-bad \
 	    floorplan-final test-final handoff; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || failed="$$failed $$target"; \

@@ -50,8 +50,15 @@ shift-sim: $(SLICE_SCAN_NETLIST) $(CLUSTER_SCAN_NETLIST)
 reset-x:
 	scripts/reset_x_sim --rtl-root $(RTL_ROOT) --build $(TEST_BUILD)/reset_x_rtl
 
-reset-x-netlist: $(CLUSTER_SYNTH) $(SLICE_SYNTH)
-	scripts/reset_x_sim --netlist $(CLUSTER_SYNTH) --netlist $(SLICE_SYNTH) --build $(TEST_BUILD)/reset_x_netlist
+# The synthesized netlists, or the final ones when SCAN_STAGE is final
+ifeq ($(SCAN_STAGE),final)
+RESET_NETLISTS := $(CLUSTER_SCAN_NETLIST) $(SLICE_SCAN_NETLIST)
+else
+RESET_NETLISTS := $(CLUSTER_SYNTH) $(SLICE_SYNTH)
+endif
+
+reset-x-netlist: $(RESET_NETLISTS)
+	scripts/reset_x_sim $(addprefix --netlist ,$(RESET_NETLISTS)) --build $(TEST_BUILD)/reset_x_netlist
 
 # Memory BIST with faulty memories
 bist-sim:

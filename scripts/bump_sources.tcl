@@ -48,7 +48,9 @@ foreach net_name {VDD VSS} {
 }
 
 # Place the feed points
-# Each point is the centre of a strap's overlap with its pad.
+# A pad touches the whole of each strap's overlap with it, so the overlap is tiled with feed points
+# 1.6 um apart, the size of the feed box that the IR check draws about each point.
+set tile 1.6
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
 for {set row 0} {$row < $rows} {incr row} {
@@ -64,8 +66,15 @@ for {set row 0} {$row < $rows} {incr row} {
             set bottom [expr {max($y_min, $y - $pad / 2.0)}]
             set top [expr {min($y_max, $y + $pad / 2.0)}]
             if {$left < $right && $bottom < $top} {
-                dict lappend points $net_name [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2.0}] \
-                    [expr {($bottom + $top) / 2.0}]]
+                set across [expr {max(1, int(floor(($right - $left) / $tile)))}]
+                set along [expr {max(1, int(floor(($top - $bottom) / $tile)))}]
+                for {set i 0} {$i < $across} {incr i} {
+                    for {set j 0} {$j < $along} {incr j} {
+                        dict lappend points $net_name [format {["M9", %.3f, %.3f]} \
+                            [expr {$left + ($i + 0.5) * ($right - $left) / $across}] \
+                            [expr {$bottom + ($j + 0.5) * ($top - $bottom) / $along}]]
+                    }
+                }
                 incr found
             }
         }

@@ -38,6 +38,38 @@ read_verilog $::env(BLOCK_NETLIST)
 link_design -hier sf_cluster
 set block [ord::get_db_block]
 
+# Free the clock gates held open
+# The kit's ICG times an open gate (ENA or SE at 1) by a falling arc alone, so OpenSTA passes no rising edge
+# through it and the registers behind it would stay untimed. Every mode holds scan_en constant, so the SE pins
+# are disconnected and lose no gating check, and so are enables tied high. This is done before the SDC, whose
+# port budgets measure the clock at the registers, and before the SPEF, because a disconnect drops a net's
+# parasitics.
+set released_scan 0
+set released_tied 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set scan_enable [$inst findITerm SE]
+    if {[$scan_enable getNet] ne "NULL"} {
+        $scan_enable disconnect
+        incr released_scan
+    }
+    set enable [$inst findITerm ENA]
+    set net [$enable getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
+            $enable disconnect
+            incr released_tied
+            break
+        }
+    }
+}
+puts "flat: $released_scan clock gates timed without their scan enable, $released_tied with a tied enable as free"
+
 # Read parasitics
 # The slice's extracted SPEF is read under each of its instances.
 read_spef $::env(TOP_SPEF)
@@ -67,66 +99,76 @@ set slice_macros [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -early 0.90 $slice_macros
 set_timing_derate -cell_delay -late 1.10 $slice_macros
 
-# Free the clock gates whose enable is tied high
-# OpenSTA passes no rising edge through an ICG whose ENA is constant 1, so those registers would stay untimed.
-set released 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set enable [$inst findITerm ENA]
-    set net [$enable getNet]
-    if {$net eq "NULL"} {
-        continue
-    }
-    foreach driver [$net getITerms] {
-        if {[$driver isOutputSignal] && [string match TIEHI* [[[$driver getInst] getMaster] getName]]} {
-            $enable disconnect
-            incr released
-            break
-        }
-    }
-}
-puts "flat: $released clock gates with a tied enable are timed as free"
-
 # Check the annotation
 # Every driven net with a load must carry extracted parasitics, so an unread SPEF cannot pass. Drivers
-# without a load, such as the tree builder's dummy loads, have no wire to annotate.
+# without a load, such as the tree builder's dummy loads, have no wire to annotate. Loads are counted across
+# the hierarchy, because a net from a slice port into the top has none in the slice.
+proc hierarchy_loads {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        return 0
+    }
+    set loads 0
+    set pins [$net connected_pin_iterator]
+    while {[$pins has_next]} {
+        set other [$pins next]
+        if {[$other is_leaf] && [$other is_load]} {
+            incr loads
+        }
+    }
+    $pins finish
+    return $loads
+}
+
 set annotation_report $::env(OUT)/flat.$mode.$corner.annotation
 report_parasitic_annotation -report_unannotated > $annotation_report
 set handle [open $annotation_report]
 set annotation_lines [split [read $handle] "\n"]
 close $handle
 set unannotated 0
+set partial 0
+set examples {}
 set counted 0
-set in_list 0
+set list ""
 foreach line $annotation_lines {
     if {[regexp {^Found \d+ unannotated drivers} $line]} {
-        set in_list 1
+        set list whole
         set counted 1
         continue
     }
     if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
-        set in_list 0
+        set list partial
+        continue
+    }
+
+    # Partly annotated drivers list their unannotated loads below them, indented further
+    if {$list eq "" || [string trim $line] eq "" || [regexp {^\s\s} $line]} {
         continue
     }
     set name [string trim $line]
-    if {!$in_list || $name eq ""} {
-        continue
-    }
     set pin [get_pins -quiet $name]
     if {$pin eq ""} {
         puts "flat: FAIL, the annotation report names $name, which is not a pin"
         exit 1
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    if {[hierarchy_loads $pin] == 0} {
+        continue
+    }
+    if {$list eq "whole"} {
         incr unannotated
+    } else {
+        incr partial
+    }
+    if {[llength $examples] < 5} {
+        lappend examples $name
     }
 }
 if {!$counted} {
     puts "flat: FAIL, the annotation report in $annotation_report has no count of unannotated drivers"
     exit 1
+}
+if {[llength $examples]} {
+    puts "flat: drivers without full parasitics include [join $examples {, }]"
 }
 
 # Report
@@ -137,12 +179,15 @@ set setup [sta::worst_slack_cmd max]
 set setup_total [sta::total_negative_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 set hold_total [sta::total_negative_slack_cmd min]
-puts [format "flat: %s at %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d unannotated drivers" \
+puts [format "flat: %s at %s, setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, TNS %.1f ps, %d unannotated and %d partly annotated drivers" \
     $mode $corner [expr {min($setup, 0.0) * 1e12}] [expr {$setup_total * 1e12}] [expr {min($hold, 0.0) * 1e12}] \
-    [expr {$hold_total * 1e12}] $unannotated]
+    [expr {$hold_total * 1e12}] $unannotated $partial]
 set failures {}
 if {$unannotated > 0} {
     lappend failures "$unannotated drivers without parasitics"
+}
+if {$partial > 0} {
+    lappend failures "$partial drivers partly without parasitics"
 }
 if {$setup < 0} {
     lappend failures [format "setup %.1f ps" [expr {$setup * 1e12}]]

@@ -3,6 +3,7 @@
 import glob
 import os
 import re
+import signal
 import subprocess
 import sys
 
@@ -122,3 +123,35 @@ def compile_icarus(tool, output, top, sources, includes=(), libraries=()):
             print(f"{tool}: {line}")
         fail(tool, f"iverilog could not build {top}")
     return output
+
+
+def run_vvp(tool, executable, arguments=()):
+    """Run a built bench, print its own lines as they come, and return its verdict line."""
+    process = subprocess.Popen(["vvp", "-n", executable] + list(arguments), stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True)
+    verdict = None
+    others = []
+    for line in process.stdout:
+        line = line.rstrip()
+        if line.startswith(f"{tool}:"):
+            print(line, flush=True)
+            if line.startswith(f"{tool}: PASS") or line.startswith(f"{tool}: FAIL"):
+                verdict = line
+        else:
+            others = (others + [line])[-10:]
+    status = process.wait()
+
+    # Report a crash plainly
+    # A simulator that dies gives no verdict, and one that dies after it gives no trustworthy one.
+    if status != 0:
+        for line in others:
+            print(f"{tool}: vvp: {line}")
+        if status < 0:
+            name = signal.Signals(-status).name
+            fail(tool, f"vvp stopped with signal {-status} ({name}) {'after' if verdict else 'before'} its verdict")
+        fail(tool, f"vvp exited with status {status}")
+    if verdict is None:
+        for line in others:
+            print(f"{tool}: vvp: {line}")
+        fail(tool, "the simulation gave no verdict")
+    return verdict

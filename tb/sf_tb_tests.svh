@@ -929,7 +929,7 @@
   initial begin
     model = new();
     rst_n = 1'b0;
-    trst_n = 1'b0;
+    trst_n = 1'b1;
     req_valid = 1'b0;
     req_data = 64'h0;
     tap_tms = 1'b1;
@@ -961,6 +961,11 @@
     core_in_reset = 1;
     reset_seen = 1;
     reset_fall_cycle = 0;
+
+    // Drop trst_n after time zero, because a random start can leave it low already, and the TAP's asynchronous
+    // reset then waits for the first tck edge. Until then the test mode is random and can block the sweep's writes.
+    #0.05;
+    trst_n = 1'b0;
     fork
       begin
         #(TAP_RESET_MIN_NS);

@@ -65,5 +65,7 @@ MACRO_CLOCK_BUFFER = 12
 MACRO_BRANCH_DELAY = 100
 MACRO_CLOCK_WINDOW = 15
 MACRO_CLOCK_OFFSET_OTHER = 0
-CTS_SETUP_MARGIN = 25
-CTS_HOLD_MARGIN = 10
+# Run T2 missed setup by 24 ps at four clock gate enables of the update engine and hold by 8 ps at FF on
+# scan paths of the request port, with margins of 25 and 10 ps.
+CTS_SETUP_MARGIN = 35
+CTS_HOLD_MARGIN = 20

@@ -59,13 +59,27 @@ module fakeram_256x128 (
     instance_path = $sformatf("%m");
 
     // Compare flattened netlist names in dotted form
+    // Characters are appended with $sformatf: Icarus 13 stops with a segmentation fault on a string
+    // concatenation with a cast character.
     // A flattened netlist names the macro with slashes, and the simulator may keep the escape.
     path_text = "";
     for (index = 0; index < instance_path.len(); index++) begin
       if (instance_path[index] == "/")
-        path_text = {path_text, "."};
+        path_text = $sformatf("%s.", path_text);
       else if (instance_path[index] != "\\" && instance_path[index] != " ")
-        path_text = {path_text, string'(instance_path[index])};
+        path_text = $sformatf("%s%c", path_text, instance_path[index]);
+    end
+    instance_path = path_text;
+
+    // Drop a doubled u_ prefix
+    // Sign-off's gate-level copy names a flattened macro u_ followed by its slashed path, so a component
+    // that begins with u_u_ is read as beginning with u_.
+    path_text = "";
+    for (index = 0; index < instance_path.len(); index++) begin
+      if ((index == 0 || instance_path[index - 1] == ".") && index + 3 < instance_path.len() &&
+          instance_path.substr(index, index + 3) == "u_u_")
+        index = index + 2;
+      path_text = $sformatf("%s%c", path_text, instance_path[index]);
     end
     instance_path = path_text;
     if ($value$plusargs("fault_macro=%s", fault_macro)) begin
