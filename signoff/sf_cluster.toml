@@ -90,6 +90,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched by location after placement, so the synthesized netlist leaves scan_in unread and scan_out low"
 
+[[inserted]]
+hold = { "u_slice*/scan_in*" = 0 }
+ports = []
+stage = "layout"
+reason = "stitching joins each slice's scan inputs to the top's chain segments after placement, where the synthesized netlist ties them low. A slice reads scan_in only while scan_en is high, as its own sign-off shows"
+
 # Lockup latches
 [[allow]]
 what = "latch"
@@ -120,15 +126,10 @@ reason = "four-phase acknowledges from the core side into two-flop synchronizers
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tap*command_hold"]
-reason = "the command word holds while its request is open, and the core acts on it only at the synchronized rising request"
+from = ["command_data"]
+reason = "the TAP loads the command word on the tck edge that raises the command request. The core takes the word only through the control and setting clock gates that command_fire opens, on the clk edge after the synchronized request rises. The word changes again no earlier than the next Update-DR, four tck cycles later"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_tap_bridge*status_data"]
-reason = "the status snapshot is taken before the acknowledge rises, and the TAP captures it only while the synchronized acknowledge is high"
-
-[[crossing]]
-scheme = "static"
-from = ["u_tap*test_mode"]
-reason = "test mode is set over the TAP before the tester starts scan and holds while the chains run"
+from = ["status_data"]
+reason = "the status snapshot is copied on the clk edge that raises the status acknowledge, and not again until the request has fallen and risen. The TAP captures it only while its request and the synchronized acknowledge are both high"

@@ -20,12 +20,14 @@ set view_sdc $out/abstract.$corner.sdc
 set handle [open $view_sdc w]
 puts $handle [join $lines "\n"]
 close $handle
+# The tied clock gates are freed before the SDC: freed after it, the constant enable stayed in force and
+# the view had no arcs on the port registers behind the always-on gates.
 set ::env(SF_TEST_FREE) 1
 if {$stage ni {placed stitched}} {
     set ::clock_tree_built 1
 }
-read_sdc $view_sdc
 release_tied_gates
+read_sdc $view_sdc
 
 # Read parasitics
 # A routed block gives its extracted SPEF; a placed one is estimated.

@@ -50,10 +50,12 @@ proc load_design {database} {
 
 # Read the constraints
 # Test controls stay free, so the flow times and repairs the scan and BIST paths as well.
+# The tied clock gates are freed before the SDC: freed after it, the constant enable stayed in force, and
+# the registers behind the always-on gates were left unclocked (1,043 unconstrained endpoints in the slice).
 proc load_constraints {} {
     set ::env(SF_TEST_FREE) 1
-    read_sdc $::env(SDC)
     release_tied_gates
+    read_sdc $::env(SDC)
 }
 
 # Free the clock gates whose enable is tied high

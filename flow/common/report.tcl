@@ -10,8 +10,8 @@ load_design $out/$stage.odb
 if {$stage ni {placed stitched}} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
 release_tied_gates
+read_sdc $::env(SDC)
 
 # Read parasitics
 # The final stage leaves its extracted SPEF beside its database, global routing keeps its routes in the
