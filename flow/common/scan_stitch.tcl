@@ -326,8 +326,6 @@ proc insert_lockup {launch net chain} {
     [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
     set out [odb::dbNet_create $::block "scan_lockup_${chain}_${::lockup_count}_q"]
     [$latch findITerm Q] connect $out
-    # The chain description names the latch's cell, so repair may neither resize nor remove it.
-    $latch setDoNotTouch 1
     return [list $latch $out]
 }
 

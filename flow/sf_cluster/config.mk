@@ -12,7 +12,9 @@ BLOCKS = sf_slice
 # LVT comes first, so flops and clock buffers are LVT; SLVT must stay under 32% of instances.
 VT_FLAVOURS = LVT RVT SLVT
 # DFFHQx4 and DFFLQx4 have no scan twin, so flops map to the QN flops that the scan stage swaps.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The lockup latches stay DLLx1, as the chain description names them: repair resized four to DLLx2 in
+# run T2, and a dont_touch latch stops the tree builder (ODB-0370).
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLLx2* DLLx3*
 ABC_SCRIPT = speed
 KEEP_HIERARCHY = 1
 
