@@ -72,13 +72,18 @@ bumps-bad: $(SLICE_DIR)/pdn.odb
 	  { tail -5 $(FLOW_BUILD)/bad/bumps.log; echo "bumps: FAIL, the bad input failed for another reason"; exit 1; }
 
 # Flat timing across the hierarchy
-# Both levels' final netlists and SPEFs in one session for each mode and corner.
-flat-timing: $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef $(SLICE_DIR)/final.v $(SLICE_DIR)/final.spef
+# Both levels' final netlists, linked flat, with one SPEF of the whole cluster for each mode and corner.
+FLAT_SPEF := $(FLAT_DIR)/sf_cluster.flat.spef
+
+$(FLAT_SPEF): $(CLUSTER_DIR)/final.spef $(SLICE_DIR)/final.spef scripts/spef_stitch.py
 	@mkdir -p $(FLAT_DIR)
+	scripts/spef_stitch.py --top $(CLUSTER_DIR)/final.spef --block $(SLICE_DIR)/final.spef --output $@.tmp
+	mv $@.tmp $@
+
+flat-timing: $(CLUSTER_DIR)/final.v $(SLICE_DIR)/final.v $(FLAT_SPEF)
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do echo "$$mode $$corner"; done; done | \
 	  xargs -P $(FLAT_PARALLEL) -L 1 sh -c 'env MODE=$$0 CORNER=$$1 THREADS=4 \
-	    TOP_NETLIST=$(CLUSTER_DIR)/final.v TOP_SPEF=$(CLUSTER_DIR)/final.spef \
-	    BLOCK_NETLIST=$(SLICE_DIR)/final.v BLOCK_SPEF=$(SLICE_DIR)/final.spef \
+	    TOP_NETLIST=$(CLUSTER_DIR)/final.v BLOCK_NETLIST=$(SLICE_DIR)/final.v SPEF=$(FLAT_SPEF) \
 	    SDC=constraints/sf_cluster.$$0.sdc OUT=$(FLAT_DIR) \
 	    openroad -threads 4 -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/flat.$$0.$$1.log 2>&1; \
 	    grep "^flat: " $(FLAT_DIR)/flat.$$0.$$1.log | tail -2' || true
@@ -89,13 +94,13 @@ flat-timing: $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef $(SLICE_DIR)/final
 	echo "flat: PASS, every mode at SS and FF"
 
 # Show that flat timing fails when the slices' parasitics are missing
-# The top's SPEF stands in for the slice's, so no slice net is annotated.
+# The top's own SPEF stands in for the stitched one, so no net inside a slice is annotated.
 flat-timing-bad: $(CLUSTER_DIR)/final.v $(CLUSTER_DIR)/final.spef $(SLICE_DIR)/final.v
 	@mkdir -p $(FLAT_DIR)/bad
 	@echo "flat: expecting a failure on the slices' missing parasitics"
-	@if env MODE=func CORNER=SS THREADS=4 TOP_NETLIST=$(CLUSTER_DIR)/final.v TOP_SPEF=$(CLUSTER_DIR)/final.spef \
-	    BLOCK_NETLIST=$(SLICE_DIR)/final.v BLOCK_SPEF=$(CLUSTER_DIR)/final.spef SDC=constraints/sf_cluster.func.sdc \
-	    OUT=$(FLAT_DIR)/bad openroad -threads 4 -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad/flat.log 2>&1; then \
+	@if env MODE=func CORNER=SS THREADS=4 TOP_NETLIST=$(CLUSTER_DIR)/final.v BLOCK_NETLIST=$(SLICE_DIR)/final.v \
+	    SPEF=$(CLUSTER_DIR)/final.spef SDC=constraints/sf_cluster.func.sdc OUT=$(FLAT_DIR)/bad \
+	    openroad -threads 4 -no_init -exit scripts/flat_timing.tcl > $(FLAT_DIR)/bad/flat.log 2>&1; then \
 	  grep "^flat:" $(FLAT_DIR)/bad/flat.log; echo "flat: FAIL, the bad input passed"; exit 1; fi
 	@grep -q "^flat: FAIL.*drivers without parasitics" $(FLAT_DIR)/bad/flat.log || \
 	  { tail -5 $(FLAT_DIR)/bad/flat.log; echo "flat: FAIL, the bad input failed for another reason"; exit 1; }

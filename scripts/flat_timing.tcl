@@ -1,15 +1,15 @@
 # Flat timing across the hierarchy
 
 # Read the arguments
-# MODE and CORNER pick the constraints and the Liberty corner. TOP_NETLIST and TOP_SPEF are the top's final
-# views; BLOCK_NETLIST and BLOCK_SPEF are the slice's, whose SPEF is read once for every slice instance.
-foreach name {MODE CORNER TOP_NETLIST TOP_SPEF BLOCK_NETLIST BLOCK_SPEF SDC} {
+# MODE and CORNER pick the constraints and the Liberty corner. TOP_NETLIST and BLOCK_NETLIST are the final
+# netlists of the top and the slice. SPEF is the whole cluster's, stitched from both levels' SPEFs.
+foreach name {MODE CORNER TOP_NETLIST BLOCK_NETLIST SPEF SDC} {
     if {![info exists ::env($name)]} {
         puts "flat: FAIL, $name is not set"
         exit 1
     }
 }
-foreach name {TOP_NETLIST TOP_SPEF BLOCK_NETLIST BLOCK_SPEF SDC} {
+foreach name {TOP_NETLIST BLOCK_NETLIST SPEF SDC} {
     if {![file exists $::env($name)]} {
         puts "flat: FAIL, $name $::env($name) does not exist"
         exit 1
@@ -35,7 +35,11 @@ foreach library [concat [cell_libraries $corner] $macro_libraries] {
 }
 read_verilog $::env(TOP_NETLIST)
 read_verilog $::env(BLOCK_NETLIST)
-link_design -hier sf_cluster
+
+# Link flat
+# A hierarchical link keeps a net that crosses a slice boundary as two nets, and the parasitics of the stitched
+# net then miss the drivers on the other side. Flat, each such net is one net named as at the top.
+link_design sf_cluster
 set block [ord::get_db_block]
 
 # Free the clock gates held open
@@ -71,27 +75,41 @@ foreach inst [$block getInsts] {
 puts "flat: $released_scan clock gates timed without their scan enable, $released_tied with a tied enable as free"
 
 # Read parasitics
-# The slice's extracted SPEF is read under each of its instances.
-read_spef $::env(TOP_SPEF)
-# The slice instances are found in the top's netlist.
-set handle [open $::env(TOP_NETLIST)]
-set slices {}
-foreach {match name} [regexp -all -inline -line {^\s*sf_slice\s+(\S+)\s*\(} [read $handle]] {
-    lappend slices $name
-}
-close $handle
-if {[llength $slices] != 4} {
-    puts "flat: FAIL, found [llength $slices] sf_slice instances, not 4"
-    exit 1
-}
-foreach slice $slices {
-    read_spef -path $slice $::env(BLOCK_SPEF)
-}
+# Each net that crosses a slice boundary is one net of the stitched SPEF, named as at the top. Read per slice
+# with -path, the slice's half of such a net would stay apart from the top's half.
+read_spef $::env(SPEF)
 
 # Read the mode's constraints
-# Clocks propagate through the built trees of both levels.
+# Clocks propagate through the built trees of both levels. The constraints start their search for a mode
+# register at a slice pin, which a flat link no longer has, so each such pin is replaced by the loads of the
+# top net that reaches it. The rewritten constraints are kept beside the reports.
 set ::clock_tree_built 1
-read_sdc $::env(SDC)
+set handle [open $::env(TOP_NETLIST)]
+set top_netlist [read $handle]
+close $handle
+set handle [open $::env(SDC)]
+set constraints [read $handle]
+close $handle
+foreach {reference slice port} [regexp -all -inline {\[get_pins (u_slice\d+)/(\w+)\]} $constraints] {
+    set start [string first "sf_slice $slice (" $top_netlist]
+    if {$start < 0} {
+        puts "flat: FAIL, $slice is not in $::env(TOP_NETLIST)"
+        exit 1
+    }
+    set connections [string range $top_netlist $start [string first ");" $top_netlist $start]]
+    if {![regexp "\\.$port\\(\\s*(\\S+)\\s*\\)" $connections match net]} {
+        puts "flat: FAIL, $slice/$port is not connected in $::env(TOP_NETLIST)"
+        exit 1
+    }
+    set flat_pins "\[get_pins -of_objects \[get_nets {$net}\] -filter {direction == input}\]"
+    set constraints [string map [list $reference $flat_pins] $constraints]
+    puts "flat: $slice/$port found through net $net"
+}
+set flat_sdc $::env(OUT)/flat.$mode.$corner.sdc
+set handle [open $flat_sdc w]
+puts -nonewline $handle $constraints
+close $handle
+read_sdc $flat_sdc
 
 # Derate the slice macros
 # Like the table's macros, the tag and pointer macros have only a typical view.
@@ -105,7 +123,7 @@ set_timing_derate -cell_delay -late 1.10 $slice_macros
 # the hierarchy, because a net from a slice port into the top has none in the slice.
 proc hierarchy_loads {pin} {
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         return 0
     }
     set loads 0
