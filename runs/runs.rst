@@ -173,6 +173,17 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router)
      - 43,886 (6,206)
      - top_routed, top_signoff
+   * - R4
+     - 68b3a13 to routing, 9cd039a from fill
+     - sf_slice
+     - GDS
+     - 0.0 at global route (35 ps margin); sign-off -38.0 (SS)
+     - -1.0 (sign-off)
+     - -11.7 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router), 0 DRC
+     - 32,651 (4,363)
+     - slice_r4
    * - M1
      - 0ef1b0c
      - sf_cluster

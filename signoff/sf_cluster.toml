@@ -1,5 +1,7 @@
 include = ["signoff/sf_cluster.limits.toml", "signoff/sf_cluster.bumps.toml"]
 design = "designs/sf_cluster.json"
+# The flat view of the top holds about 160,000 instances, so each tool gets twice its time.
+patience = 2
 
 # The slice's views; CI points this at its own placed slice with -D
 [vars]
