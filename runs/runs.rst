@@ -184,6 +184,28 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router), 0 DRC
      - 32,651 (4,363)
      - slice_r4
+   * - R5
+     - 9cd039a to b08c298
+     - sf_slice from the scan stitch of R4
+     - detailed route (stopped)
+     - 0.0 at global route, the same as R4
+     - 0.0 (global route)
+     - -28.2 (global route, flow view)
+     - 0 after the first route
+     - not reached
+     - 32,672 (4,367)
+     - slice_r4
+   * - T3
+     - b08c298, on the views of R4
+     - sf_cluster
+     - GDS
+     - -3.9 at global route; sign-off met (SS)
+     - 0 (sign-off)
+     - -2.7 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router)
+     - 48,670 (6,518)
+     - top_t3
    * - M1
      - 0ef1b0c
      - sf_cluster

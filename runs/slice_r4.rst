@@ -88,3 +88,11 @@ Causes found:
 * Most slew misses sit on one gated clock tree of the row merge, whose
   leaf buffers see 446 to 463 ps at their inputs, and on six data pins of the
   row merge behind one wide net.
+
+Run R5 took the stitched slice of R4 through the clock tree and global routing
+again with the flow of commit 9cd039a, which frees the tied clock gates before
+the SDC in every stage. Its clock tree stage and the first repair round at
+global routing gave the same figures as R4 to the tenth of a picosecond, and
+after the second round it held 21 more cells (32,672). It was stopped in
+detailed routing so that the top's sign-off could have the cores; the top of
+run T3 stands on the views of R4.
