@@ -17,8 +17,11 @@ minutes:
     OPEN  slack        setup -38.0 ps at SS, hold -11.7 ps at FF
     OPEN  electrical   96 pins over the slew limit at SS
 
-(gatesim, routing, drc, lvs, parasitics and ir reported FAIL only because their
-rows from run R3 still stood in the pending list with nothing left under them.)
+In that run gatesim, routing, drc, lvs, parasitics and ir reported FAIL only
+because their rows from run R3 still stood in the pending list with nothing
+left under them. With those rows removed, a second full run on the same
+database ended ``SIGNOFF OPEN sf_slice``: 25 checks pass, and slack and
+electrical are open with the figures below.
 
 .. list-table::
    :header-rows: 1

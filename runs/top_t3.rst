@@ -32,8 +32,13 @@ to GDS on 8 threads.
      - 0 router violations, 22 minutes
 
 ``signoff run signoff/sf_cluster.toml -j 8 --record -D slice_build=...`` ran in
-full on T3 with the slice files of R4. Its results are in the table below and
-its verdict in the runs table.
+full on T3 with the slice files of R4 in 46 minutes, after the slice's own
+second run on R4 had ended OPEN, and ended ``SIGNOFF OPEN sf_cluster``: 25
+checks pass (DRC, LVS, routing, parasitics, IR, rtl, equiv, crossings,
+constrained, sdc, exceptions, gatesim, bench, coverage and mutants among them),
+and slack, clocks, electrical and levels (the slice's open items) stay open with
+the figures below. An earlier full run on the same database reported FAIL only
+where the pending list still held rows of run T2 that nothing failed under.
 
 .. list-table::
    :header-rows: 1

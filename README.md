@@ -9,7 +9,8 @@ memory BIST controller. There are 32 SRAM macros.
 ![Routed top](runs/sf_cluster_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 8ef3bef. Both levels have been through the clock tree,
-routing and GDS and through a full sign-off run in every mode; every miss stands in `signoff/pending` with its figure.
+routing and GDS and through a full sign-off run in every mode at SS and FF, each ending `SIGNOFF OPEN` (25 checks
+pass at each level); every miss stands in `signoff/pending` with its figure.
 The slice figures below come from run R4 (flow of commit 68b3a13 to detailed routing, 9cd039a from fill on), the top's
 from run T3 (flow of commit b08c298, built and signed off on the slice of R4), as recorded in `runs/runs.rst`. The
 slice's stages before fill were built before the flow freed the tied clock gates ahead of the SDC, so `make` from the
