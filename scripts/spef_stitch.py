@@ -124,6 +124,11 @@ def format_value(text, scale):
     return f"{float(text) * scale:.6g}"
 
 
+def elements(rows, node, scale):
+    """Return CAP or RES rows, numbers dropped, with each node renamed and each value scaled."""
+    return [[node(token) for token in fields[1:-1]] + [format_value(fields[-1], scale)] for fields in rows]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write one SPEF of a top and its hardened blocks.")
     parser.add_argument("--top", required=True, help="SPEF of the top")
@@ -285,22 +290,17 @@ def main():
             if fields[0] == "*I" and instance_token in instances:
                 continue
             connections.append(fields)
-        capacitors = [[top_rename.get(token, token) for token in fields[1:-1]] + [fields[-1]]
-                      for fields in net["CAP"]]
-        resistors = [[top_rename.get(token, token) for token in fields[1:-1]] + [fields[-1]]
-                     for fields in net["RES"]]
+        capacitors = elements(net["CAP"], lambda token: top_rename.get(token, token), 1.0)
+        resistors = elements(net["RES"], lambda token: top_rename.get(token, token), 1.0)
         for instance_token, port_net in joined.get(name, []):
             total += float(port_net["total"]) * capacitance_scale
             for fields in port_net["CONN"]:
                 if fields[0] == "*P":
                     continue
                 connections.append([fields[0], block_token(fields[1], instance_token)] + fields[2:])
-            for fields in port_net["CAP"]:
-                nodes = [block_token(token, instance_token) for token in fields[1:-1]]
-                capacitors.append(nodes + [format_value(fields[-1], capacitance_scale)])
-            for fields in port_net["RES"]:
-                nodes = [block_token(token, instance_token) for token in fields[1:-1]]
-                resistors.append(nodes + [format_value(fields[-1], resistance_scale)])
+            node = lambda token: block_token(token, instance_token)
+            capacitors += elements(port_net["CAP"], node, capacitance_scale)
+            resistors += elements(port_net["RES"], node, resistance_scale)
         if name in joined:
             joined_count += 1
 
@@ -325,10 +325,9 @@ def main():
                 continue
             total = float(net["total"]) * capacitance_scale
             connections = [[fields[0], block_token(fields[1], token)] + fields[2:] for fields in net["CONN"]]
-            capacitors = [[block_token(node, token) for node in fields[1:-1]]
-                          + [format_value(fields[-1], capacitance_scale)] for fields in net["CAP"]]
-            resistors = [[block_token(node, token) for node in fields[1:-1]]
-                         + [format_value(fields[-1], resistance_scale)] for fields in net["RES"]]
+            node = lambda name: block_token(name, token)
+            capacitors = elements(net["CAP"], node, capacitance_scale)
+            resistors = elements(net["RES"], node, resistance_scale)
             write_net(block_token(net["name"], token), total, connections, capacitors, resistors)
             written += 1
             written_total += total
