@@ -40,7 +40,7 @@ sf_slice_ROUTE := $(SLICE_DIR)/groute.odb $(FLOW_OPENROAD) flow/sf_slice/config.
 sf_slice_FILL := $(SLICE_DIR)/routed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/fill.tcl
 sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl \
   constraints/sf_slice.func.sdc
-sf_slice_FINAL := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/final.tcl
+sf_slice_FINAL := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/final.tcl
 sf_slice_GDS := $(SLICE_DIR)/final.def $(FLOW_COMMON) flow/sf_slice/config.mk flow/common/gds.tcl flow/common/gds.py
 sf_cluster_SYNTH := $(SYNTH_INPUTS) flow/sf_cluster/config.mk constraints/sf_cluster.func.sdc $(CLUSTER_RTL)
 sf_cluster_FLOORPLAN := $(CLUSTER_DIR)/synth.v $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flow/sf_cluster/config.mk \
@@ -63,7 +63,7 @@ sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flo
   flow/common/fill.tcl
 sf_cluster_ECO := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/eco.tcl constraints/sf_cluster.func.sdc
-sf_cluster_FINAL := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
+sf_cluster_FINAL := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/final.tcl
 sf_cluster_GDS := $(CLUSTER_DIR)/final.def $(SLICE_VIEWS) $(SLICE_DIR)/final.gds $(FLOW_COMMON) \
   flow/sf_cluster/config.mk flow/common/gds.tcl flow/common/gds.py
@@ -133,8 +133,7 @@ $(FLOW_BUILD)/$(1)/routed.odb: $(FLOW_BUILD)/$(1)/route.hash
 $(FLOW_BUILD)/$(1)/filled.odb: $(FLOW_BUILD)/$(1)/fill.hash
 	$$(call flow_run,$(1),fill,$(OPENROAD_RUN) flow/common/fill.tcl)
 
-# The ECO stage repairs the filled database on extracted parasitics and routes it again. It is run on
-# demand and is not yet part of the chain to GDS.
+# The ECO stage repairs the filled database on extracted parasitics, and the final views are written from it.
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.hash
 	$$(call flow_run,$(1),eco,env CORNERS="SS FF" $(OPENROAD_RUN) flow/common/eco.tcl)
 
@@ -151,7 +150,7 @@ $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/stitched.odb
 $(FLOW_BUILD)/$(1)/groute.hash: $(FLOW_BUILD)/$(1)/cts.odb
 $(FLOW_BUILD)/$(1)/route.hash: $(FLOW_BUILD)/$(1)/groute.odb
 $(FLOW_BUILD)/$(1)/fill.hash: $(FLOW_BUILD)/$(1)/routed.odb
-$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/filled.odb
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/eco.odb
 $(FLOW_BUILD)/$(1)/gds.hash: $(FLOW_BUILD)/$(1)/final.def
 endef
 

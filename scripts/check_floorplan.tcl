@@ -106,9 +106,19 @@ if {[info exists target_utilization]} {
     }
     set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
     set utilization [expr {100.0 * $area / $core_area}]
-    judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
-        [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" $utilization $core_area \
-             $target_utilization $utilization_tolerance]
+
+    # Judge the upper bound only before the final database
+    # The clock tree and repair only add cells, so a placed figure over the band already misses the
+    # routed target, while one under it still grows.
+    if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "final"} {
+        judge [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] utilization \
+            [format "%.1f%% of %.0f um2, target %.0f%% within %.0f points" $utilization $core_area \
+                 $target_utilization $utilization_tolerance]
+    } else {
+        judge [expr {$utilization <= $target_utilization + $utilization_tolerance}] utilization \
+            [format "%.1f%% of %.0f um2, at most %.0f%% before the final database (target %.0f%% routed)" \
+                 $utilization $core_area [expr {$target_utilization + $utilization_tolerance}] $target_utilization]
+    }
 }
 
 # Check macro keep-outs

@@ -87,3 +87,8 @@ min = 0.98
 [[goal]]
 figure = "bench_lookup_latency_cycles"
 max = 9
+
+# Outline at RTL freeze: four slices of at most 25,900 um2 at 1.5:1, 12 um channels and the table spine.
+[[goal]]
+figure = "die_area_um2"
+max = 140000

@@ -30,3 +30,10 @@ name = "clk"
 modes = ["func", "capture", "mbist"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.033]
+
+# Outline at RTL freeze: 6 tag and pointer macros (8,427 um2) and about 4,500 um2 of cells and taps
+# at 52% utilization, 1.5:1, give a die near 25,200 um2; the range allows 52% within about 1.5 points.
+[[goal]]
+figure = "die_area_um2"
+min = 24600
+max = 25900

@@ -1,160 +1,149 @@
 # Timing ECO on the routed database
 
 source flow/common/openroad.tcl
-if {[llength $corners] < 2} {
+if {[llength $corners] != 2} {
     error "eco: CORNERS must name the slow and the fast corner"
 }
+lassign $corners slow_corner fast_corner
 load_design $out/filled.odb
 set ::clock_tree_built 1
 load_constraints
-set_wire_model
 apply_dont_use
 set block [ord::get_db_block]
 set start [clock seconds]
 
 # Read extracted parasitics
-# The kit has one set of extraction rules, so every loaded corner reads the same SPEF.
+# The kit has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-proc read_parasitics {} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $::out/eco.spef
-    foreach corner $::corners {
-        read_spef -corner $corner $::out/eco.spef
-    }
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/eco.spef
 }
-
-# Report slack before
-read_parasitics
 report_slack "eco before"
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 
-# Pass a clean database through
-if {$setup_before >= 0 && $hold_before >= 0} {
-    save_stage eco
-    puts "eco: no setup or hold violation, filled.odb passed through unchanged"
-    exit
-}
+# Swap flavours only
+# The kit's Vt flavours of a cell share their outline and pins, so a swap needs no legalization and no new
+# routing. A cell on a failing setup path goes one flavour faster where its own hold slack allows, and a
+# cell on a failing hold path one flavour slower where its setup slack allows, unless setup made it faster. Flops, clock gates, latches,
+# clock tree buffers and ties keep their flavour.
+set faster {L SL R L}
+set slower {SL L L R}
+set setup_target [setting ECO_SETUP_TARGET]
+set hold_target [setting ECO_HOLD_TARGET]
+set guard [setting ECO_GUARD]
 
-# Record each cell's master, footprint and place
-# The kit's Vt flavours of a cell differ only in their implant layers, so the footprint is the master's name
-# without its flavour.
-proc cell_states {} {
-    set states [dict create]
-    foreach inst [[ord::get_db_block] getInsts] {
-        set master [[$inst getMaster] getName]
-        regsub {_ASAP7_75t_(L|R|SL)$} $master "" footprint
-        dict set states [$inst getName] [list $master $footprint {*}[$inst getLocation] [$inst getOrient]]
+proc swappable {inst} {
+    set master [[$inst getMaster] getName]
+    if {[$inst isFixed] || [string match clkbuf* [$inst getName]] || [string match delaybuf* [$inst getName]]
+        || [string match macro_clock* [$inst getName]]} {
+        return 0
     }
-    return $states
+    foreach pattern {SDF* DFF* DLL* DHL* ICG* TIE* TAPCELL* FILLER* DECAP*} {
+        if {[string match $pattern $master]} {
+            return 0
+        }
+    }
+    return [regexp {_ASAP7_75t_(L|R|SL)$} $master]
 }
 
-# Remove fill
-remove_fillers
-
-# Start incremental routing
-set_global_routing_layers
-global_route -start_incremental
-set cells_before [cell_states]
-
-# Repair setup
-# Setup repair only sizes cells and swaps pins here. Its buffer moves build trees from the stored routing
-# guides, which stops it with RSZ-0074 on nets whose guides no longer reach every pin.
-repair_timing -setup -setup_margin [setting CTS_SETUP_MARGIN] -skip_buffering -skip_gate_cloning \
-    -skip_buffer_removal
-
-# Repair hold within a buffer cap
-# The hold margin reaches nearly every endpoint of a routed slice (2,144 buffers, and global routing then
-# failed with congestion), so buffers are capped at 1% of the cells. Repair takes the worst endpoints first
-# and stops at the cap with RSZ-0060, which is expected here.
-set failed [catch {repair_timing -hold -setup_margin [setting CTS_SETUP_MARGIN] \
-    -hold_margin [setting CTS_HOLD_MARGIN] -max_buffer_percent 1} message]
-if {$failed && $message ne "RSZ-0060"} {
-    error $message
+proc flavour_master {inst map} {
+    set master [[$inst getMaster] getName]
+    regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem tag
+    if {![dict exists $map $tag]} {
+        return ""
+    }
+    set target [[ord::get_db] findMaster $stem[dict get $map $tag]]
+    if {$target eq "NULL" || [lsearch -exact $::dont_use_masters [$target getName]] >= 0} {
+        return ""
+    }
+    return $target
 }
 
-# Legalize the new and resized cells
-# Cells that keep their footprint are locked for the legalizer, so only new and resized cells move. They are
-# locked after repair, because a locked cell that repair resizes could not move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] "" footprint
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED" &&
-        [lindex [dict get $cells_before $name] 1] eq $footprint} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# Masters the resizer may not use
+set dont_use_masters {}
+foreach pattern $dont_use {
+    foreach cell [get_lib_cells -quiet */$pattern] {
+        lappend dont_use_masters [get_name $cell]
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Count the changed cells
-set cells_after [cell_states]
-set inserted 0
-set resized 0
-set swapped 0
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name]} {
-        incr inserted
-        continue
+# Worst slack of a cell's pins
+proc cell_slack {inst type} {
+    set worst 1e9
+    foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+        set slack [get_property $pin [expr {$type eq "max" ? "slack_max" : "slack_min"}]]
+        if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+            set worst $slack
+        }
     }
-    set before [dict get $cells_before $name]
-    if {[lindex $before 0] ne [lindex $state 0]} {
-        incr resized
+    return $worst
+}
+
+# Swap the cells of the failing paths
+# Arguments: path type, flavour map, slack target, and the other check's guard, all in ps. The cells are
+# collected before any swap, since a swap invalidates the paths found.
+proc swap_round {type map target other_guard} {
+    set other [expr {$type eq "max" ? "min" : "max"}]
+    set names {}
+    set paths [find_timing_paths -path_delay $type -group_path_count 500 -endpoint_path_count 1 \
+        -slack_max $target]
+    foreach path $paths {
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                regsub {/[^/]+$} [get_full_name $pin] "" inst_name
+                lappend names $inst_name
+            }
+        }
     }
-    if {[lindex $before 0] ne [lindex $state 0] && [lrange $before 1 end] eq [lrange $state 1 end]} {
+    set swapped 0
+    foreach inst_name [lsort -unique $names] {
+        set inst [[ord::get_db_block] findInst $inst_name]
+        if {$inst eq "NULL" || ![swappable $inst] || ($type eq "min" && [info exists ::setup_swapped($inst_name)])} {
+            continue
+        }
+        set master [flavour_master $inst $map]
+        if {$master eq "" || [cell_slack $inst $other] < $other_guard} {
+            continue
+        }
+        $inst swapMaster $master
+        if {$type eq "max"} {
+            set ::setup_swapped($inst_name) 1
+        }
         incr swapped
     }
+    return $swapped
 }
-set removed [expr {[dict size $cells_before] + $inserted - [dict size $cells_after]}]
-puts "eco: $inserted cells inserted, $resized resized ($swapped Vt swaps in place), $removed removed"
 
-# Finish incremental routing
-# The tie cells rejoin their clock gates first, so the router sees those pins on their nets. The incremental
-# route leaves a few global cells over capacity (two on the slice), which the detailed router resolves.
-restore_tied_gates
-global_route -end_incremental -allow_congestion -verbose
-
-# Clear the signal wires
-# Routing around the old wires failed on the slice: with the wires of only the changed nets cleared, the
-# router's first pass reported 455,306 violations. Every signal net is therefore routed again from its
-# guide, which the incremental route has updated for the changed nets.
-set cleared 0
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {![$net isSpecial] && $wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
+# Repair setup, then hold
+set setup_swaps 0
+set hold_swaps 0
+foreach round {1 2 3 4 5 6} {
+    set count [swap_round max $faster $setup_target $guard]
+    incr setup_swaps $count
+    report_slack "eco setup round $round ($count swaps)"
+    if {$count == 0} {
+        break
     }
 }
-puts "eco: $cleared nets cleared for routing"
+foreach round {1 2 3 4} {
+    set count [swap_round min $slower $hold_target $guard]
+    incr hold_swaps $count
+    report_slack "eco hold round $round ($count swaps)"
+    if {$count == 0} {
+        break
+    }
+}
 
-# Route
-file delete -force $out/eco_drc.rpt
-detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
-
-# Check antennas
-set antenna_nets [check_antennas -report_file $out/eco_antennas.rpt]
-
-# Fill the rows
-fill_rows
-check_placement
-
-# Count violations
-set violations [count_route_violations $out/eco_drc.rpt]
-
-# Report slack after
-release_tied_gates
-read_parasitics
-report_slack "eco after"
+# Report
 set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "eco: %d inserted, %d resized, %d nets rerouted, %d DRC violations, %s antenna nets,\
-    setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, %d s" $inserted $resized $cleared $violations \
-    $antenna_nets [expr {min($setup_before, 0.0)}] [expr {min($setup_after, 0.0)}] \
+report_checks -path_delay max -group_path_count 1 -digits 1 -fields {cap slew}
+report_checks -path_delay min -group_path_count 1 -digits 1 -fields {cap slew}
+puts [format "eco: %d setup and %d hold flavour swaps, setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, %d s" \
+    $setup_swaps $hold_swaps [expr {min($setup_before, 0.0)}] [expr {min($setup_after, 0.0)}] \
     [expr {min($hold_before, 0.0)}] [expr {min($hold_after, 0.0)}] [expr {[clock seconds] - $start}]]
 save_stage eco

@@ -1,7 +1,7 @@
 # Final views
 
 source flow/common/openroad.tcl
-load_design $out/filled.odb
+load_design $out/eco.odb
 
 # Rename nets that share an instance's name
 # insert_buffer gives a buffer and its output net one name, which Verilog forbids in one scope.

@@ -97,10 +97,13 @@ proc restore_tied_gates {} {
 }
 
 # Set the wire model
+# Placement-stage wires take the extracted figures of run R4's routed slice: its signal nets over 50 um
+# averaged 30 ohm and 0.190 fF per um, and its clock nets 51 ohm and 0.175 fF per um, since most clock
+# wire runs on M2 to M4 near the registers.
 proc set_wire_model {} {
     source flow/common/rc.tcl
-    set_wire_rc -signal -layers {M2 M3}
-    set_wire_rc -clock -layer M5
+    set_wire_rc -signal -resistance 3.01E-02 -capacitance 1.90E-01
+    set_wire_rc -clock -resistance 5.09E-02 -capacitance 1.75E-01
 }
 
 # Keep cells out of repair

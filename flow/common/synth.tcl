@@ -77,7 +77,7 @@ abc -script flow/common/abc_[setting ABC_SCRIPT].script {*}$liberty_args {*}$don
 # Clean up the netlist
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_$primary_tag H -locell TIELOx1_ASAP7_75t_$primary_tag L
+hilomap -hicell TIEHIx1_ASAP7_75t_$primary_tag H -locell TIELOx1_ASAP7_75t_$primary_tag L
 insbuf -buf BUFx2_ASAP7_75t_$primary_tag A Y
 opt_clean -purge
 

@@ -71,3 +71,9 @@ MACRO_CLOCK_OFFSET_OTHER = 0
 # scan paths of the request port, with margins of 25 and 10 ps.
 CTS_SETUP_MARGIN = 35
 CTS_HOLD_MARGIN = 20
+
+# Timing ECO
+# Targets and the other check's guard in ps, on the extracted routed database.
+ECO_SETUP_TARGET = 5
+ECO_HOLD_TARGET = 3
+ECO_GUARD = 15

@@ -16,9 +16,9 @@ ABC_SCRIPT = speed
 KEEP_HIERARCHY = 1
 
 # Floorplan
-# The specification's 52% is the routed slice's. Tree, hold and port buffers added 2.5 points after the
-# floorplan of run R3 (54.5% routed), so the floorplan sizes the core for 51%.
-CORE_UTILIZATION = 51
+# The outline is fixed from the frozen design's routed area: run R4 routed 12,940 um2 of cells, taps and
+# macros. A die of 194.4 x 129.6 um (1.5:1) gives a core of 24,873 um2 and 52.0% for that area.
+DIE_SIZE = 194.4 129.6
 ASPECT_RATIO = 1.5
 CORE_MARGIN = 0.432 0.54
 MACRO_PLACE_HALO = 2 2
@@ -58,3 +58,9 @@ MACRO_CLOCK_OFFSET_OTHER = 30
 # Run R3 lost 14 ps of setup between global route and the routed, extracted slice, against a 25 ps margin.
 CTS_SETUP_MARGIN = 35
 CTS_HOLD_MARGIN = 20
+
+# Timing ECO
+# Targets and the other check's guard in ps, on the extracted routed database.
+ECO_SETUP_TARGET = 5
+ECO_HOLD_TARGET = 3
+ECO_GUARD = 15

@@ -6,23 +6,17 @@ load_design $out/synth.v
 load_constraints
 
 # Size the outline
-# The die is 1.5:1, and the core inside its margin holds cells, taps and macros at the target utilization.
-set target [expr {[setting CORE_UTILIZATION] / 100.0}]
-set aspect [setting ASPECT_RATIO]
+# The die is fixed in the settings, and the core edges stay on the row pair and the M5 pitch.
+lassign [setting DIE_SIZE] width height
 lassign [setting CORE_MARGIN] margin_x margin_y
 lassign [setting MACRO_PLACE_HALO] halo_x halo_y
-set cell_area [placed_cell_area]
-set ram_area [macro_area]
-set tap_area 0.0
-
-# Rows come in pairs, so both core edges carry the same rail, and widths stay on the M5 pitch.
-proc plan_outline {area} {
-    set core [expr {$area / $::target}]
-    set half_sum [expr {$::margin_x + $::aspect * $::margin_y}]
-    set height [expr {($half_sum + sqrt($half_sum ** 2 - $::aspect * (4 * $::margin_x * $::margin_y - $core))) / $::aspect}]
-    set core_height [snap [expr {$height - 2 * $::margin_y}] 0.54]
-    set core_width [snap [expr {$core / $core_height}] 0.432]
-    return [list [expr {$core_width + 2 * $::margin_x}] [expr {$core_height + 2 * $::margin_y}]]
+set core_width [expr {$width - 2 * $margin_x}]
+set core_height [expr {$height - 2 * $margin_y}]
+if {abs($core_width - [snap $core_width 0.432]) > 1e-6 || abs($core_height - [snap $core_height 0.54]) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the 0.432 x 0.54 um grid"
+}
+if {abs($width / $height - [setting ASPECT_RATIO]) > 0.005} {
+    error "floorplan: outline $width x $height um is not [setting ASPECT_RATIO]:1"
 }
 
 # Find the tag and pointer macros
@@ -47,39 +41,31 @@ if {[llength $tags] != 4 || [llength $pointers] != 2} {
 set pairs [list [lrange $tags 0 1] $pointers [lrange $tags 2 3]]
 
 # Build the floorplan
-# Taps depend on the rows, so the outline is sized twice: once without taps, then with the taps found.
-foreach pass {1 2} {
-    lassign [plan_outline [expr {$cell_area + $ram_area + $tap_area}]] width height
-    puts [format "floorplan: pass %d, outline %.3f x %.3f um" $pass $width $height]
-    initialize_floorplan -die_area [list 0 0 $width $height] \
-        -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] \
-        -site asap7sc7p5t
-    source $platform/openRoad/make_tracks.tcl
+puts [format "floorplan: outline %.3f x %.3f um" $width $height]
+initialize_floorplan -die_area [list 0 0 $width $height] \
+    -core_area [list $margin_x $margin_y [expr {$width - $margin_x}] [expr {$height - $margin_y}]] \
+    -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
 
-    # Place the macro pairs
-    # The outer pairs stand near the side edges and the middle pair at the centre, so logic fills the gaps
-    # between the pairs' backs.
-    set ram_width [um [[[lindex $rams 0] getMaster] getWidth]]
-    set pair_width [expr {2 * $ram_width + $channel}]
-    set edge_gap [expr {$margin_x + $halo_x + 1.0}]
-    set starts [list $edge_gap [expr {($width - $pair_width) / 2.0}] [expr {$width - $edge_gap - $pair_width}]]
-    foreach pair $pairs start $starts {
-        set west [snap $start 0.054]
-        set east [snap [expr {$start + $ram_width + $channel}] 0.054]
-        place_macro_at [lindex $pair 0] $west $margin_y R180
-        place_macro_at [lindex $pair 1] $east $margin_y MX
-    }
-
-    # Insert taps
-    tapcell -distance [setting TAP_DISTANCE] \
-        -tapcell_master TAPCELL_ASAP7_75t_$primary_tag \
-        -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
-        -halo_width_x $halo_x -halo_width_y $halo_y
-    set tap_area [physical_area]
-    if {$pass == 1} {
-        tapcell_ripup
-    }
+# Place the macro pairs
+# The outer pairs stand near the side edges and the middle pair at the centre, so logic fills the gaps
+# between the pairs' backs.
+set ram_width [um [[[lindex $rams 0] getMaster] getWidth]]
+set pair_width [expr {2 * $ram_width + $channel}]
+set edge_gap [expr {$margin_x + $halo_x + 1.0}]
+set starts [list $edge_gap [expr {($width - $pair_width) / 2.0}] [expr {$width - $edge_gap - $pair_width}]]
+foreach pair $pairs start $starts {
+    set west [snap $start 0.054]
+    set east [snap [expr {$start + $ram_width + $channel}] 0.054]
+    place_macro_at [lindex $pair 0] $west $margin_y R180
+    place_macro_at [lindex $pair 1] $east $margin_y MX
 }
+
+# Insert taps
+tapcell -distance [setting TAP_DISTANCE] \
+    -tapcell_master TAPCELL_ASAP7_75t_$primary_tag \
+    -endcap_master TAPCELL_ASAP7_75t_$primary_tag \
+    -halo_width_x $halo_x -halo_width_y $halo_y
 
 # Keep logic out of the pair channels
 # The blockage is soft, so legalization can still put the macro pins' hold buffers there, and the channel
