@@ -126,11 +126,22 @@ signoff-cluster: $(CLUSTER_DIR)/final.gds
 	signoff run signoff/sf_cluster.toml -j $(SIGNOFF_THREADS) --record
 
 # Everything from a clean checkout
-# The checks run to the end even where one fails, and the target fails if any did.
+# The checks run to the end even where one fails, and the target fails if any did. The slice's sign-off runs
+# beside the top's build, on half the threads.
 signoff:
 	@failed=""; \
-	for target in slice-gds slice-views cluster-gds bumps bumps-bad signoff-slice signoff-cluster flat-timing flat-timing-bad \
-	    floorplan-final test-final handoff; do \
+	for target in slice-gds slice-views; do \
+	  echo "signoff: make $$target"; \
+	  $(MAKE) $$target || failed="$$failed $$target"; \
+	done; \
+	echo "signoff: make signoff-slice beside cluster-gds, log in $(FLOW_BUILD)/signoff-slice.log"; \
+	$(MAKE) signoff-slice SIGNOFF_THREADS=$$(( $(SIGNOFF_THREADS) / 2 )) > $(FLOW_BUILD)/signoff-slice.log 2>&1 & \
+	slice_job=$$!; \
+	echo "signoff: make cluster-gds"; \
+	$(MAKE) cluster-gds || failed="$$failed cluster-gds"; \
+	wait $$slice_job || failed="$$failed signoff-slice"; \
+	tail -n 5 $(FLOW_BUILD)/signoff-slice.log; \
+	for target in bumps bumps-bad signoff-cluster flat-timing flat-timing-bad floorplan-final test-final handoff; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
