@@ -7,7 +7,13 @@ if {[llength $corners] != 2} {
 lassign $corners slow_corner fast_corner
 load_design $out/filled.odb
 set ::clock_tree_built 1
-load_constraints
+
+# Time the functional mode as sign-off does
+# The flow's other stages leave the test controls free; here they are held, so that no swap chases a
+# scan enable path that sign-off holds constant.
+release_tied_gates
+set ::env(SF_TEST_FREE) 0
+read_sdc $::env(SDC)
 apply_dont_use
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -17,9 +23,16 @@ set start [clock seconds]
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
-foreach corner $corners {
-    read_spef -corner $corner $out/eco.spef
+
+# Annotate both corners
+# A swapped instance keeps its nets' parasitics only when they are read again: without that, OpenSTA read
+# -1,111 ps after the first round of swaps on run R4's slice, against -15.3 ps in a new session.
+proc annotate {} {
+    foreach corner $::corners {
+        read_spef -corner $corner $::out/eco.spef
+    }
 }
+annotate
 report_slack "eco before"
 set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
@@ -115,6 +128,7 @@ proc swap_round {type map target other_guard} {
         }
         incr swapped
     }
+    annotate
     return $swapped
 }
 
