@@ -31,20 +31,52 @@ cluster-views: $(CLUSTER_VIEWS)
 
 # Hand-off views of both levels
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, with the chain description and the
-# memory BIST sequence of the top.
-handoff: $(SLICE_DIR)/final.gds $(SLICE_VIEWS) $(CLUSTER_DIR)/final.gds $(CLUSTER_VIEWS)
-	@set -e; for level in sf_slice sf_cluster; do \
-	  out=$(HANDOFF_DIR)/$$level; rm -rf $$out; mkdir -p $$out/sdc; \
-	  cp $(FLOW_BUILD)/$$level/final.gds $$out/$$level.gds; \
-	  cp $(FLOW_BUILD)/$$level/$$level.lef $$out/$$level.lef; \
-	  for corner in SS TT FF; do cp $(FLOW_BUILD)/$$level/$$level.$$corner.lib $$out/; done; \
-	  cp $(FLOW_BUILD)/$$level/final.v $$out/$$level.v; \
-	  cp $(FLOW_BUILD)/$$level/final.spef $$out/$$level.spef; \
-	  cp $(FLOW_BUILD)/$$level/$$level.chains $$out/; \
-	  cp constraints/$$level.*.sdc $$out/sdc/; \
+# memory BIST sequence of the top. Every file gets a header that names its generator, and the list of files names
+# the generator of the GDS streams. The figures for the integration notes are measured on the top's final
+# database and the hand-off SPEF, one corner a session, and written to notes/ as reStructuredText.
+HANDOFF_WORK = $(HANDOFF_DIR).work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_THREADS ?= 2
+SIGNOFF_REPORTS ?= build/signoff
+# Runs that built the databases, named in the headers, for example "sf_slice=R4 sf_cluster=T3"
+HANDOFF_RUNS ?=
+HANDOFF_INPUTS := $(foreach level,sf_slice sf_cluster,$(addprefix $(FLOW_BUILD)/$(level)/,final.odb final.def \
+  final.gds final.v final.spef $(level).chains)) $(SLICE_VIEWS) $(CLUSTER_VIEWS)
+
+handoff: $(HANDOFF_INPUTS)
+	@rm -rf $(HANDOFF_DIR) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
+	scripts/bist_sequence > $(HANDOFF_WORK)/sf_cluster.bist.svf
+	scripts/handoff_stamp.py views --build $(FLOW_BUILD) --out $(HANDOFF_DIR) \
+	  --bist $(HANDOFF_WORK)/sf_cluster.bist.svf --runs "$(HANDOFF_RUNS)"
+	@for corner in $(HANDOFF_CORNERS); do \
+	  log=$(HANDOFF_WORK)/timing.$$corner.log; \
+	  echo "handoff: timing of sf_cluster at $$corner"; \
+	  if ! env LEVEL=sf_cluster OUT=$(CLUSTER_DIR) CORNER=$$corner THREADS=$(HANDOFF_THREADS) \
+	      HANDOFF_SPEF=$(HANDOFF_DIR)/sf_cluster/sf_cluster.spef \
+	      HANDOFF_FIGURES=$(HANDOFF_WORK)/clock.$$corner.figures \
+	      openroad -threads $(HANDOFF_THREADS) -no_init -exit scripts/handoff_timing.tcl > $$log 2>&1; then \
+	    tail -n 20 $$log; echo "handoff: FAIL, timing at $$corner, see $$log"; exit 1; \
+	  fi; \
+	  grep "^handoff: " $$log; \
 	done
-	scripts/bist_sequence > $(HANDOFF_DIR)/sf_cluster/sf_cluster.bist.svf
-	@echo "handoff: views in $(HANDOFF_DIR)"; ls $(HANDOFF_DIR)/*
+	@echo "handoff: figures for the integration notes"
+	@env HANDOFF_DB=$(CLUSTER_DIR)/final.odb HANDOFF_SLICE_DB=$(SLICE_DIR)/final.odb \
+	  HANDOFF_TIMING="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/clock.$(corner).figures)" \
+	  HANDOFF_SIGNOFF=$(SIGNOFF_REPORTS) HANDOFF_NOTES=$(HANDOFF_DIR)/notes \
+	  HANDOFF_BUMPS=signoff/sf_cluster.bumps.toml \
+	  HANDOFF_RUNS="$(HANDOFF_RUNS)" openroad -no_init -no_splash -exit scripts/handoff_figures.tcl \
+	  > $(HANDOFF_WORK)/figures.log 2>&1 || { tail -n 20 $(HANDOFF_WORK)/figures.log; \
+	    echo "handoff: FAIL, figures, see $(HANDOFF_WORK)/figures.log"; exit 1; }
+	@grep "^handoff: " $(HANDOFF_WORK)/figures.log
+	@echo "handoff: reading the views back"
+	@env LEVEL=sf_cluster OUT=$(CLUSTER_DIR) HANDOFF_DIR=$(HANDOFF_DIR) \
+	  openroad -threads 1 -no_init -exit scripts/handoff_readback.tcl > $(HANDOFF_WORK)/readback.log 2>&1 || \
+	  { tail -n 20 $(HANDOFF_WORK)/readback.log; \
+	    echo "handoff: FAIL, read back, see $(HANDOFF_WORK)/readback.log"; exit 1; }
+	@grep "^handoff: " $(HANDOFF_WORK)/readback.log
+	scripts/handoff_stamp.py manifest --build $(FLOW_BUILD) --out $(HANDOFF_DIR) --runs "$(HANDOFF_RUNS)"
+	@echo "handoff: views in $(HANDOFF_DIR)"
 
 # Pictures of the routed levels for the README
 $(FLOW_BUILD)/%/final_small.png: $(FLOW_BUILD)/%/final.odb flow/common/picture.tcl
