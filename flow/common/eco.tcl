@@ -123,6 +123,7 @@ proc swap_round {type map target other_guard} {
             continue
         }
         $inst swapMaster $master
+        set ::swapped_master($inst_name) 1
         if {$type eq "max"} {
             set ::setup_swapped($inst_name) 1
         }
@@ -160,4 +161,15 @@ report_checks -path_delay min -group_path_count 1 -digits 1 -fields {cap slew}
 puts [format "eco: %d setup and %d hold flavour swaps, setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, %d s" \
     $setup_swaps $hold_swaps [expr {min($setup_before, 0.0)}] [expr {min($setup_after, 0.0)}] \
     [expr {min($hold_before, 0.0)}] [expr {min($hold_after, 0.0)}] [expr {[clock seconds] - $start}]]
-save_stage eco
+
+# Write the swaps and apply them to the filled database
+# Extraction drops the router's patches from the database it reads, so the swaps go to a new session on
+# filled.odb: written from this session, run R6's slice lost 13,523 M2 minimum-area patches.
+set handle [open $out/eco.swaps w]
+foreach inst [$block getInsts] {
+    if {[info exists swapped_master([$inst getName])]} {
+        puts $handle "[$inst getName] [[$inst getMaster] getName]"
+    }
+}
+close $handle
+exec openroad -threads 1 -no_init -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
