@@ -4,24 +4,34 @@ const
   CORE_COUNT: 2;
   LINE_COUNT: 2;
   WAY_COUNT: 2;
-  ENTRY_COUNT: 2;
+  TABLE_SETS: 2;
+  TABLE_WAYS: 2;
+  ENTRY_COUNT: TABLE_SETS * TABLE_WAYS;
   TRACKER_DEPTH: 2;
   INPUT_DEPTH: 1;
   REQUEST_LIMIT: 2;
   CREDIT_COUNT: 2;
-  RESPONSE_DEPTH: 2;
+  SLOT_COUNT: 3;
+  ANSWER_DEPTH: 2;
   MAX_COUNT: 3;
+
+  -- Vectors 1 and 3 share one count-word signature, so a find can match falsely
+  SIGNATURE_ALIAS: true;
 
   -- Fixes that make model flips off in a scratch copy, each variant must fail
   VICTIM_RECHECK: true;
-  LAST_VECTOR_INVALIDATE: true;
   HOLD_COMPARE: true;
-  IN_FLIGHT_FORWARD: true;
+  LAST_VECTOR_WRITE: true;
+  BUSY_AHEAD: true;
+  WRITE_FORWARD: true;
+  OLDER_FORWARD: true;
 
 type
   core_t: 0..CORE_COUNT-1;
   line_t: scalarset(LINE_COUNT);
   way_t: 0..WAY_COUNT-1;
+  table_set_t: 0..TABLE_SETS-1;
+  table_way_t: 0..TABLE_WAYS-1;
   entry_t: 0..ENTRY_COUNT-1;
   tracker_t: 0..TRACKER_DEPTH-1;
   vector_t: 0..3;
@@ -33,17 +43,16 @@ type
   hold_count_t: 0..REQUEST_LIMIT;
   credit_t: 0..CREDIT_COUNT;
   credit_index_t: 0..CREDIT_COUNT-1;
-  response_index_t: 0..RESPONSE_DEPTH-1;
-  response_count_t: 0..RESPONSE_DEPTH;
-  update_index_t: 0..TRACKER_DEPTH-1;
-  update_count_t: 0..TRACKER_DEPTH;
+  slot_index_t: 0..SLOT_COUNT-1;
+  slot_count_t: 0..SLOT_COUNT;
+  answer_index_t: 0..ANSWER_DEPTH-1;
+  answer_count_t: 0..ANSWER_DEPTH;
   mask_code_t: 1..3;
 
   opcode_t: enum { READ_SHARED, READ_UNIQUE, EVICT };
   state_t: enum { INVALID, PRECISE, BROADCAST };
-  find_t: enum { NO_FIND, MATCH, ALLOCATE, FULL };
 
-  -- ahead is the model's own count of older requests to the same line still before cycle 6
+  -- ahead is the model's own count of older requests to the same line not yet assembled
   request_t: record
     opcode: opcode_t;
     core: core_t;
@@ -97,28 +106,106 @@ type
     victim_line: line_t;
   end;
 
-  stage6_t: record
+  -- Crossbar access register (cycle 6) and lookup register (cycle 7)
+  xbar_stage_t: record
     valid: boolean;
     lookup: table_request_t;
-    from_register: boolean;
-    register_vector: vector_t;
+    need: boolean;
+    use_last: boolean;
+    stored: vector_t;
   end;
 
-  table_response_t: record
+  answer_t: record
     entry: tracker_t;
     write: boolean;
     state: state_t;
     pointer: entry_t;
   end;
 
+  direct_t: record
+    valid: boolean;
+    answer: answer_t;
+  end;
+
+  -- Assembly register toward the engine (cycle 8)
   update_t: record
     valid: boolean;
     entry: tracker_t;
+    find: boolean;
+    vector: vector_t;
     decrement: boolean;
+    decrement_first: boolean;
     old_entry: entry_t;
-    new_vector: vector_t;
-    find: find_t;
-    target: entry_t;
+  end;
+
+  slot_t: record
+    entry: tracker_t;
+    vector: vector_t;
+    old_entry: entry_t;
+    decrement_first: boolean;
+    find_pending: boolean;
+    find_busy: boolean;
+    decrement_pending: boolean;
+    decrement_busy: boolean;
+    undo_pending: boolean;
+    undo_way: table_way_t;
+    exclude: array [table_way_t] of boolean;
+  end;
+
+  -- Count word; the signature is kept as the vector whose signature it is
+  word_t: record
+    count: count_t;
+    signature: vector_t;
+  end;
+
+  read_stage_t: record
+    valid: boolean;
+    find: boolean;
+    undo: boolean;
+    slot: slot_index_t;
+    risky: boolean;
+  end;
+
+  count_stage_t: record
+    valid: boolean;
+    find: boolean;
+    undo: boolean;
+    slot: slot_index_t;
+    risky: boolean;
+    lost: array [table_way_t] of boolean;
+    stored_free: array [table_way_t] of boolean;
+    data: array [table_way_t] of word_t;
+  end;
+
+  write_stage_t: record
+    valid: array [table_way_t] of boolean;
+    set: table_set_t;
+    word: array [table_way_t] of word_t;
+    free: array [table_way_t] of boolean;
+  end;
+
+  -- Vector, access and compare stages of the engine
+  vector_stage_t: record
+    valid: boolean;
+    confirm: boolean;
+    allocate: boolean;
+    way: table_way_t;
+    slot: slot_index_t;
+    equal: boolean;
+  end;
+
+  -- Vector port of one table way, its last-vector register and the crossbar's copy
+  port_t: record
+    read_pending: boolean;
+    read_set: table_set_t;
+    read_vector: vector_t;
+    last_valid: boolean;
+    last_set: table_set_t;
+    last_vector: vector_t;
+    mirror_pending: boolean;
+    mirror_pending_set: table_set_t;
+    mirror_valid: boolean;
+    mirror_set: table_set_t;
   end;
 
   system_t: record
@@ -131,6 +218,8 @@ type
     lru: lru_t;
     tracker: array [tracker_t] of tracker_entry_t;
     credits: credit_t;
+    credit_q: boolean;
+    response_q: direct_t;
     way_mask: mask_code_t;
 
     -- slice rows, one set
@@ -140,27 +229,36 @@ type
     write_pending: boolean;
     write_entry: tracker_t;
 
-    -- crossbar and lookup
+    -- crossbar and assembly
     crossbar: array [credit_index_t] of table_request_t;
     crossbar_count: credit_t;
-    stage6: stage6_t;
-    responses: array [response_index_t] of table_response_t;
-    response_count: response_count_t;
+    credit_return: boolean;
+    xbar_access: xbar_stage_t;
+    xbar_lookup: xbar_stage_t;
+    update: update_t;
+    direct: direct_t;
 
-    -- table
+    -- table macros and way registers
     vectors: array [entry_t] of vector_t;
-    counts: array [entry_t] of count_t;
+    words: array [entry_t] of word_t;
     free: array [entry_t] of boolean;
-    register_valid: array [entry_t] of boolean;
-    register_vector: array [entry_t] of vector_t;
+    ports: array [table_way_t] of port_t;
 
     -- update engine
-    waiting: array [update_index_t] of update_t;
-    waiting_count: update_count_t;
-    u2: update_t;
-    u3: update_t;
-    u4: update_t;
-    u5: update_t;
+    slots: array [slot_index_t] of slot_t;
+    fill: slot_count_t;
+    engine_read: read_stage_t;
+    engine_count: count_stage_t;
+    engine_write: write_stage_t;
+    engine_older: write_stage_t;
+    engine_vector: vector_stage_t;
+    engine_access: vector_stage_t;
+    engine_compare: vector_stage_t;
+
+    -- answers to the slice
+    answers: array [answer_index_t] of answer_t;
+    answer_count: answer_count_t;
+    port_answer: direct_t;
 
     -- reference vectors of the specification
     reference: array [line_t] of vector_t;
@@ -239,10 +337,38 @@ begin
   endif;
 end;
 
--- Allocation starts at a rotation taken from the hash
-function rotation(v: vector_t): entry_t;
+-- Table hash: set, way rotation and signature of a vector
+function hash_set(v: vector_t): table_set_t;
 begin
-  return v % 2;
+  return v % TABLE_SETS;
+end;
+
+function rotation(v: vector_t): table_way_t;
+begin
+  return v % TABLE_WAYS;
+end;
+
+function signature(v: vector_t): vector_t;
+begin
+  if SIGNATURE_ALIAS & v = 3 then
+    return 1;
+  endif;
+  return v;
+end;
+
+function entry_of(s: table_set_t; w: table_way_t): entry_t;
+begin
+  return s * TABLE_WAYS + w;
+end;
+
+function set_of(e: entry_t): table_set_t;
+begin
+  return e / TABLE_WAYS;
+end;
+
+function way_of(e: entry_t): table_way_t;
+begin
+  return e % TABLE_WAYS;
 end;
 
 -- Slice checks on the start-of-cycle state
@@ -338,15 +464,33 @@ begin
   error "no way to choose";
 end;
 
-function outstanding_count(): 0..REQUEST_LIMIT+2;
-var total: 0..REQUEST_LIMIT+2;
+
+-- A request counts from dispatch until its tracker entry is released
+function outstanding_count(): 0..REQUEST_LIMIT+TRACKER_DEPTH+2;
+var total: 0..REQUEST_LIMIT+TRACKER_DEPTH+2;
 begin
-  total := sys.input_count + sys.hold_count + sys.crossbar_count;
-  if sys.stage4.valid then
-    total := total + 1;
+  total := sys.input_count + sys.hold_count;
+  for j: tracker_t do
+    if sys.tracker[j].valid then
+      total := total + 1;
+    endif;
+  end;
+  for i: credit_index_t do
+    if i < sys.crossbar_count then
+      if !sys.crossbar[i].track then
+        total := total + 1;
+      endif;
+    endif;
+  end;
+  if sys.xbar_access.valid then
+    if !sys.xbar_access.lookup.track then
+      total := total + 1;
+    endif;
   endif;
-  if sys.stage6.valid then
-    total := total + 1;
+  if sys.xbar_lookup.valid then
+    if !sys.xbar_lookup.lookup.track then
+      total := total + 1;
+    endif;
   endif;
   return total;
 end;
@@ -381,20 +525,35 @@ begin
       total := total + 1;
     endif;
   endif;
-  if sys.stage6.valid then
-    if sys.stage6.lookup.request.line = line then
+  if sys.xbar_access.valid then
+    if sys.xbar_access.lookup.request.line = line then
+      total := total + 1;
+    endif;
+  endif;
+  if sys.xbar_lookup.valid then
+    if sys.xbar_lookup.lookup.request.line = line then
       total := total + 1;
     endif;
   endif;
   return total;
 end;
 
+function engine_idle(): boolean;
+begin
+  return sys.fill = 0 & !sys.update.valid & !sys.engine_read.valid & !sys.engine_count.valid
+       & (forall w: table_way_t do !sys.engine_write.valid[w] & !sys.engine_older.valid[w] end)
+       & !sys.engine_vector.valid & !sys.engine_access.valid & !sys.engine_compare.valid;
+end;
+
 function idle(): boolean;
 begin
   return sys.input_count = 0 & sys.hold_count = 0 & !sys.stage4.valid & !sys.lru.valid
        & (forall j: tracker_t do !sys.tracker[j].valid end)
-       & !sys.write_pending & sys.crossbar_count = 0 & !sys.stage6.valid & sys.response_count = 0
-       & sys.waiting_count = 0 & !sys.u2.valid & !sys.u3.valid & !sys.u4.valid & !sys.u5.valid;
+       & !sys.write_pending & !sys.credit_q & !sys.response_q.valid
+       & sys.crossbar_count = 0 & !sys.credit_return & !sys.xbar_access.valid & !sys.xbar_lookup.valid
+       & !sys.direct.valid & sys.answer_count = 0 & !sys.port_answer.valid
+       & (forall w: table_way_t do !sys.ports[w].read_pending & !sys.ports[w].mirror_pending end)
+       & engine_idle();
 end;
 
 -- Slice actions on the next state
@@ -454,19 +613,13 @@ begin
   undefine sys.input[sys.input_count];
 end;
 
-procedure push_response(response: table_response_t);
-begin
-  assert sys.response_count < RESPONSE_DEPTH "table response queue overflow";
-  sys.responses[sys.response_count] := response;
-  sys.response_count := sys.response_count + 1;
-end;
-
 procedure push_crossbar(lookup: table_request_t);
 begin
   assert sys.crossbar_count < CREDIT_COUNT "crossbar overflow, credit lost";
   sys.crossbar[sys.crossbar_count] := lookup;
   sys.crossbar_count := sys.crossbar_count + 1;
 end;
+
 
 procedure retire_ahead(line: line_t);
 begin
@@ -496,86 +649,141 @@ begin
       sys.stage4.request.ahead := sys.stage4.request.ahead - 1;
     endif;
   endif;
-  if sys.stage6.valid then
-    if sys.stage6.lookup.request.line = line then
-      sys.stage6.lookup.request.ahead := sys.stage6.lookup.request.ahead - 1;
+  if sys.xbar_access.valid then
+    if sys.xbar_access.lookup.request.line = line then
+      sys.xbar_access.lookup.request.ahead := sys.xbar_access.lookup.request.ahead - 1;
+    endif;
+  endif;
+  if sys.xbar_lookup.valid then
+    if sys.xbar_lookup.lookup.request.line = line then
+      sys.xbar_lookup.lookup.request.ahead := sys.xbar_lookup.lookup.request.ahead - 1;
     endif;
   endif;
 end;
 
--- Top: vector port use of this cycle by the update engine
-function engine_port_busy(e: entry_t): boolean;
+-- Top checks on the start-of-cycle state
+
+function needs_vector(lookup: table_request_t): boolean;
 begin
-  return (p.u3.valid & p.u3.find = ALLOCATE & p.u3.target = e)
-       | (p.u2.valid & p.u2.new_vector != 0);
+  if lookup.hit then
+    return lookup.state = PRECISE;
+  endif;
+  return lookup.victim & lookup.state = PRECISE & lookup.request.opcode != EVICT;
 end;
 
--- Update engine find, with the count loop forwarded
-procedure find(var update: update_t);
-var matched: boolean;
-var allocated: boolean;
-var in_flight: array [entry_t] of boolean;
-var view_vector: array [entry_t] of vector_t;
-var view_count: array [entry_t] of count_t;
-var start: entry_t;
-var e: entry_t;
+-- Engine vector access of this cycle, from its access stage
+function engine_here(w: table_way_t): boolean;
 begin
-  if update.new_vector = 0 then
-    update.find := NO_FIND;
-    undefine update.target;
-    return;
-  endif;
+  return p.engine_access.valid & (p.engine_access.confirm | p.engine_access.allocate) & p.engine_access.way = w;
+end;
 
-  for x: entry_t do
-    if IN_FLIGHT_FORWARD then
-      view_vector[x] := sys.vectors[x];
-      view_count[x] := sys.counts[x];
-      in_flight[x] := p.u3.valid & p.u3.find != NO_FIND & p.u3.find != FULL & p.u3.target = x;
-    else
-      view_vector[x] := p.vectors[x];
-      view_count[x] := p.counts[x];
-      in_flight[x] := false;
-    endif;
-  end;
-
-  matched := false;
-  for x: entry_t do
-    if !matched & view_vector[x] = update.new_vector then
-      matched := true;
-      update.find := MATCH;
-      update.target := x;
-    endif;
-  end;
-  if matched then
-    return;
+-- Ways whose port the engine takes in the next cycle
+function port_busy(w: table_way_t): boolean;
+begin
+  if BUSY_AHEAD then
+    return p.engine_vector.valid & (p.engine_vector.confirm | p.engine_vector.allocate) & p.engine_vector.way = w;
   endif;
+  return engine_here(w);
+end;
 
-  allocated := false;
-  start := rotation(update.new_vector);
-  for i: entry_t do
-    e := (start + i) % ENTRY_COUNT;
-    if !allocated & view_count[e] = 0 & !in_flight[e] then
-      allocated := true;
-      update.find := ALLOCATE;
-      update.target := e;
-    endif;
-  end;
-  if !allocated then
-    update.find := FULL;
-    undefine update.target;
+function mirror_hit(w: table_way_t; s: table_set_t): boolean;
+begin
+  return p.ports[w].mirror_valid & !p.ports[w].mirror_pending
+       & !(engine_here(w) & p.engine_access.allocate)
+       & p.ports[w].mirror_set = s;
+end;
+
+function slot_find_set(i: slot_index_t): table_set_t;
+begin
+  return hash_set(p.slots[i].vector);
+end;
+
+function slot_decrement_set(i: slot_index_t): table_set_t;
+begin
+  return set_of(p.slots[i].old_entry);
+end;
+
+function slot_decrement_way(i: slot_index_t): table_way_t;
+begin
+  return way_of(p.slots[i].old_entry);
+end;
+
+function read_stage_set(): table_set_t;
+begin
+  if p.engine_read.find then
+    return slot_find_set(p.engine_read.slot);
   endif;
+  return slot_decrement_set(p.engine_read.slot);
+end;
+
+function count_stage_set(): table_set_t;
+begin
+  if p.engine_count.find then
+    return slot_find_set(p.engine_count.slot);
+  endif;
+  return slot_decrement_set(p.engine_count.slot);
+end;
+
+-- A confirm read of another signature in flight on set s
+function unresolved(stage: vector_stage_t; s: table_set_t; sig: vector_t; any: boolean): boolean;
+begin
+  return stage.valid & stage.confirm & slot_find_set(stage.slot) = s
+       & (any | signature(p.slots[stage.slot].vector) != sig);
+end;
+
+function room(): boolean;
+var total: 0..SLOT_COUNT+3;
+begin
+  total := p.fill;
+  if p.xbar_access.valid & p.xbar_access.lookup.track then
+    total := total + 1;
+  endif;
+  if p.xbar_lookup.valid & p.xbar_lookup.lookup.track then
+    total := total + 1;
+  endif;
+  if p.update.valid then
+    total := total + 1;
+  endif;
+  return total < SLOT_COUNT;
+end;
+
+procedure push_answer(answer: answer_t);
+begin
+  assert sys.answer_count < ANSWER_DEPTH "answer queue overflow";
+  sys.answers[sys.answer_count] := answer;
+  sys.answer_count := sys.answer_count + 1;
+end;
+
+procedure clear_vector_stage(var stage: vector_stage_t);
+begin
+  stage.valid := false;
+  undefine stage.confirm;
+  undefine stage.allocate;
+  undefine stage.way;
+  undefine stage.slot;
+  undefine stage.equal;
+end;
+
+procedure clear_write_stage(var stage: write_stage_t);
+begin
+  for w: table_way_t do
+    stage.valid[w] := false;
+  end;
+  undefine stage.set;
+  undefine stage.word;
+  undefine stage.free;
 end;
 
 -- One clock of the whole cluster
 procedure clock(way_choice: way_t);
 var row: row_t;
 var lookup: table_request_t;
-var response: table_response_t;
-var update: update_t;
+var response: answer_t;
 var request: request_t;
 var found: vector_t;
 var victim_found: vector_t;
 var new_vector: vector_t;
+var change: boolean;
 var way: way_t;
 var k: tracker_t;
 var issue_request: request_t;
@@ -586,14 +794,55 @@ var hold_index: hold_index_t;
 var bounce: boolean;
 var bounced: request_t;
 var port_free: boolean;
-var count_changes: 0..2;
 var candidate: boolean;
+var need: boolean;
 var e: entry_t;
+var w: table_way_t;
+var y: table_way_t;
+var s: table_set_t;
+var lookup_read: array [table_way_t] of boolean;
+var retire: boolean;
+var retired_line: line_t;
+var slot: slot_index_t;
+var count_set: table_set_t;
+var write_hit: array [table_way_t] of boolean;
+var older_hit: array [table_way_t] of boolean;
+var current: array [table_way_t] of word_t;
+var free_row: array [table_way_t] of boolean;
+var increment: boolean;
+var allocate: boolean;
+var match_way: table_way_t;
+var bounce_replay: boolean;
+var loop_write: array [table_way_t] of boolean;
+var loop_word: array [table_way_t] of word_t;
+var loop_free: array [table_way_t] of boolean;
+var find_found: boolean;
+var find_head: slot_index_t;
+var find_ready: boolean;
+var find_waits_loop: boolean;
+var decrement_found: boolean;
+var decrement_head: slot_index_t;
+var decrement_ready: boolean;
+var sig: vector_t;
+var loop_ok: boolean;
+var order_block: boolean;
+var unresolved_block: boolean;
+var issue_replay: boolean;
+var issue_find: boolean;
+var issue_decrement: boolean;
+var done: boolean;
+var retry: boolean;
+var done_answer: answer_t;
+var new_slot: slot_t;
+var here: boolean;
+var port_write: boolean;
+var read_now: boolean;
 begin
   p := sys;
-  count_changes := 0;
   bounce := false;
   undefine bounced;
+  retire := false;
+  undefine retired_line;
 
   ---------------------------------------------------------------- slice
 
@@ -605,16 +854,10 @@ begin
     undefine sys.write_entry;
   endif;
 
-  -- take one table response
-  if p.response_count > 0 then
-    response := p.responses[0];
-    for i: response_index_t do
-      if i + 1 < sys.response_count then
-        sys.responses[i] := sys.responses[i + 1];
-      endif;
-    end;
-    sys.response_count := sys.response_count - 1;
-    undefine sys.responses[sys.response_count];
+  -- take the registered table answer
+  sys.response_q := p.port_answer;
+  if p.response_q.valid then
+    response := p.response_q.answer;
     assert p.tracker[response.entry].valid & p.tracker[response.entry].way_known "table response for an idle tracker entry";
     if response.write then
       assert p.buffer_valid "row write without a row copy";
@@ -668,8 +911,12 @@ begin
   endif;
 
   -- cycle 3 issue: row write has the port, and a credit and an entry are needed
+  sys.credit_q := p.credit_return;
+  if p.credit_q then
+    sys.credits := sys.credits + 1;
+  endif;
   port_free := !p.write_pending;
-  if candidate & port_free & p.credits > 0 & tracker_available(p) then
+  if candidate & port_free & (p.credits > 0 | p.credit_q) & tracker_available(p) then
     issued := true;
     issue_entry := free_tracker(p);
     sys.tracker[issue_entry].valid := true;
@@ -782,101 +1029,75 @@ begin
     endif;
   end;
 
-  ---------------------------------------------------------------- update engine
 
-  -- u5: decrement the old pattern, answer the slice
-  undefine update;
-  if p.u5.valid then
-    update := p.u5;
-    if update.decrement then
-      e := update.old_entry;
-      assert sys.counts[e] > 0 "count underflow";
-      sys.counts[e] := sys.counts[e] - 1;
-      sys.free[e] := (sys.counts[e] = 0);
-      count_changes := count_changes + 1;
+  ---------------------------------------------------------------- crossbar and assembly
+
+  sys.credit_return := false;
+  sys.xbar_access.valid := false;
+  undefine sys.xbar_access.lookup;
+  undefine sys.xbar_access.need;
+  undefine sys.xbar_access.use_last;
+  undefine sys.xbar_access.stored;
+  sys.xbar_lookup.valid := false;
+  undefine sys.xbar_lookup.lookup;
+  undefine sys.xbar_lookup.need;
+  undefine sys.xbar_lookup.use_last;
+  undefine sys.xbar_lookup.stored;
+  undefine sys.update;
+  sys.update.valid := false;
+  undefine sys.direct;
+  sys.direct.valid := false;
+
+  -- cycle 5: grant the head into the access register
+  if p.crossbar_count > 0 then
+    lookup := p.crossbar[0];
+    need := needs_vector(lookup);
+    candidate := p.answer_count = 0 & (!lookup.track | room());
+    if need then
+      w := way_of(lookup.pointer);
+      candidate := candidate & (mirror_hit(w, set_of(lookup.pointer)) | !port_busy(w));
     endif;
-    response.entry := update.entry;
-    response.write := true;
-    switch update.find
-    case NO_FIND:
-      response.state := INVALID;
-      undefine response.pointer;
-    case FULL:
-      response.state := BROADCAST;
-      undefine response.pointer;
-    else
-      response.state := PRECISE;
-      response.pointer := update.target;
-    endswitch;
-    push_response(response);
+    if candidate then
+      sys.xbar_access.valid := true;
+      sys.xbar_access.lookup := lookup;
+      sys.xbar_access.need := need;
+      for i: credit_index_t do
+        if i + 1 < sys.crossbar_count then
+          sys.crossbar[i] := sys.crossbar[i + 1];
+        endif;
+      end;
+      sys.crossbar_count := sys.crossbar_count - 1;
+      undefine sys.crossbar[sys.crossbar_count];
+      sys.credit_return := true;
+    endif;
   endif;
 
-  -- u4: increment the new pattern; its match can't have been taken in flight
-  if p.u4.valid then
-    update := p.u4;
-    if update.find = MATCH | update.find = ALLOCATE then
-      e := update.target;
-      assert sys.vectors[e] = update.new_vector "find's match taken by an allocation in flight";
-      assert sys.counts[e] < MAX_COUNT "count overflow";
-      sys.counts[e] := sys.counts[e] + 1;
-      sys.free[e] := false;
-      count_changes := count_changes + 1;
-    endif;
-  endif;
-  assert count_changes <= 1 "two count changes in one cycle";
-
-  -- u3: vector write of an allocation
-  if p.u3.valid then
-    if p.u3.find = ALLOCATE then
-      sys.vectors[p.u3.target] := p.u3.new_vector;
-      if LAST_VECTOR_INVALIDATE then
-        sys.register_valid[p.u3.target] := false;
-        undefine sys.register_vector[p.u3.target];
+  -- cycle 6: last-vector compare, else the vector macro read
+  for x: table_way_t do
+    lookup_read[x] := false;
+  end;
+  if p.xbar_access.valid then
+    sys.xbar_lookup.valid := true;
+    sys.xbar_lookup.lookup := p.xbar_access.lookup;
+    sys.xbar_lookup.need := p.xbar_access.need;
+    if p.xbar_access.need then
+      e := p.xbar_access.lookup.pointer;
+      w := way_of(e);
+      if p.ports[w].last_valid & p.ports[w].last_set = set_of(e) then
+        sys.xbar_lookup.use_last := true;
+        sys.xbar_lookup.stored := p.ports[w].last_vector;
+      else
+        assert !engine_here(w) "lookup read on a vector port that the engine drives";
+        lookup_read[w] := true;
+        sys.xbar_lookup.use_last := false;
+        sys.xbar_lookup.stored := p.vectors[e];
       endif;
     endif;
   endif;
 
-  -- u2: find, after this cycle's count and vector writes
-  if p.u2.valid then
-    update := p.u2;
-    find(update);
-  endif;
-
-  -- advance the engine, one update every second cycle
-  sys.u5 := p.u4;
-  sys.u4 := p.u3;
-  if p.u2.valid then
-    sys.u3 := update;
-  else
-    sys.u3 := p.u2;
-  endif;
-  sys.u2.valid := false;
-  undefine sys.u2.entry;
-  undefine sys.u2.old_entry;
-  undefine sys.u2.new_vector;
-  undefine sys.u2.find;
-  undefine sys.u2.target;
-  undefine sys.u2.decrement;
-  if p.waiting_count > 0 & !p.u2.valid then
-    sys.u2 := p.waiting[0];
-    for i: update_index_t do
-      if i + 1 < sys.waiting_count then
-        sys.waiting[i] := sys.waiting[i + 1];
-      endif;
-    end;
-    sys.waiting_count := sys.waiting_count - 1;
-    undefine sys.waiting[sys.waiting_count];
-  endif;
-
-  ---------------------------------------------------------------- lookup
-
-  -- cycle 6: vector as found, checks against the reference, update decision
-  sys.stage6.valid := false;
-  undefine sys.stage6.lookup;
-  undefine sys.stage6.from_register;
-  undefine sys.stage6.register_vector;
-  if p.stage6.valid then
-    lookup := p.stage6.lookup;
+  -- cycle 7: vector as found, checks against the reference, assembly register
+  if p.xbar_lookup.valid then
+    lookup := p.xbar_lookup.lookup;
     request := lookup.request;
     assert request.ahead = 0 "request to a line took effect before an older one";
 
@@ -886,13 +1107,7 @@ begin
       if lookup.state = BROADCAST then
         found := 3;
       elsif lookup.state = PRECISE then
-        if p.stage6.from_register then
-          found := p.stage6.register_vector;
-        else
-          found := p.vectors[lookup.pointer];
-          sys.register_valid[lookup.pointer] := true;
-          sys.register_vector[lookup.pointer] := found;
-        endif;
+        found := p.xbar_lookup.stored;
       endif;
     endif;
     if lookup.victim then
@@ -921,90 +1136,475 @@ begin
       sys.reference[request.line] := next_vector(sys.reference[request.line], request.opcode, request.core);
     endif;
 
-    -- decide the update
+    -- new vector, and the update or the direct answer
     if lookup.track then
-      update.valid := true;
-      update.entry := lookup.entry;
-      update.decrement := false;
-      undefine update.old_entry;
-      undefine update.find;
-      undefine update.target;
-      new_vector := next_vector(found, request.opcode, request.core);
-      if lookup.hit & lookup.state = BROADCAST then
-        if request.opcode = READ_UNIQUE then
-          update.new_vector := new_vector;
-        else
-          update.valid := false;
-        endif;
+      if lookup.hit & lookup.state = PRECISE then
+        new_vector := next_vector(found, request.opcode, request.core);
+        change := new_vector != found;
       elsif lookup.hit then
-        if new_vector = found then
-          update.valid := false;
-        else
-          update.decrement := true;
-          update.old_entry := lookup.pointer;
-          update.new_vector := new_vector;
-        endif;
+        new_vector := only_core(request.core);
+        change := request.opcode = READ_UNIQUE;
       else
-        update.new_vector := only_core(request.core);
-        if lookup.victim & lookup.state = PRECISE then
-          update.decrement := true;
-          update.old_entry := lookup.pointer;
+        new_vector := only_core(request.core);
+        change := request.opcode != EVICT;
+      endif;
+      if change then
+        sys.update.valid := true;
+        sys.update.entry := lookup.entry;
+        sys.update.find := new_vector != 0;
+        if new_vector != 0 then
+          sys.update.vector := new_vector;
+        endif;
+        sys.update.decrement := lookup.state = PRECISE & (lookup.hit | lookup.victim);
+        sys.update.decrement_first := lookup.state = PRECISE & !lookup.hit & lookup.victim;
+        if sys.update.decrement then
+          sys.update.old_entry := lookup.pointer;
         endif;
       endif;
-
-      if update.valid then
-        assert sys.waiting_count < TRACKER_DEPTH "update queue overflow";
-        sys.waiting[sys.waiting_count] := update;
-        sys.waiting_count := sys.waiting_count + 1;
-      else
-        response.entry := lookup.entry;
-        response.write := false;
-        undefine response.state;
-        undefine response.pointer;
-        push_response(response);
+      if !change | new_vector = 0 then
+        sys.direct.valid := true;
+        sys.direct.answer.entry := lookup.entry;
+        sys.direct.answer.write := change;
+        sys.direct.answer.state := INVALID;
       endif;
     endif;
 
-    retire_ahead(request.line);
+    retire := true;
+    retired_line := request.line;
   endif;
 
-  -- cycle 5: crossbar, vector address or the way's last-vector register
-  if p.crossbar_count > 0 then
-    lookup := p.crossbar[0];
-    candidate := true;
-    sys.stage6.from_register := false;
-    if (lookup.hit | lookup.victim) & lookup.state = PRECISE then
-      e := lookup.pointer;
-      if p.register_valid[e] then
-        sys.stage6.from_register := true;
-        sys.stage6.register_vector := p.register_vector[e];
-      elsif engine_port_busy(e) then
-        candidate := false;
+  ---------------------------------------------------------------- update engine
+
+  -- count stage: words as read, corrected by the write and older write registers
+  bounce_replay := false;
+  increment := false;
+  allocate := false;
+  for x: table_way_t do
+    loop_write[x] := false;
+  end;
+  undefine loop_word;
+  undefine loop_free;
+  undefine match_way;
+  if p.engine_count.valid then
+    slot := p.engine_count.slot;
+    count_set := count_stage_set();
+    for x: table_way_t do
+      write_hit[x] := p.engine_write.valid[x] & p.engine_write.set = count_set;
+      older_hit[x] := p.engine_older.valid[x] & p.engine_older.set = count_set;
+      if p.engine_count.find | x = slot_decrement_way(slot) then
+        if WRITE_FORWARD & write_hit[x] then
+          current[x] := p.engine_write.word[x];
+          free_row[x] := p.engine_write.free[x];
+        elsif OLDER_FORWARD & older_hit[x] then
+          current[x] := p.engine_older.word[x];
+          free_row[x] := p.engine_older.free[x];
+        else
+          current[x] := p.engine_count.data[x];
+          free_row[x] := p.engine_count.stored_free[x];
+        endif;
       endif;
-    endif;
-    if candidate then
-      sys.stage6.valid := true;
-      sys.stage6.lookup := lookup;
-      if !sys.stage6.from_register then
-        undefine sys.stage6.register_vector;
-      endif;
-      for i: credit_index_t do
-        if i + 1 < sys.crossbar_count then
-          sys.crossbar[i] := sys.crossbar[i + 1];
+    end;
+
+    if p.engine_count.find then
+      -- match from the rotation, else allocate the first free way
+      for i: table_way_t do
+        y := (rotation(p.slots[slot].vector) + i) % TABLE_WAYS;
+        if !increment & !free_row[y] & !p.slots[slot].exclude[y]
+           & current[y].signature = signature(p.slots[slot].vector) then
+          increment := true;
+          match_way := y;
         endif;
       end;
-      sys.crossbar_count := sys.crossbar_count - 1;
-      undefine sys.crossbar[sys.crossbar_count];
-      sys.credits := sys.credits + 1;
+      if !increment then
+        for i: table_way_t do
+          y := (rotation(p.slots[slot].vector) + i) % TABLE_WAYS;
+          if !allocate & free_row[y] then
+            allocate := true;
+            match_way := y;
+          endif;
+        end;
+      endif;
+      if increment | allocate then
+        loop_write[match_way] := true;
+        loop_free[match_way] := false;
+        if increment then
+          assert current[match_way].count < MAX_COUNT "count overflow";
+          loop_word[match_way].count := current[match_way].count + 1;
+          loop_word[match_way].signature := current[match_way].signature;
+        else
+          loop_word[match_way].count := 1;
+          loop_word[match_way].signature := signature(p.slots[slot].vector);
+        endif;
+      endif;
+
+      -- take back the increment of a false match
+      if p.engine_count.undo then
+        y := p.slots[slot].undo_way;
+        assert current[y].count > 0 "count underflow";
+        loop_write[y] := true;
+        loop_word[y].count := current[y].count - 1;
+        loop_word[y].signature := current[y].signature;
+        loop_free[y] := current[y].count = 1;
+      endif;
     else
-      undefine sys.stage6.from_register;
+      y := slot_decrement_way(slot);
+      bounce_replay := p.engine_count.lost[y] & !write_hit[y] & !older_hit[y];
+      if !bounce_replay then
+        assert current[y].count > 0 "count underflow";
+        loop_write[y] := true;
+        loop_word[y].count := current[y].count - 1;
+        loop_word[y].signature := current[y].signature;
+        loop_free[y] := current[y].count = 1;
+      endif;
     endif;
   endif;
+
+  -- issue: a replay, else the oldest find, else the oldest decrement
+  find_found := false;
+  decrement_found := false;
+  undefine find_head;
+  undefine decrement_head;
+  for i: slot_index_t do
+    if i < p.fill then
+      if !find_found & p.slots[i].find_pending then
+        find_found := true;
+        find_head := i;
+      endif;
+      if !decrement_found & p.slots[i].decrement_pending then
+        decrement_found := true;
+        decrement_head := i;
+      endif;
+    endif;
+  end;
+
+  find_ready := false;
+  find_waits_loop := false;
+  if find_found then
+    s := slot_find_set(find_head);
+    sig := signature(p.slots[find_head].vector);
+    loop_ok := !p.engine_count.valid | count_stage_set() = s;
+    order_block := exists i: slot_index_t do
+        i < find_head & p.slots[i].decrement_pending & slot_decrement_set(i) = s end
+      | (p.slots[find_head].decrement_first & p.slots[find_head].decrement_pending
+         & slot_decrement_set(find_head) = s)
+      | (p.engine_read.valid & !p.engine_read.find & p.engine_read.risky & read_stage_set() = s)
+      | (p.engine_count.valid & !p.engine_count.find & p.engine_count.risky & count_stage_set() = s);
+    unresolved_block :=
+        (p.engine_read.valid & p.engine_read.find & read_stage_set() = s
+         & signature(p.slots[p.engine_read.slot].vector) != sig)
+      | (p.engine_count.valid & p.engine_count.find & count_stage_set() = s
+         & signature(p.slots[p.engine_count.slot].vector) != sig)
+      | unresolved(p.engine_vector, s, sig, false)
+      | unresolved(p.engine_access, s, sig, false)
+      | unresolved(p.engine_compare, s, sig, false);
+    find_ready := loop_ok & !order_block & !unresolved_block;
+    find_waits_loop := !loop_ok & !order_block & !unresolved_block;
+  endif;
+
+  decrement_ready := false;
+  if decrement_found then
+    s := slot_decrement_set(decrement_head);
+    y := slot_decrement_way(decrement_head);
+    loop_ok := !p.engine_count.valid
+             | (p.engine_count.find & rotation(p.slots[p.engine_count.slot].vector) != y)
+             | (!p.engine_count.find & (slot_decrement_way(p.engine_count.slot) != y | count_stage_set() = s));
+    order_block := exists i: slot_index_t do
+        i < decrement_head & p.slots[i].find_pending & slot_find_set(i) = s end
+      | (!p.slots[decrement_head].decrement_first & p.slots[decrement_head].find_pending
+         & slot_find_set(decrement_head) = s);
+    unresolved_block :=
+        (p.engine_read.valid & p.engine_read.find & read_stage_set() = s)
+      | (p.engine_count.valid & p.engine_count.find & count_stage_set() = s)
+      | unresolved(p.engine_vector, s, 0, true)
+      | unresolved(p.engine_access, s, 0, true)
+      | unresolved(p.engine_compare, s, 0, true);
+    decrement_ready := loop_ok & !order_block & !unresolved_block;
+  endif;
+
+  issue_replay := p.engine_count.valid & !p.engine_count.find & bounce_replay;
+  issue_find := !issue_replay & find_found & find_ready;
+  issue_decrement := !issue_replay & !issue_find & decrement_found & decrement_ready & !find_waits_loop;
+
+  undefine sys.engine_read;
+  sys.engine_read.valid := issue_replay | issue_find | issue_decrement;
+  if issue_replay then
+    sys.engine_read.find := false;
+    sys.engine_read.undo := false;
+    sys.engine_read.slot := p.engine_count.slot;
+  elsif issue_find then
+    sys.engine_read.find := true;
+    sys.engine_read.undo := p.slots[find_head].undo_pending;
+    sys.engine_read.slot := find_head;
+  elsif issue_decrement then
+    sys.engine_read.find := false;
+    sys.engine_read.undo := false;
+    sys.engine_read.slot := decrement_head;
+  endif;
+  if sys.engine_read.valid then
+    sys.engine_read.risky := !issue_find & p.engine_count.valid & p.engine_count.find;
+  endif;
+
+  -- read stage: count macro read, lost to a write of the same cycle
+  undefine sys.engine_count;
+  sys.engine_count.valid := false;
+  if p.engine_read.valid then
+    slot := p.engine_read.slot;
+    s := read_stage_set();
+    sys.engine_count.valid := true;
+    sys.engine_count.find := p.engine_read.find;
+    sys.engine_count.undo := p.engine_read.find & p.engine_read.undo;
+    sys.engine_count.slot := slot;
+    sys.engine_count.risky := p.engine_read.risky;
+    for x: table_way_t do
+      sys.engine_count.lost[x] := false;
+      if p.engine_read.find | x = slot_decrement_way(slot) then
+        if p.engine_write.valid[x] then
+          sys.engine_count.lost[x] := true;
+          sys.engine_count.data[x] := p.words[entry_of(p.engine_write.set, x)];
+        else
+          sys.engine_count.data[x] := p.words[entry_of(s, x)];
+        endif;
+        sys.engine_count.stored_free[x] := p.free[entry_of(s, x)];
+      endif;
+    end;
+  endif;
+
+  -- write register: count macro and free list written at this edge
+  for x: table_way_t do
+    if p.engine_write.valid[x] then
+      e := entry_of(p.engine_write.set, x);
+      sys.words[e] := p.engine_write.word[x];
+      sys.free[e] := p.engine_write.free[x];
+    endif;
+  end;
+  sys.engine_older := p.engine_write;
+  clear_write_stage(sys.engine_write);
+  if exists x: table_way_t do loop_write[x] end then
+    sys.engine_write.set := count_set;
+    for x: table_way_t do
+      sys.engine_write.valid[x] := loop_write[x];
+      if loop_write[x] then
+        sys.engine_write.word[x] := loop_word[x];
+        sys.engine_write.free[x] := loop_free[x];
+      endif;
+    end;
+  endif;
+
+  -- vector stage, then access stage
+  clear_vector_stage(sys.engine_vector);
+  if p.engine_count.valid & p.engine_count.find then
+    sys.engine_vector.valid := true;
+    sys.engine_vector.confirm := increment;
+    sys.engine_vector.allocate := allocate;
+    sys.engine_vector.slot := p.engine_count.slot;
+    if increment | allocate then
+      sys.engine_vector.way := match_way;
+    endif;
+  endif;
+  sys.engine_access := p.engine_vector;
+
+  -- access stage: allocation write or confirm read
+  clear_vector_stage(sys.engine_compare);
+  if p.engine_access.valid then
+    sys.engine_compare := p.engine_access;
+    slot := p.engine_access.slot;
+    if p.engine_access.confirm | p.engine_access.allocate then
+      e := entry_of(slot_find_set(slot), p.engine_access.way);
+      if p.engine_access.allocate then
+        sys.vectors[e] := p.slots[slot].vector;
+      else
+        sys.engine_compare.equal := p.vectors[e] = p.slots[slot].vector;
+      endif;
+    endif;
+  endif;
+
+  -- compare stage: answer, or find again without the false match
+  done := false;
+  retry := false;
+  if p.engine_compare.valid then
+    slot := p.engine_compare.slot;
+    retry := p.engine_compare.confirm & !p.engine_compare.equal;
+    done := !retry;
+    if done then
+      done_answer.entry := p.slots[slot].entry;
+      done_answer.write := true;
+      if p.engine_compare.confirm | p.engine_compare.allocate then
+        done_answer.state := PRECISE;
+        done_answer.pointer := entry_of(slot_find_set(slot), p.engine_compare.way);
+      else
+        done_answer.state := BROADCAST;
+        undefine done_answer.pointer;
+      endif;
+    endif;
+  endif;
+
+  -- slot flags
+  if issue_find then
+    sys.slots[find_head].find_pending := false;
+    sys.slots[find_head].find_busy := true;
+    sys.slots[find_head].undo_pending := false;
+  endif;
+  if issue_decrement then
+    sys.slots[decrement_head].decrement_pending := false;
+    sys.slots[decrement_head].decrement_busy := true;
+  endif;
+  if p.engine_count.valid & !p.engine_count.find & !bounce_replay then
+    sys.slots[p.engine_count.slot].decrement_busy := false;
+  endif;
+  if p.engine_compare.valid then
+    sys.slots[p.engine_compare.slot].find_busy := false;
+    if retry then
+      sys.slots[p.engine_compare.slot].find_pending := true;
+      sys.slots[p.engine_compare.slot].undo_pending := true;
+      sys.slots[p.engine_compare.slot].undo_way := p.engine_compare.way;
+      sys.slots[p.engine_compare.slot].exclude[p.engine_compare.way] := true;
+    endif;
+  endif;
+
+  -- retire the head slot, renumbering the stages that name slots
+  if p.fill > 0 then
+    if !p.slots[0].find_pending & !p.slots[0].find_busy
+       & !p.slots[0].decrement_pending & !p.slots[0].decrement_busy then
+      for i: slot_index_t do
+        if i + 1 < p.fill then
+          sys.slots[i] := sys.slots[i + 1];
+        endif;
+      end;
+      sys.fill := sys.fill - 1;
+      undefine sys.slots[sys.fill];
+      if sys.engine_read.valid then
+        sys.engine_read.slot := sys.engine_read.slot - 1;
+      endif;
+      if sys.engine_count.valid then
+        sys.engine_count.slot := sys.engine_count.slot - 1;
+      endif;
+      if sys.engine_vector.valid then
+        sys.engine_vector.slot := sys.engine_vector.slot - 1;
+      endif;
+      if sys.engine_access.valid then
+        sys.engine_access.slot := sys.engine_access.slot - 1;
+      endif;
+      if sys.engine_compare.valid then
+        sys.engine_compare.slot := sys.engine_compare.slot - 1;
+      endif;
+    endif;
+  endif;
+
+  -- new slot from the assembly register
+  if p.update.valid then
+    assert sys.fill < SLOT_COUNT "update slot overflow";
+    undefine new_slot;
+    new_slot.entry := p.update.entry;
+    new_slot.decrement_first := p.update.decrement_first;
+    new_slot.find_pending := p.update.find;
+    new_slot.find_busy := false;
+    new_slot.decrement_pending := p.update.decrement;
+    new_slot.decrement_busy := false;
+    new_slot.undo_pending := false;
+    for x: table_way_t do
+      new_slot.exclude[x] := false;
+    end;
+    if p.update.find then
+      new_slot.vector := p.update.vector;
+    endif;
+    if p.update.decrement then
+      new_slot.old_entry := p.update.old_entry;
+    endif;
+    sys.slots[sys.fill] := new_slot;
+    sys.fill := sys.fill + 1;
+  endif;
+
+  ---------------------------------------------------------------- answers
+
+  -- engine first, a direct answer that loses waits in the queue
+  undefine sys.port_answer;
+  sys.port_answer.valid := done | p.answer_count > 0 | p.direct.valid;
+  if done then
+    sys.port_answer.answer := done_answer;
+  elsif p.answer_count > 0 then
+    sys.port_answer.answer := p.answers[0];
+  elsif p.direct.valid then
+    sys.port_answer.answer := p.direct.answer;
+  endif;
+  if p.answer_count > 0 & !done then
+    for i: answer_index_t do
+      if i + 1 < sys.answer_count then
+        sys.answers[i] := sys.answers[i + 1];
+      endif;
+    end;
+    sys.answer_count := sys.answer_count - 1;
+    undefine sys.answers[sys.answer_count];
+  endif;
+  if p.direct.valid & (done | p.answer_count > 0) then
+    push_answer(p.direct.answer);
+  endif;
+
+  ---------------------------------------------------------------- vector ports
+
+  for x: table_way_t do
+    here := engine_here(x);
+    port_write := here & p.engine_access.allocate;
+    if here then
+      s := slot_find_set(p.engine_access.slot);
+    elsif lookup_read[x] then
+      s := set_of(p.xbar_access.lookup.pointer);
+    else
+      undefine s;
+    endif;
+
+    -- way register: a read returns a cycle later, a write replaces it at once
+    sys.ports[x].read_pending := (here & !port_write) | lookup_read[x];
+    undefine sys.ports[x].read_set;
+    undefine sys.ports[x].read_vector;
+    if sys.ports[x].read_pending then
+      sys.ports[x].read_set := s;
+      sys.ports[x].read_vector := p.vectors[entry_of(s, x)];
+    endif;
+    if port_write & LAST_VECTOR_WRITE then
+      sys.ports[x].last_valid := true;
+      sys.ports[x].last_set := s;
+      sys.ports[x].last_vector := p.slots[p.engine_access.slot].vector;
+    elsif p.ports[x].read_pending then
+      sys.ports[x].last_valid := true;
+      sys.ports[x].last_set := p.ports[x].read_set;
+      sys.ports[x].last_vector := p.ports[x].read_vector;
+    endif;
+
+    -- crossbar copy, from the registered accesses only
+    if here then
+      read_now := !port_write;
+    elsif p.xbar_access.valid & p.xbar_access.need then
+      read_now := way_of(p.xbar_access.lookup.pointer) = x
+                & !(p.ports[x].mirror_valid & p.ports[x].mirror_set = set_of(p.xbar_access.lookup.pointer));
+    else
+      read_now := false;
+    endif;
+    sys.ports[x].mirror_pending := read_now;
+    undefine sys.ports[x].mirror_pending_set;
+    if read_now then
+      if here then
+        sys.ports[x].mirror_pending_set := s;
+      else
+        sys.ports[x].mirror_pending_set := set_of(p.xbar_access.lookup.pointer);
+      endif;
+    endif;
+    if port_write & LAST_VECTOR_WRITE then
+      sys.ports[x].mirror_valid := true;
+      sys.ports[x].mirror_set := s;
+    elsif p.ports[x].mirror_pending then
+      sys.ports[x].mirror_valid := true;
+      sys.ports[x].mirror_set := p.ports[x].mirror_pending_set;
+    endif;
+  end;
 
   -- drop the row copy once its set has nothing in flight
   if !sys.write_pending & (forall j: tracker_t do !sys.tracker[j].valid end) then
     sys.buffer_valid := false;
     undefine sys.buffer;
+  endif;
+
+  if retire then
+    retire_ahead(retired_line);
   endif;
 
   undefine p;
@@ -1017,7 +1617,8 @@ begin
        | (exists i: hold_index_t do i < sys.hold_count & sys.hold[i].request.core = core & sys.hold[i].request.line = line end)
        | (exists i: credit_index_t do i < sys.crossbar_count & sys.crossbar[i].request.core = core & sys.crossbar[i].request.line = line end)
        | (sys.stage4.valid & sys.stage4.request.core = core & sys.stage4.request.line = line)
-       | (sys.stage6.valid & sys.stage6.lookup.request.core = core & sys.stage6.lookup.request.line = line);
+       | (sys.xbar_access.valid & sys.xbar_access.lookup.request.core = core & sys.xbar_access.lookup.request.line = line)
+       | (sys.xbar_lookup.valid & sys.xbar_lookup.lookup.request.core = core & sys.xbar_lookup.lookup.request.line = line);
 end;
 
 function request_allowed(opcode: opcode_t; core: core_t; line: line_t): boolean;
@@ -1086,26 +1687,49 @@ begin
     sys.tracker[j].victim_valid := false;
   end;
   sys.credits := CREDIT_COUNT;
+  sys.credit_q := false;
+  sys.response_q.valid := false;
   sys.way_mask := 3;
   for w: way_t do
     sys.macro.tags[w].state := INVALID;
   end;
   sys.buffer_valid := false;
   sys.write_pending := false;
+
   sys.crossbar_count := 0;
-  sys.stage6.valid := false;
-  sys.response_count := 0;
+  sys.credit_return := false;
+  sys.xbar_access.valid := false;
+  sys.xbar_lookup.valid := false;
+  sys.update.valid := false;
+  sys.direct.valid := false;
+
   for e: entry_t do
     sys.vectors[e] := 0;
-    sys.counts[e] := 0;
+    sys.words[e].count := 0;
+    sys.words[e].signature := 0;
     sys.free[e] := true;
-    sys.register_valid[e] := false;
   end;
-  sys.waiting_count := 0;
-  sys.u2.valid := false;
-  sys.u3.valid := false;
-  sys.u4.valid := false;
-  sys.u5.valid := false;
+  for w: table_way_t do
+    sys.ports[w].read_pending := false;
+    sys.ports[w].last_valid := false;
+    sys.ports[w].mirror_pending := false;
+    sys.ports[w].mirror_valid := false;
+  end;
+
+  sys.fill := 0;
+  sys.engine_read.valid := false;
+  sys.engine_count.valid := false;
+  for w: table_way_t do
+    sys.engine_write.valid[w] := false;
+    sys.engine_older.valid[w] := false;
+  end;
+  sys.engine_vector.valid := false;
+  sys.engine_access.valid := false;
+  sys.engine_compare.valid := false;
+
+  sys.answer_count := 0;
+  sys.port_answer.valid := false;
+
   for l: line_t do
     sys.reference[l] := 0;
   end;
@@ -1139,14 +1763,23 @@ ruleset code: mask_code_t do
   end;
 end;
 
--- Data: the free list is exactly the zero counts
+-- Data: the free list is exactly the zero counts, in every cycle
 invariant "free iff zero"
-  forall e: entry_t do sys.free[e] = (sys.counts[e] = 0) end;
+  forall e: entry_t do sys.free[e] = (sys.words[e].count = 0) end;
+
+-- The crossbar's copy follows the way's last-vector register
+invariant "crossbar copy equals the last-vector register"
+  forall w: table_way_t do
+    sys.ports[w].mirror_pending = sys.ports[w].read_pending
+    & sys.ports[w].mirror_valid = sys.ports[w].last_valid
+    & (sys.ports[w].last_valid -> sys.ports[w].mirror_set = sys.ports[w].last_set)
+    & (sys.ports[w].read_pending -> sys.ports[w].mirror_pending_set = sys.ports[w].read_set)
+  end;
 
 -- Data and ownership at rest: counts match the pointers, vectors cover the sharers
 invariant "consistent at rest"
   idle() ->
     ((forall e: entry_t do
-       sys.counts[e] = (sum_pointers(e))
+       sys.words[e].count = sum_pointers(e)
      end)
      & (forall l: line_t do line_covered(l) end));
