@@ -147,8 +147,12 @@ floorplan-final: $(SLICE_DIR)/final.odb $(CLUSTER_DIR)/final.odb
 	  CHECK_STAGE=final openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # Test checks on the final netlists
+# Every check runs even where one fails, so that the record lists them all, and the target then fails.
 test-final: $(SLICE_DIR)/final.odb $(CLUSTER_DIR)/final.odb
-	$(MAKE) test SCAN_STAGE=final
+	@status=0; \
+	$(MAKE) -k test SCAN_STAGE=final || status=1; \
+	$(MAKE) test-record SCAN_STAGE=final || status=1; \
+	exit $$status
 
 # Sign-off of each level
 signoff-slice: $(SLICE_DIR)/final.gds $(SLICE_VIEWS)

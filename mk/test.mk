@@ -2,7 +2,7 @@
 
 FLOW_BUILD ?= build
 RTL_ROOT ?= .
-TEST_BUILD := $(FLOW_BUILD)/test
+TEST_BUILD ?= $(FLOW_BUILD)/test
 TEST_THREADS ?= 2
 TEST_CASES := tests/cases
 
@@ -18,11 +18,12 @@ CLUSTER_SCAN_NETLIST := $(TEST_BUILD)/sf_cluster/$(SCAN_STAGE).v
 SLICE_SYNTH := $(FLOW_BUILD)/sf_slice/synth.v
 CLUSTER_SYNTH := $(FLOW_BUILD)/sf_cluster/synth.v
 
-# Memory BIST pause for netlist runs
-# RTL runs use the default 16,384 cycles, netlist fault runs a shorter pause to save time.
-BIST_NETLIST_PAUSE ?= 2048
+# Keep each check's output for the run record
+# The log is written as the check runs, and the check's own exit status is kept.
+TEST_LOG = set -o pipefail; mkdir -p $(TEST_BUILD); $(1) 2>&1 | tee $(TEST_BUILD)/$(2).log
+TEST_RECORD ?= runs/test_final.rst
 
-.PHONY: test test-rtl test-netlist test-bad-inputs
+.PHONY: test test-rtl test-netlist test-bad-inputs test-record
 .PHONY: chain-check shift-sim reset-x reset-x-netlist bist-sim bist-sim-netlist slvt-check
 
 # Write a netlist from a database
@@ -41,10 +42,10 @@ chain-check: $(SLICE_SCAN_DB) $(CLUSTER_SCAN_DB)
 
 # Shift through every chain
 shift-sim: $(SLICE_SCAN_NETLIST) $(CLUSTER_SCAN_NETLIST)
-	scripts/shift_sim --chains $(FLOW_BUILD)/sf_slice/sf_slice.chains --netlist $(SLICE_SCAN_NETLIST) \
-	  --build $(TEST_BUILD)/shift_slice
-	scripts/shift_sim --chains $(FLOW_BUILD)/sf_cluster/sf_cluster.chains --netlist $(CLUSTER_SCAN_NETLIST) \
-	  --netlist $(SLICE_SCAN_NETLIST) --build $(TEST_BUILD)/shift_cluster
+	$(call TEST_LOG,scripts/shift_sim --chains $(FLOW_BUILD)/sf_slice/sf_slice.chains \
+	  --netlist $(SLICE_SCAN_NETLIST) --build $(TEST_BUILD)/shift_slice,shift_slice)
+	$(call TEST_LOG,scripts/shift_sim --chains $(FLOW_BUILD)/sf_cluster/sf_cluster.chains \
+	  --netlist $(CLUSTER_SCAN_NETLIST) --netlist $(SLICE_SCAN_NETLIST) --build $(TEST_BUILD)/shift_cluster,shift_cluster)
 
 # Control outputs known after reset
 reset-x:
@@ -58,15 +59,18 @@ RESET_NETLISTS := $(CLUSTER_SYNTH) $(SLICE_SYNTH)
 endif
 
 reset-x-netlist: $(RESET_NETLISTS)
-	scripts/reset_x_sim $(addprefix --netlist ,$(RESET_NETLISTS)) --build $(TEST_BUILD)/reset_x_netlist
+	$(call TEST_LOG,scripts/reset_x_sim $(addprefix --netlist ,$(RESET_NETLISTS)) \
+	  --build $(TEST_BUILD)/reset_x_netlist,reset_x_netlist)
 
-# Memory BIST with faulty memories
+# Memory BIST with good and faulty memories
+# Every run plays the hand-off's BIST sequence, with its pause, as scripts/bist_sequence writes it.
 bist-sim:
-	scripts/bist_sim --rtl-root $(RTL_ROOT) --build $(TEST_BUILD)/bist_rtl --threads $(TEST_THREADS)
+	$(call TEST_LOG,scripts/bist_sim --rtl-root $(RTL_ROOT) --build $(TEST_BUILD)/bist_rtl \
+	  --threads $(TEST_THREADS),bist_rtl)
 
 bist-sim-netlist: $(SLICE_SCAN_NETLIST) $(CLUSTER_SCAN_NETLIST)
-	scripts/bist_sim --netlist $(CLUSTER_SCAN_NETLIST) --netlist $(SLICE_SCAN_NETLIST) \
-	  --build $(TEST_BUILD)/bist_netlist --threads $(TEST_THREADS) --pause $(BIST_NETLIST_PAUSE)
+	$(call TEST_LOG,scripts/bist_sim --netlist $(CLUSTER_SCAN_NETLIST) --netlist $(SLICE_SCAN_NETLIST) \
+	  --build $(TEST_BUILD)/bist_netlist --threads $(TEST_THREADS),bist_netlist)
 
 # SLVT share of each level
 slvt-check: $(SLICE_SCAN_DB) $(CLUSTER_SCAN_DB)
@@ -76,7 +80,7 @@ slvt-check: $(SLICE_SCAN_DB) $(CLUSTER_SCAN_DB)
 # Every check must fail on its bad input
 # Each command below is expected to fail, and the target fails if one of them passes.
 test-bad-inputs:
-	@set -e; mkdir -p $(TEST_BUILD)/bad; \
+	@set -e; mkdir -p $(TEST_BUILD)/bad; exec > >(tee $(TEST_BUILD)/bad_inputs.log) 2>&1; \
 	expect_fail() { reason=$$1; shift; echo "test: expecting $$1 to fail with '$$reason'"; \
 	  if "$$@" > $(TEST_BUILD)/bad/last.log 2>&1; then cat $(TEST_BUILD)/bad/last.log; \
 	    echo "test: FAIL $$1 passed a bad input"; exit 1; fi; \
@@ -95,13 +99,26 @@ test-bad-inputs:
 	  --build $(TEST_BUILD)/bad/shift_good > /dev/null; \
 	expect_fail 'chain 1: described length 4 inverts 0, measured length 3 inverts 1' scripts/shift_sim --chains $(TEST_CASES)/shift/tiny_wrong_length.chains \
 	  --netlist $(TEST_CASES)/chains/tiny.v --build $(TEST_BUILD)/bad/shift; \
+	expect_fail 'chain 1: described length 3 inverts 1, measured length -1' scripts/shift_sim --chains $(TEST_CASES)/chains/tiny.chains \
+	  --netlist $(TEST_CASES)/shift/tiny_broken.v --build $(TEST_BUILD)/bad/shift_broken; \
+	expect_fail 'lockup lockup_0 after 1 flops does not carry' scripts/shift_sim --chains $(TEST_CASES)/chains/tiny.chains \
+	  --netlist $(TEST_CASES)/shift/tiny_lockup_bypassed.v --build $(TEST_BUILD)/bad/shift_lockup; \
 	expect_fail 'SLVT 40.0%' scripts/check_slvt $(TEST_CASES)/slvt/too_much_slvt.v --top too_much_slvt; \
 	rm -rf $(TEST_BUILD)/bad/rtl; mkdir -p $(TEST_BUILD)/bad/rtl; cp -rL $(RTL_ROOT)/rtl $(TEST_BUILD)/bad/rtl/; \
 	patch -s --batch -p1 -d $(TEST_BUILD)/bad/rtl < $(TEST_CASES)/reset_x/tdo_enable_ungated.patch; \
 	expect_fail 'tap_tdo_en is x' scripts/reset_x_sim --rtl-root $(TEST_BUILD)/bad/rtl --build $(TEST_BUILD)/bad/reset_x; \
-	expect_fail 'unexpected .*FAIL' scripts/bist_sim --rtl-root $(RTL_ROOT) --cases $(TEST_CASES)/bist/wrong_expectation.txt \
-	  --build $(TEST_BUILD)/bad/bist --threads 1; \
+	expect_fail 'macro 19 logs fail 0 address 0 element 0, expected address 200 element 1' scripts/bist_sim --rtl-root $(RTL_ROOT) \
+	  --cases $(TEST_CASES)/bist/missed_fault.txt --build $(TEST_BUILD)/bad/bist_missed --threads 1; \
+	expect_fail 'the summary is not a valid, finished and accepted run' scripts/bist_sim --rtl-root $(RTL_ROOT) \
+	  --cases $(TEST_CASES)/bist/good_only.txt --sequence $(TEST_CASES)/bist/short_wait.svf \
+	  --build $(TEST_BUILD)/bad/bist_short --threads 1; \
 	echo "test: every check failed on its bad input"
+
+# Record of the test checks
+# Written from the logs above, whatever their verdicts, into runs/ and next to the logs.
+test-record:
+	scripts/test_record --build $(TEST_BUILD) --stage $(SCAN_STAGE) --output $(TEST_RECORD) \
+	  --copy $(TEST_BUILD)/record.rst
 
 test-rtl: reset-x bist-sim
 test-netlist: chain-check shift-sim slvt-check reset-x-netlist bist-sim-netlist

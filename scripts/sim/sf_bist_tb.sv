@@ -1,4 +1,4 @@
-// Memory BIST run through the TAP
+// Memory BIST sequence player
 
 `timescale 1ps / 1ps
 
@@ -6,13 +6,8 @@ module sf_bist_tb;
 
   localparam int CLK_HALF = 556;
   localparam int TCK_HALF = 10000;
-  localparam int CYCLE_LIMIT = 50000;
-
-  // Instructions
-  localparam logic [3:0] MBIST_CTRL = 4'h3;
-  localparam logic [3:0] MBIST_STATUS = 4'h4;
-  localparam int CTRL_WIDTH = 33;
-  localparam int STATUS_WIDTH = 60;
+  localparam int RESET_CYCLES = 16;
+  localparam int SWEEP_LIMIT = 2000;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -36,26 +31,7 @@ module sf_bist_tb;
 
   int          cycle = 0;
   int          errors = 0;
-
-  // Expected outcome
-  int          pause = 16384;
-  int          expect_macro = -1;
-  int          expect_addr = 0;
-  int          expect_elem = 0;
-
-  // Status fields
-  logic [63:0] status;
-  logic        status_valid;
-  logic        busy;
-  logic        done;
-  logic        refused;
-  logic        first_valid;
-  logic [4:0]  first_macro;
-  logic [4:0]  log_select;
-  logic        select_fail;
-  logic [7:0]  select_addr;
-  logic [3:0]  select_elem;
-  logic [31:0] fail_flags;
+  logic        ready_seen = 1'bx;
 
   sf_cluster dut (
     .clk        (clk),
@@ -89,123 +65,118 @@ module sf_bist_tb;
     cycle <= cycle + 1;
   end
 
-  task automatic check(input bit ok, input string message);
-    if (!ok) begin
-      errors++;
-      $display("bist: error: %s", message);
+  // Report every change of req_ready
+  // A run holds req_ready low from its start to the end of the sweep, so these lines time the run.
+  always @(posedge clk) begin
+    if (req_ready !== ready_seen) begin
+      $display("bist: req_ready %b at cycle %0d", req_ready, cycle);
+      ready_seen = req_ready;
     end
-  endtask
+  end
 
-  // Send a command
-  task automatic command(input logic start, input logic [4:0] select);
-    logic [63:0] unused;
-    tap_ir(MBIST_CTRL);
-    tap_dr(CTRL_WIDTH, 64'({select, 27'(pause), start}), unused);
-  endtask
-
-  // Read a valid status snapshot
-  task automatic read_status();
-    tap_ir(MBIST_STATUS);
-    for (int attempt = 0; attempt < 8; attempt++) begin
-      tap_dr(STATUS_WIDTH, '0, status);
-      if (status[0] === 1'b1) begin
-        break;
-      end
+  // Shift an instruction of any length up to 64 bits
+  task automatic shift_ir(input int length, input logic [63:0] data_in);
+    logic tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < length; index++) begin
+      tap_step(index == length - 1, data_in[index], tdo);
     end
-    status_valid = status[0] === 1'b1;
-    busy = status[1];
-    done = status[2];
-    refused = status[3];
-    first_valid = status[4];
-    first_macro = status[9:5];
-    log_select = status[14:10];
-    select_fail = status[15];
-    select_addr = status[23:16];
-    select_elem = status[27:24];
-    fail_flags = status[59:28];
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
   endtask
 
   initial begin
-    int start_cycle;
-    int run_cycles;
-    int wait_cycles;
+    string       sequence_path;
+    int          sequence_file;
+    string       line;
+    string       operation;
+    string       unit;
+    int          length;
+    int          count;
+    int          sdr_index;
+    int          mismatches;
+    logic [63:0] tdi;
+    logic [63:0] tdo_expected;
+    logic [63:0] mask;
+    logic [63:0] captured;
+    logic        tdo;
 
-    void'($value$plusargs("pause=%d", pause));
-    void'($value$plusargs("expect_macro=%d", expect_macro));
-    void'($value$plusargs("expect_addr=%d", expect_addr));
-    void'($value$plusargs("expect_elem=%d", expect_elem));
+    if (!$value$plusargs("sequence=%s", sequence_path)) begin
+      $display("bist: FAIL no +sequence given");
+      $finish;
+    end
+    sequence_file = $fopen(sequence_path, "r");
+    if (sequence_file == 0) begin
+      $display("bist: FAIL cannot read %s", sequence_path);
+      $finish;
+    end
 
-    // Reset and sweep
-    repeat (16) @(posedge clk);
-    @(negedge tck);
-    trst_n = 1'b1;
+    // Reset the core with the TAP held in reset
+    repeat (RESET_CYCLES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    wait_cycles = 0;
-    while (req_ready !== 1'b1 && wait_cycles < 2000) begin
+    for (int wait_cycles = 0; wait_cycles < SWEEP_LIMIT && req_ready !== 1'b1; wait_cycles++) begin
       @(posedge clk);
-      wait_cycles++;
     end
-    check(req_ready === 1'b1, "req_ready never rose after reset");
-    $display("bist: reset done at cycle %0d", cycle);
-    tap_reset();
+    if (req_ready !== 1'b1) begin
+      $display("bist: FAIL req_ready did not rise within %0d cycles of reset", SWEEP_LIMIT);
+      $finish;
+    end
+    $display("bist: reset done at cycle %0d, playing %s", cycle, sequence_path);
 
-    // Start the run
-    command(1'b1, 5'd0);
-    start_cycle = cycle;
-    $display("bist: MBIST_CTRL start with a %0d-cycle pause at cycle %0d", pause, start_cycle);
-
-    // Poll until done
-    do begin
-      read_status();
-      run_cycles = cycle - start_cycle;
-      if (status_valid && busy) begin
-        $display("bist: running, %0d cycles, fail flags %h", run_cycles, fail_flags);
+    // Play the sequence
+    sdr_index = 0;
+    mismatches = 0;
+    while (!$feof(sequence_file)) begin
+      line = "";
+      if ($fgets(line, sequence_file) <= 0 || $sscanf(line, "%s", operation) != 1) begin
+        continue;
       end
-    end while (!(status_valid && done && !busy) && run_cycles < 2 * CYCLE_LIMIT);
-    $display("bist: done after at most %0d cycles (polled), refused %b, fail flags %h, first macro %0d (%b)",
-             run_cycles, refused, fail_flags, first_macro, first_valid);
-    check(status_valid && done && !busy, "the run did not finish");
-    check(!refused, "the start was refused");
-    check(run_cycles < CYCLE_LIMIT, $sformatf("the run took %0d cycles, limit %0d", run_cycles, CYCLE_LIMIT));
-
-    // Compare the flags
-    if (expect_macro < 0) begin
-      check(fail_flags == '0 && !first_valid, "a good memory was flagged");
-    end else begin
-      check(fail_flags == 32'(1) << expect_macro, $sformatf("fail flags %h, expected only macro %0d",
-                                                            fail_flags, expect_macro));
-      check(first_valid && first_macro == expect_macro, $sformatf("first failing macro %0d, expected %0d",
-                                                                  first_macro, expect_macro));
-    end
-
-    // Read the log of the expected macro
-    // The TAP can hold a snapshot taken before the command, so reads repeat until the select shows.
-    command(1'b0, 5'(expect_macro < 0 ? 0 : expect_macro));
-    for (int attempt = 0; attempt < 4; attempt++) begin
-      read_status();
-      if (log_select == 5'(expect_macro < 0 ? 0 : expect_macro)) begin
-        break;
+      if (operation == "trst") begin
+        void'($sscanf(line, "%s %d", operation, count));
+        @(negedge tck);
+        trst_n = count[0];
+      end else if (operation == "reset") begin
+        repeat (6) tap_step(1'b1, 1'b0, tdo);
+      end else if (operation == "idle") begin
+        tap_step(1'b0, 1'b0, tdo);
+      end else if (operation == "sir") begin
+        void'($sscanf(line, "%s %d %h", operation, length, tdi));
+        shift_ir(length, tdi);
+      end else if (operation == "sdr") begin
+        void'($sscanf(line, "%s %d %h %h %h", operation, length, tdi, tdo_expected, mask));
+        tap_dr(length, tdi, captured);
+        if (((captured ^ tdo_expected) & mask) != '0) begin
+          mismatches++;
+        end
+        $display("bist: sdr %0d length %0d tdi %h captured %h expected %h mask %h update cycle %0d %s", sdr_index,
+                 length, tdi, captured, tdo_expected, mask, cycle,
+                 ((captured ^ tdo_expected) & mask) != '0 ? "mismatch" : "match");
+        sdr_index++;
+      end else if (operation == "runtest") begin
+        void'($sscanf(line, "%s %d %s", operation, count, unit));
+        if (unit == "sck") begin
+          repeat (count) @(posedge clk);
+        end else begin
+          repeat (count) tap_step(1'b0, 1'b0, tdo);
+        end
+      end else begin
+        errors++;
+        $display("bist: error: unknown operation '%s'", operation);
       end
     end
-    $display("bist: log of macro %0d: fail %b, address %0d, element %0d", log_select, select_fail,
-             select_addr, select_elem);
-    if (expect_macro < 0) begin
-      check(select_fail === 1'b0, "the log of macro 0 shows a fail");
-    end else begin
-      check(log_select == expect_macro, $sformatf("log select %0d, expected %0d", log_select, expect_macro));
-      check(select_fail === 1'b1, "the log shows no fail");
-      check(select_addr == expect_addr, $sformatf("logged address %0d, expected %0d", select_addr, expect_addr));
-      check(select_elem == expect_elem, $sformatf("logged element %0d, expected %0d", select_elem, expect_elem));
-    end
+    $fclose(sequence_file);
 
-    // Sweep after the run
-    check(req_ready === 1'b1, "req_ready is not high after the run");
-
-    if (errors == 0) begin
-      $display("bist: PASS %0d cycles", run_cycles);
+    if (errors != 0) begin
+      $display("bist: FAIL %0d errors in the sequence file", errors);
+    end else if (mismatches == 0) begin
+      $display("bist: PASS %0d scans matched their expected TDO, end at cycle %0d", sdr_index, cycle);
     end else begin
-      $display("bist: FAIL %0d errors", errors);
+      $display("bist: FAIL %0d of %0d scans differ from their expected TDO, end at cycle %0d", mismatches,
+               sdr_index, cycle);
     end
     $finish;
   end

@@ -32,7 +32,15 @@ module fakeram_256x128 (
   // +fault_aggressor_bit and +fault_hold. Kinds: 1 stuck-at-0, 2 stuck-at-1,
   // 3 up transition, 4 down transition, 5 inversion coupling, 6 idempotent
   // coupling to 1, 7 address decoder (fault_addr reaches the aggressor word),
-  // 8 data retention (a stored 1 decays after fault_hold cycles).
+  // 8 data retention (a stored 1 decays after fault_hold cycles), 9 data
+  // retention of a stored 0, 10 idempotent coupling to 0 on a rising
+  // aggressor, 11 to 0 on a falling one, 12 to 1 on a falling one, 13
+  // inversion on a rising aggressor only, 14 on a falling one only, 15 to 18
+  // state coupling (the victim holds 0, 1, 0, 1 while the aggressor holds 0,
+  // 0, 1, 1), 19 address decoder with two words (fault_addr reaches its own
+  // and the aggressor word, writes both and reads their AND).
+  // +fault_list=<file> gives several instances a fault each, one line per
+  // instance: path end, kind, word, bit, aggressor word, aggressor bit, hold.
   reg fault_on;
   integer fault_kind;
   reg [ADDR_WIDTH-1:0] fault_addr;
@@ -45,6 +53,12 @@ module fakeram_256x128 (
   string fault_macro;
   string instance_path;
   string path_text;
+  string fault_list;
+  string list_line;
+  string list_macro;
+  integer list_file;
+  reg aggressor_old;
+  reg aggressor_new;
 
   initial begin
     fault_on = 1'b0;
@@ -95,7 +109,34 @@ module fakeram_256x128 (
         $display("%m: fault kind %0d at word %0d bit %0d", fault_kind, fault_addr, fault_bit);
       end
     end
+
+    // Take this instance's fault from the list
+    if (!fault_on && $value$plusargs("fault_list=%s", fault_list)) begin
+      list_file = $fopen(fault_list, "r");
+      if (list_file == 0) $display("%m: error: cannot read the fault list %s", fault_list);
+      while (list_file != 0 && !$feof(list_file) && !fault_on) begin
+        list_line = "";
+        if ($fgets(list_line, list_file) > 0 &&
+            $sscanf(list_line, "%s %d %d %d %d %d %d", list_macro, fault_kind, fault_addr, fault_bit,
+                    fault_aggressor_addr, fault_aggressor_bit, fault_hold) == 7 &&
+            list_macro.len() <= instance_path.len() &&
+            instance_path.substr(instance_path.len() - list_macro.len(), instance_path.len() - 1) == list_macro) begin
+          fault_on = 1'b1;
+          $display("%m: fault kind %0d at word %0d bit %0d, aggressor word %0d bit %0d, hold %0d", fault_kind,
+                   fault_addr, fault_bit, fault_aggressor_addr, fault_aggressor_bit, fault_hold);
+        end
+      end
+      if (list_file != 0) $fclose(list_file);
+    end
   end
+
+  // Hold a state-coupled victim
+  task automatic couple_state();
+    if (fault_on && fault_kind >= 15 && fault_kind <= 18 &&
+        mem[fault_aggressor_addr][fault_aggressor_bit] === (fault_kind >= 17)) begin
+      mem[fault_addr][fault_bit] = (fault_kind == 16 || fault_kind == 18);
+    end
+  endtask
 
   // Access
   // Plain write and registered read. A read during a write returns the old
@@ -111,6 +152,10 @@ module fakeram_256x128 (
     if (fault_on && fault_kind == 8 && cycle - written_cycle > fault_hold) begin
       mem[fault_addr][fault_bit] = 1'b0;
     end
+    if (fault_on && fault_kind == 9 && cycle - written_cycle > fault_hold) begin
+      mem[fault_addr][fault_bit] = 1'b1;
+    end
+    couple_state();
 
     if (ce_in === 1'bx || (ce_in === 1'b1 && ((^we_in === 1'bx) || (^addr_in === 1'bx)))) begin
       for (index = 0; index < WORD_DEPTH; index = index + 1) begin
@@ -124,6 +169,7 @@ module fakeram_256x128 (
       end
 
       word = mem[cell_addr];
+      if (fault_on && fault_kind == 19 && addr_in == fault_addr) word = word & mem[fault_aggressor_addr];
       if (fault_on && fault_kind == 1 && cell_addr == fault_addr) word[fault_bit] = 1'b0;
       if (fault_on && fault_kind == 2 && cell_addr == fault_addr) word[fault_bit] = 1'b1;
       rd_out <= word;
@@ -134,9 +180,10 @@ module fakeram_256x128 (
         if (fault_on && cell_addr == fault_addr) begin
           if (fault_kind == 3 && old_word[fault_bit] == 1'b0) word[fault_bit] = 1'b0;
           if (fault_kind == 4 && old_word[fault_bit] == 1'b1) word[fault_bit] = 1'b1;
-          if (fault_kind == 8) written_cycle = cycle;
+          if (fault_kind == 8 || fault_kind == 9) written_cycle = cycle;
         end
         mem[cell_addr] = word;
+        if (fault_on && fault_kind == 19 && addr_in == fault_addr) mem[fault_aggressor_addr] = word;
 
         // Couple the victim to the aggressor's transition
         if (fault_on && cell_addr == fault_aggressor_addr && (fault_kind == 5 || fault_kind == 6) &&
@@ -144,6 +191,22 @@ module fakeram_256x128 (
           if (fault_kind == 5) mem[fault_addr][fault_bit] = ~mem[fault_addr][fault_bit];
           if (fault_kind == 6 && word[fault_aggressor_bit] == 1'b1) mem[fault_addr][fault_bit] = 1'b1;
         end
+
+        // Couple the victim to one direction of the aggressor
+        aggressor_old = old_word[fault_aggressor_bit];
+        aggressor_new = word[fault_aggressor_bit];
+        if (fault_on && cell_addr == fault_aggressor_addr && fault_kind >= 10 && fault_kind <= 14) begin
+          if (aggressor_old === 1'b0 && aggressor_new === 1'b1) begin
+            if (fault_kind == 10) mem[fault_addr][fault_bit] = 1'b0;
+            if (fault_kind == 13) mem[fault_addr][fault_bit] = ~mem[fault_addr][fault_bit];
+          end
+          if (aggressor_old === 1'b1 && aggressor_new === 1'b0) begin
+            if (fault_kind == 11) mem[fault_addr][fault_bit] = 1'b0;
+            if (fault_kind == 12) mem[fault_addr][fault_bit] = 1'b1;
+            if (fault_kind == 14) mem[fault_addr][fault_bit] = ~mem[fault_addr][fault_bit];
+          end
+        end
+        couple_state();
       end
     end
   end
