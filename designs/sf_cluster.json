@@ -81,6 +81,7 @@
       "+test=core_reset",
       "+test=tap",
       "+test=crossing",
+      "+test=count_forward",
       "+test=mbist",
       "+test=mbist_fault +fault_macro=u_slice3.u_tag_array.u_tag3.u_sram.g_256x128.u_macro +fault_kind=8 +fault_addr=100 +fault_bit=126 +fault_hold=1000 +fault_number=21"
     ]

@@ -31,47 +31,22 @@
     "sync": true
   },
   "bench": {
-    "top": "sf_tb",
+    "top": "sf_slice_tb",
     "files": [
-      "rtl/common/sf_pkg.sv",
-      "rtl/top/sf_table_pkg.sv",
-      "rtl/common/sf_sync2.sv",
-      "rtl/common/sf_reset_sync.sv",
-      "rtl/top/sf_hash.sv",
-      "rtl/top/sf_req_port.sv",
-      "rtl/top/sf_out_queue.sv",
-      "rtl/top/sf_xbar_queue.sv",
-      "rtl/top/sf_xbar.sv",
-      "rtl/top/sf_update_free.sv",
-      "rtl/top/sf_update.sv",
-      "rtl/top/sf_table_way.sv",
-      "rtl/top/sf_table_init.sv",
-      "rtl/top/sf_table_answer.sv",
-      "rtl/top/sf_table_assemble.sv",
-      "rtl/top/sf_table.sv",
-      "rtl/top/sf_tap.sv",
-      "rtl/top/sf_tap_bridge.sv",
-      "rtl/top/sf_bist_ctrl.sv",
-      "rtl/top/sf_cluster.sv",
-      "model/sf_model_pkg.sv",
-      "tb/sf_tb.sv"
+      "tb/sf_slice_tb.sv"
     ],
     "inc": [
       "tb"
     ],
-    "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=set_conflict",
-      "+test=patterns",
-      "+test=one_slice",
-      "+test=table",
-      "+test=config",
-      "+test=core_reset",
-      "+test=tap",
-      "+test=crossing",
+      "+test=traffic",
+      "+test=tracker",
+      "+test=drain",
+      "+test=replace",
+      "+test=reset",
       "+test=mbist",
-      "+test=mbist_fault +fault_macro=u_slice3.u_tag_array.u_tag3.u_sram.g_256x128.u_macro +fault_kind=8 +fault_addr=100 +fault_bit=126 +fault_hold=1000 +fault_number=21"
+      "+test=mbist_fault +fault_macro=u_pointer_array.u_ptr1.u_sram.g_256x128.u_macro +fault_kind=8 +fault_addr=100 +fault_bit=77 +fault_hold=1000"
     ]
   },
   "spec": "doc/specification.rst",

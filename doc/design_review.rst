@@ -5,8 +5,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to break
 it. The plan in the specification is the fixed version. Cases R1 to R15 are the
 findings of that review. Cases L1 to L4 were found later by reading the plan
-again, and cases M1 and M2 by the protocol models. A case is serious when it loses or corrupts filter state, breaks an
-ordering rule, hangs the cluster or misses a target, and minor otherwise.
+again, and cases M1 and M2 by the protocol models. Cases V1 to V10 were found in
+verification, by bench runs on copies of the RTL with one fault planted, by the
+sign-off checks and by a proof. A case is serious when it loses or corrupts
+filter state, breaks an ordering rule, hangs the cluster or misses a target, and
+minor otherwise.
 
 Every serious case names the bench run or the check that covers it. Bench runs
 are named by what they do. The model variants are run by ``make model``, which
@@ -206,3 +209,129 @@ requires each of them to fail.
      - Pipeline model variant without forwarding. Bench runs patterns (two
        slices moving to and away from one pattern in the same cycles) and
        workload, with every count change checked against the model.
+   * - V1
+     - A count change one or two places behind another on the same table set
+       reads the count word before that write reaches the macro. Without the
+       write register's forwarding an increment is lost, the entry is freed
+       while lines still point at it, and a later allocation overwrites the
+       pattern. Without the older-write register's forwarding the same happens
+       two changes apart. Every bench run passed with the first level removed,
+       and every run but config with the second removed.
+     - serious
+     - None in the RTL, which has both levels. The bench lacked a run that sees
+       a count that is wrong inside the table, and now has one.
+     - Bench run count_forward: increments, decrements and moves between two
+       patterns of one table set 1, 2 and 3 cycles apart, from one slice and
+       from two, then every pattern evicted line by line with the set audited
+       at count 1 and at count 0. It fails with
+       tests/cases/bench/forward_write_register.patch (distance 1) and with
+       forward_older_register.patch (distance 2).
+   * - V2
+     - Few distinct patterns with one hash rotation ({48}, {49} and {48, 49}
+       all start at way 0) put every update's confirm read or allocation write,
+       and every lookup that the last-vector register does not serve, on the
+       vector port of way 0. The crossbar grants no lookup that needs the port
+       while the engine holds it, so in the worst 250-cycle window with at most
+       one update in four the cluster accepts 0.880 requests a cycle, against
+       0.98.
+     - serious
+     - Open, and listed in signoff/pending. The RTL is frozen. The engine queue
+       (1.7 of 8 slots on average, never full) and the output credits are not
+       the limit, so a fix must serve repeated lookups of a few patterns in one
+       way without a macro read. It needs its own review.
+     - Bench run patterns, part "few distinct patterns at one request a
+       cycle", which prints the worst such window as
+       few_patterns_window_req_per_cycle. The sign-off goal on that figure
+       (at least 0.98) fails.
+   * - V3
+     - A snapshot request that the TAP holds high across a core reset is
+       answered at once after the reset if the clk side's status handshake
+       leaves reset armed. The first Capture-DR then shows a snapshot that no
+       request after the reset asked for. No bench run noticed a handshake
+       that left reset armed.
+     - minor
+     - None needed. The RTL arms the handshake only after it has seen the
+       request low.
+     - Bench run core_reset, part "MBIST_STATUS read request held across
+       rst_n", which fails with tests/cases/bench/status_armed_inverted.patch.
+   * - V4
+     - The output queues' storage beyond the bypass is never written. A word is
+       stored only when it arrives while an older word waits, but at most one
+       word arrives a cycle and the pin takes one a cycle. The queues stay
+       empty and their credit stays high after reset, so about 260 flops and
+       their clock gates serve no function.
+     - minor
+     - None in the frozen RTL. The next RTL change removes the storage and the
+       credit logic, which leaves each pin register with its bypass mux.
+     - formal/prove_out_queue.sh, an sby proof on both queue widths that
+       nothing is stored after reset for any inputs and scan_en. It fails with
+       tests/cases/bench/out_queue_always_stored.patch. Coverage at sf_cluster
+       leaves the queue's push, pop and storage lines unreached.
+   * - V5
+     - At a release only the main bench of a level counts. The slice was judged
+       by the top's bench, as sf_tb.dut.u_slice0, which reaches the slice only
+       through the top's traffic. That bench alone caught 66.7% of the slice's
+       mutants against the release bar of 85% (80% in control logic, bar 70%),
+       so sf_slice could not pass a release.
+     - serious
+     - The slice bench is the main bench of sf_slice, with a workload run and
+       MBIST runs of its own. The top's bench still tests all four slices where
+       they stand.
+     - Mutants and coverage at sf_slice with the slice bench alone: 28 of 30
+       and 20 of 20 caught, 100% of lines and 99.1% of branches.
+   * - V6
+     - With the slice bench as main bench, the locked power workload
+       test=mbist named no run of that bench, so the power check would fail.
+     - serious
+     - The slice bench has its own mbist run, which drives the march on all six
+       macros through the slice's BIST ports as the controller does, then
+       checks the logs and the sweep.
+     - Bench run mbist. The power check at sf_slice on that run gives 29.75 mW
+       at SS with every pin annotated, and the ir check 0.140% on VDD and 0.142%
+       on VSS, against 0.4%.
+   * - V7
+     - A lost bist_clear in the slice (mutant 8) kept the fail flag and log of
+       an earlier run, and a lost BIST select on one tag macro (mutant 26) left
+       that macro out of the march. Only the top's MBIST runs saw either, and
+       they do not count for the slice at a release.
+     - serious
+     - The slice bench runs the march on good macros and requires every flag
+       and log to stay clear. Its fault run places a retention fault in pointer
+       macro 1, requires exactly that flag with address 100 and element 8, and
+       then requires a second run with short pauses to clear both.
+     - Bench runs mbist (catches mutant 26) and mbist_fault (catches mutant 8).
+   * - V8
+     - Mutants 5 (the response register of tracker entry 8 clocked on the
+       falling edge) and 20 (bit 4 of the row-write index ignored by entry 2)
+       survive every bench.
+     - minor
+     - None. Entry 8 loads its response half a cycle early from a port register
+       that holds for the whole cycle, and the value is read only after the
+       entry's pending bit is set at the next rising edge, so only a second
+       response to a pending entry would show it, and the table never sends
+       one. The row-write index is an entry number below 17, so it never holds
+       18, the only value that the mutant makes equal to entry 2.
+     - Both stay survivors within the bar. Edited copies of the tracker with
+       either change also passed 7 slice bench runs with 8 seeds each.
+   * - V9
+     - The recorded figures of sf_slice come from the top's bench
+       (bench_req_per_cycle 0.995, bench_lookup_latency_cycles 8) and its power
+       from the top's MBIST run (27.07 mW). The slice bench reports
+       slice_req_per_cycle 0.666, slice_update_share 0.246 and
+       slice_lookup_cycles 3 instead, and 29.75 mW, so the record check differs
+       until the level is recorded again.
+     - minor
+     - sf_slice is recorded again once a whole run passes with the slice bench
+       as main bench.
+     - Record check at sf_slice.
+   * - V10
+     - The slice bench required scan_out to stay low. That holds in RTL and in
+       the synthesized netlist, but the final netlist drives scan_out from the
+       last flop of each stitched chain. With the slice bench as main bench,
+       gate simulation runs it on that netlist, and every run failed in the
+       first cycle after reset.
+     - serious
+     - The check is removed from the slice bench, which cannot tell RTL from a
+       stitched netlist. The shift simulation covers the chains.
+     - Gate simulation at sf_slice with the slice bench as main bench, on the
+       synthesized and final netlists from three random starts and all ones.

@@ -571,6 +571,12 @@ Capture-DR shows the state from about three tck cycles after the previous one.
 The valid bit is 0 when no snapshot has arrived, for example when Update-IR goes
 straight to Select-DR-Scan, or while the clk domain is in reset.
 
+The clk side copies a snapshot only for a request that rises after a low one
+seen since its own reset, as it does for commands. A read request held in
+Run-Test/Idle across rst_n is therefore not answered. The first Capture-DR after
+the reset shows valid 0, and because Capture-DR drops and raises the request, the
+next one shows a snapshot taken after the reset.
+
 BIST
 ~~~~
 

@@ -313,8 +313,13 @@ flight, and an increment from zero takes the entry off the free list in the
 same stage. A matched entry is incremented at once, so no allocation can take
 an entry that another update has matched. A count never underflows, and the
 bench checks every count change through its reference model. The bench cannot
-read the count macros themselves, so a count that is wrong inside the table but
-never changes an answer is not seen by it.
+read the count macros, so it audits them instead. It evicts the lines of a
+pattern one at a time and fills the table set's free ways with new patterns at
+count 1 and at count 0. A count that fell to zero too early lets a new pattern
+take a way that lines still use, and one that stayed above zero leaves one way
+too few. The bench run ``count_forward`` audits a table set in this way after
+changing its counts 1, 2 and 3 cycles apart, and it fails with either
+forwarding level removed, so both levels are needed.
 
 The signature stored in the count word has 17 bits: the 16-bit signature of the
 hash and, in a spare bit of the word, the parity of vector bits 63 to 32. The
@@ -347,11 +352,17 @@ Output queues and req_ready
    in the same cycle, and both pins take one word a cycle, so results leave in
    the order the table produced them. req_ready is registered and is high only
    when the output queues have room for a response and a snoop beyond every
-   request already accepted and not yet queued. A request sampled at edge 1 is
-   queued after cycle 7 and leaves at edge 8, and its room is seen by the
-   req_ready register at edge 9. Room for one request in flight per cycle of
-   that loop keeps the port at full rate, so the queues never stop the port in
-   normal operation.
+   request already accepted and not yet queued. Each output queue passes a word
+   to its pin register in the cycle it arrives, and a word would be stored only
+   if it arrived while an older one waited. At one word a cycle in and out that
+   never happens, so the storage beyond the bypass is never written after reset
+   and its credit never lowers req_ready. The proof
+   ``formal/prove_out_queue.sh`` shows this on both queue widths for any inputs
+   and scan_en, and it fails on a copy of the queue that stores every word. A
+   probe bound into the queues outside the bench counted no stored word in any
+   of the 12 bench runs. The storage and the credit logic stay in the frozen
+   RTL, and the next RTL change removes them, which leaves each pin register
+   with its bypass mux.
 
 Table credits
    A slice sends a lookup in cycle 3 only with a table credit, and the crossbar
@@ -368,6 +379,23 @@ Slice input queue
 Update engine
    The engine takes an update every second cycle, which is twice the rate of
    one update in four requests.
+
+Few patterns in one way
+   The rate of one request a cycle needs the patterns that lookups read to
+   spread over the four table ways. Every update takes the vector port of its
+   pattern's way for one cycle, for a confirm read or an allocation write, and
+   the crossbar grants no lookup that needs that port in that cycle. When the
+   patterns in use lie in one way, that way's port carries every lookup that
+   the last-vector register does not serve. The bench run ``patterns`` uses
+   {48}, {49} and {48, 49}, which all start at way 0. Over its 1,500-cycle
+   window at an update share of 0.250 it accepts 0.8887 requests a cycle, and
+   0.880 in the worst 250-cycle part with at most one update in four. A probe
+   build outside the bench found way 0's vector port busy in 1,010 of the 1,500
+   cycles (261 engine accesses and 749 lookup reads), 449 lookups served by the
+   last-vector register, and 162 cycles in which every waiting lookup needed
+   way 0. The engine queue held 1.7 of its 8 slots on average and never stopped
+   the crossbar, and the output credits never fell. This case misses the rate
+   target and is listed in signoff/pending.
 
 Tracker
    An entry is held from cycle 3 until the row write, about 13 cycles for an
@@ -389,7 +417,10 @@ Stream to one slice
    stops the port through req_stop.
 
 The bench measures the cluster rate with its workload run (``req_per_cycle``, at
-least 0.98) and checks the one-slice rate with a separate run.
+least 0.98) and checks the one-slice rate with a separate run. The rate of 0.98
+must also hold for every 250-cycle window with at most one update in four,
+whatever the patterns. The ``patterns`` run prints its worst such window as
+``few_patterns_window_req_per_cycle``, which sign-off holds to 0.98.
 
 Clocks, resets and modes
 ------------------------
@@ -911,9 +942,9 @@ What the models leave out
 * The count loop's forwarding is modeled as exact: a find sees every count
   change made before it and every allocation in flight. The two registers
   that forward each value in the RTL are not in the model. The bench sees a
-  forwarding fault only where it changes an answer, and a build with either
-  forwarding level removed still passed every bench run: this is a known gap of
-  the bench.
+  count that is wrong inside the table through the audit of its
+  ``count_forward`` run (see Update engine and count loop), which fails with
+  either forwarding level removed.
 * The pipeline model was written for the first pipeline, with the vector read
   in cycles 5 and 6 and one count-forwarding level. The RTL now registers the
   crossbar grant (latency 8) and the count write (two forwarding levels). The

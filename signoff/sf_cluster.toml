@@ -43,6 +43,13 @@ modes = ["func", "capture", "mbist", "tap"]
 input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
+# Throughput with few distinct patterns
+# The specification's rate of one request a cycle must hold for every window with at most one update in four,
+# whatever the patterns. The patterns run prints its worst such 250-cycle window.
+[[goal]]
+figure = "bench_few_patterns_window_req_per_cycle"
+min = 0.98
+
 # Modes
 [[mode]]
 name = "func"

@@ -47,7 +47,8 @@ sdc = ["constraints/sf_slice.mbist.sdc"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
-# Table macros of the top, whose bench tests the slice where it stands
+# Table macros of the top
+# The shared SRAM wrapper names them in branches that the slice's widths leave out.
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
@@ -55,15 +56,6 @@ model = ["tb/models/fakeram_256x64.v"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
-
-# Slice bench
-# It drives the slice's ports as the top and the table do, holding table answers and credits where a test
-# needs them, so it reaches tracker entries, reservations and row-write timing that the top's bench cannot.
-[[extra_bench]]
-top = "sf_slice_tb"
-files = ["tb/sf_slice_tb.sv"]
-inc = ["tb"]
-plusargs = ["+test=traffic", "+test=tracker", "+test=drain", "+test=replace", "+test=reset"]
 
 # Scan
 [[inserted]]

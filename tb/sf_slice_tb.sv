@@ -34,6 +34,14 @@ module sf_slice_tb;
   localparam int WAIT_LIMIT = 3000;
   localparam int ERROR_LIMIT = 20;
   localparam longint WATCHDOG_CYCLES = 100000;
+  localparam int WORKLOAD_REQUESTS = 6000;
+
+  // Request port to lookup result: dispatch register, cycle 3 and cycle 4, seen in the next cycle
+  localparam int LOOKUP_CYCLES = 3;
+
+  // March
+  localparam int LAST_ELEMENT = 8;
+  localparam int BIST_DRAIN = 8;
 
   // A way that an evict invalidated stays reserved until its row write, which follows the answer by a few
   // cycles, so a miss may still displace a victim in that time although the bench counts a free way.
@@ -45,6 +53,7 @@ module sf_slice_tb;
     bit [13:0] txid;
     bit [37:0] line;
     longint sent_cycle;
+    int answer;
   } request_t;
 
   typedef struct {
@@ -60,6 +69,18 @@ module sf_slice_tb;
     longint due_cycle;
     int answer;
   } lookup_t;
+
+  // One cycle of the BIST controller's commands
+  typedef struct {
+    bit ce;
+    bit we;
+    bit [7:0] addr;
+    bit wdata;
+    bit check;
+    bit expect_value;
+    bit [3:0] elem;
+    bit clear;
+  } bist_op_t;
 
   // Clock and ports
   real period_ns;
@@ -205,6 +226,8 @@ module sf_slice_tb;
   int reset_left;
   int bist_request;
   int bist_left;
+  bist_op_t bist_ops[$];
+  bit [5:0] bist_fail_allowed;
   longint quiet_from;
   longint sweep_from;
   bit awaiting_init;
@@ -219,6 +242,7 @@ module sf_slice_tb;
   longint answers_total;
   longint writes_total;
   longint idle_cycle;
+  longint latency_min;
 
   // Report a failure
   function automatic void fail(string text);
@@ -240,13 +264,14 @@ module sf_slice_tb;
   endfunction
 
   // Queue one request and return its transaction id
-  function automatic int push_request(bit [2:0] op, bit [5:0] core, bit [37:0] line);
+  function automatic int push_request(bit [2:0] op, bit [5:0] core, bit [37:0] line, int answer = ANSWER_RANDOM);
     request_t request;
     request.op = op;
     request.core = core;
     request.txid = next_txid;
     request.line = line;
     request.sent_cycle = 0;
+    request.answer = answer;
     next_txid++;
     lookup_log.delete(int'(request.txid));
     send_queue.push_back(request);
@@ -309,6 +334,7 @@ module sf_slice_tb;
         check_lookup();
       end
       drive_reset();
+      drive_bist();
       drive_request();
       drive_answer();
       drive_credit();
@@ -340,11 +366,8 @@ module sf_slice_tb;
     if (tbl_req_valid !== 1'b0 && tbl_req_valid !== 1'b1) begin
       fail("tbl_req_valid is unknown");
     end
-    if (bist_fail !== 6'b0) begin
-      fail($sformatf("bist_fail is %06b outside BIST", bist_fail));
-    end
-    if (scan_out !== 4'b0) begin
-      fail("scan_out is not tied low");
+    if ((bist_fail & ~bist_fail_allowed) !== 6'b0) begin
+      fail($sformatf("bist_fail is %06b, only %06b may be set", bist_fail, bist_fail_allowed));
     end
 
     // Reset and sweep
@@ -461,6 +484,9 @@ module sf_slice_tb;
     if (tbl_req_hit) begin
       hits_total++;
     end
+    if (latency_min < 0 || cycle - request.sent_cycle < latency_min) begin
+      latency_min = cycle - request.sent_cycle;
+    end
 
     // Tracker entry
     allocating = !tbl_req_hit && (request.op == OP_READ_SHARED || request.op == OP_READ_UNIQUE);
@@ -533,7 +559,7 @@ module sf_slice_tb;
     lookup.pointer = tbl_req_ptr;
     lookup.seen_cycle = cycle;
     lookup.due_cycle = cycle + 1 + longint'($urandom_range(answer_delay_max - 1));
-    lookup.answer = ANSWER_RANDOM;
+    lookup.answer = request.answer;
     lookup_log[txid] = lookup;
     if (!tbl_req_track) begin
       return;
@@ -645,6 +671,41 @@ module sf_slice_tb;
     end
     else begin
       bist_mode = 1'b0;
+    end
+  endfunction
+
+  // Drive the BIST commands of this cycle
+  // The ports outside BIST mode carry random values, since the collars must give the macros to the
+  // functional logic whatever the controller's lines hold.
+  function automatic void drive_bist();
+    bist_op_t op;
+    bist_ce = 1'($urandom);
+    bist_we = 1'($urandom);
+    bist_addr = 8'($urandom);
+    bist_wdata = 1'($urandom);
+    bist_check = 1'($urandom);
+    bist_expect = 1'($urandom);
+    bist_elem = 4'($urandom);
+    bist_clear = 1'b0;
+    if (bist_mode !== 1'b1) begin
+      return;
+    end
+    bist_ce = 1'b0;
+    bist_we = 1'b0;
+    bist_check = 1'b0;
+    if (bist_ops.size() == 0) begin
+      return;
+    end
+    op = bist_ops.pop_front();
+    bist_ce = op.ce;
+    bist_we = op.we;
+    bist_check = op.check;
+    bist_clear = op.clear;
+    if (op.ce || op.clear) begin
+      bist_addr = op.addr;
+      bist_wdata = op.wdata;
+      bist_expect = op.expect_value;
+      bist_elem = op.elem;
     end
   endfunction
 

@@ -532,6 +532,302 @@
     end
   endtask
 
+  // Sustained stream with one update in four
+  // Every set holds sixteen lines before the measurement, so each request hits. Updates are read-unique
+  // requests whose answer writes the row, and the rest are queries and read-shared requests answered
+  // without a write. The accepted rate must reach 0.95 of 1 / (1 + 2w) for the measured update share w.
+  task automatic test_workload();
+    bit [37:0] lines[$];
+    bit [37:0] line;
+    longint start;
+    longint length;
+    longint sent_before;
+    longint writes_before;
+    real rate;
+    real share;
+    real bound;
+    int pick;
+    lookup_t lookup;
+    answer_delay_max = 6;
+    credit_delay_max = 1;
+
+    // Fill 32 sets
+    $display("[%0d] workload: filling 32 sets of 16 ways", cycle);
+    for (int set_position = 0; set_position < 32; set_position++) begin
+      for (int way = 0; way < WAYS; way++) begin
+        lines.push_back(fresh_line(8'(5 + 7 * set_position)));
+        void'(push_request(OP_READ_SHARED, 6'(way), lines[lines.size() - 1], ANSWER_WRITE));
+      end
+      while (send_queue.size() > 8) begin
+        @(negedge clk);
+      end
+    end
+    wait_idle("workload fill");
+
+    // Measure the stream
+    $display("[%0d] workload: stream of %0d requests", cycle, WORKLOAD_REQUESTS);
+    sent_before = sent_total;
+    writes_before = writes_total;
+    start = -1;
+    for (int index = 0; index < WORKLOAD_REQUESTS; index++) begin
+      line = lines[$urandom_range(lines.size() - 1)];
+      pick = int'($urandom_range(99));
+      if (pick < 25) begin
+        void'(push_request(OP_READ_UNIQUE, 6'($urandom), line, ANSWER_WRITE));
+      end
+      else if (pick < 60) begin
+        void'(push_request(OP_READ_SHARED, 6'($urandom), line, ANSWER_KEEP));
+      end
+      else begin
+        void'(push_request(OP_QUERY, 6'($urandom), line));
+      end
+      while (send_queue.size() > 4) begin
+        @(negedge clk);
+        if (start < 0 && sent_total > sent_before) begin
+          start = cycle - 1;
+        end
+      end
+    end
+    while (send_queue.size() > 0) begin
+      @(negedge clk);
+    end
+    length = cycle - start;
+    wait_idle("workload");
+
+    // Judge the rate
+    rate = real'(sent_total - sent_before) / real'(length);
+    share = real'(writes_total - writes_before) / real'(sent_total - sent_before);
+    bound = 0.95 / (1.0 + 2.0 * share);
+    $display("[%0d] workload: %0d requests in %0d cycles, %0.3f a cycle, update share %0.3f, bound %0.3f", cycle,
+             sent_total - sent_before, length, rate, share, bound);
+    $display("FIGURE slice_req_per_cycle %0.3f", rate);
+    $display("FIGURE slice_update_share %0.3f", share);
+    $display("FIGURE slice_lookup_cycles %0d", latency_min);
+    if (rate < bound) begin
+      fail($sformatf("a stream with update share %0.3f was accepted at %0.3f a cycle, below %0.3f", share, rate,
+                     bound));
+    end
+    if (latency_min != LOOKUP_CYCLES) begin
+      fail($sformatf("fastest lookup result %0d cycles after its request, expected %0d", latency_min,
+                     LOOKUP_CYCLES));
+    end
+
+    // Read one line of each set back
+    foreach (lines[index]) begin
+      if (index % WAYS == 0) begin
+        serial(OP_QUERY, 6'd0, lines[index], lookup);
+      end
+    end
+  endtask
+
+  // Queue the commands of one march element
+  function automatic void push_element(int element, bit down, bit read_first, bit read_value, bit write_value);
+    bist_op_t op;
+    for (int step = 0; step < 256; step++) begin
+      op = '{default: 0};
+      op.addr = down ? 8'(255 - step) : 8'(step);
+      op.elem = 4'(element);
+      op.expect_value = read_value;
+      op.wdata = write_value;
+      op.ce = 1'b1;
+      if (read_first) begin
+        op.check = 1'b1;
+        bist_ops.push_back(op);
+        op.check = 1'b0;
+      end
+      if (element != LAST_ELEMENT) begin
+        op.we = 1'b1;
+        bist_ops.push_back(op);
+      end
+    end
+  endfunction
+
+  function automatic void push_idle(int count);
+    bist_op_t op;
+    op = '{default: 0};
+    repeat (count) bist_ops.push_back(op);
+  endfunction
+
+  // Run the march on all six macros, then wait for the sweep
+  // up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) pause up(r0,w1) pause up(r1), as the controller
+  // drives it, with the clear in the first cycle and eight cycles of drain after the last read.
+  task automatic run_march(int pause);
+    bist_op_t op;
+    int length;
+    wait_idle("before BIST");
+    bist_ops.delete();
+    op = '{default: 0};
+    op.clear = 1'b1;
+    bist_ops.push_back(op);
+    push_element(0, 0, 0, 0, 0);
+    push_element(1, 0, 1, 0, 1);
+    push_element(2, 0, 1, 1, 0);
+    push_element(3, 1, 1, 0, 1);
+    push_element(4, 1, 1, 1, 0);
+    push_idle(pause);
+    push_element(6, 0, 1, 0, 1);
+    push_idle(pause);
+    push_element(LAST_ELEMENT, 0, 1, 1, 0);
+    push_idle(BIST_DRAIN);
+    length = bist_ops.size();
+    $display("[%0d] march with pauses of %0d cycles, %0d cycles in BIST mode", cycle, pause, length);
+    bist_request = length;
+    while (bist_request > 0 || bist_left > 0) begin
+      @(negedge clk);
+    end
+    if (bist_ops.size() != 0) begin
+      fail($sformatf("%0d march commands were not driven", bist_ops.size()));
+      bist_ops.delete();
+    end
+    wait_init("after the march");
+  endtask
+
+  // Read the log of every select value
+  task automatic check_bist_logs(int macro, bit [7:0] addr, bit [3:0] elem);
+    bit [5:0] expect_fail;
+    expect_fail = (macro >= 0) ? 6'(1 << macro) : 6'd0;
+    if (bist_fail !== expect_fail) begin
+      fail($sformatf("bist_fail is %06b after the march, expected %06b", bist_fail, expect_fail));
+    end
+    for (int select = 0; select < 8; select++) begin
+      bist_sel = 3'(select);
+      wait_cycles(3);
+      if (select == macro && (bist_log_addr !== addr || bist_log_elem !== elem)) begin
+        fail($sformatf("macro %0d logged address %0d element %0d, expected %0d and %0d", select, bist_log_addr,
+                       bist_log_elem, addr, elem));
+      end
+      else if (select != macro && (bist_log_addr !== 8'd0 || bist_log_elem !== 4'd0)) begin
+        fail($sformatf("select %0d shows address %0d element %0d, expected none", select, bist_log_addr,
+                       bist_log_elem));
+      end
+    end
+    $display("[%0d] BIST flags %06b, logs of all eight selects read", cycle, bist_fail);
+    bist_sel = 3'd0;
+  endtask
+
+  // Memory BIST on good macros
+  // Lines written before the run are gone after its sweep, and the slice then works as after reset.
+  task automatic test_mbist();
+    lookup_t lookup;
+    int pause;
+    if (!$value$plusargs("pause=%d", pause)) begin
+      pause = 512;
+    end
+    build_lines(8, 12, 17);
+    answer_delay_max = 8;
+    credit_delay_max = 2;
+    run_traffic(400);
+    run_march(pause);
+    check_bist_logs(-1, 8'd0, 4'd0);
+    foreach (working_lines[index]) begin
+      if (index % 12 == 0) begin
+        serial(OP_QUERY, 6'd0, working_lines[index], lookup);
+        if (lookup.hit) begin
+          fail($sformatf("line %010h is still present after the BIST sweep", working_lines[index]));
+        end
+      end
+    end
+    run_traffic(400);
+  endtask
+
+  // Macro number from the end of its instance path
+  function automatic int fault_macro_number(string path);
+    string text;
+    for (int index = 0; index + 6 <= path.len(); index++) begin
+      text = path.substr(index, index + 5);
+      if (text.substr(0, 4) == "u_tag" && text[5] >= "0" && text[5] <= "3") begin
+        return int'(text[5] - "0");
+      end
+      if (text.substr(0, 4) == "u_ptr" && text[5] >= "0" && text[5] <= "1") begin
+        return 4 + int'(text[5] - "0");
+      end
+    end
+    return -1;
+  endfunction
+
+  // First failing element of a single-cell fault
+  // The sweep after reset leaves the cell at 0. A stored 1 decays when more than the hold passes before
+  // it is read: 512 cycles from each write of element 1 and 3 to its read, and 511 - address + pause from
+  // element 6 to element 8.
+  function automatic int first_failing_element(int kind, int addr, int hold, int pause);
+    case (kind)
+      1: return 2;
+      2: return 1;
+      3: return 2;
+      4: return 3;
+      8: begin
+        if (hold + 8 < 512) begin
+          return 2;
+        end
+        if (hold > 512 + 8 && hold + 8 < 511 - addr + pause) begin
+          return LAST_ELEMENT;
+        end
+        if (hold > 511 - addr + pause + 8 && hold > 512 + 8) begin
+          return -1;
+        end
+        fail($sformatf("hold of %0d cycles is too near a read interval to judge", hold));
+        return -1;
+      end
+      default: begin
+        fail($sformatf("fault kind %0d has no expected element here", kind));
+        return -1;
+      end
+    endcase
+  endfunction
+
+  // Memory BIST on a faulty macro
+  // The fault comes from the macro model's plusargs. A first run must flag exactly that macro with the
+  // fault's address and element. A retention fault is then run again with a short pause, which it passes,
+  // so that run's clear must remove the first run's flag and log.
+  task automatic test_mbist_fault();
+    string path;
+    int macro;
+    int kind;
+    int addr;
+    int hold;
+    int pause;
+    int element;
+    if (!$value$plusargs("fault_macro=%s", path)) begin
+      fail("mbist_fault needs +fault_macro");
+      return;
+    end
+    if (!$value$plusargs("fault_kind=%d", kind)) begin
+      kind = 1;
+    end
+    if (!$value$plusargs("fault_addr=%d", addr)) begin
+      addr = 0;
+    end
+    if (!$value$plusargs("fault_hold=%d", hold)) begin
+      hold = 1000;
+    end
+    if (!$value$plusargs("pause=%d", pause)) begin
+      pause = 2048;
+    end
+    macro = fault_macro_number(path);
+    element = first_failing_element(kind, addr, hold, pause);
+    $display("[%0d] fault kind %0d in macro %0d at address %0d, expected in element %0d", cycle, kind, macro, addr,
+             element);
+    if (macro < 0 || element < 0) begin
+      fail($sformatf("no failure expected from fault %s", path));
+      return;
+    end
+    bist_fail_allowed = 6'(1 << macro);
+    run_march(pause);
+    check_bist_logs(macro, 8'(addr), 4'(element));
+    if (kind == 8 && first_failing_element(kind, addr, hold, 64) < 0) begin
+      run_march(64);
+      bist_fail_allowed = 6'd0;
+      check_bist_logs(-1, 8'd0, 4'd0);
+    end
+    else begin
+      start_reset(4);
+      wait_init("reset after the fault run");
+      bist_fail_allowed = 6'd0;
+    end
+    build_lines(4, 18, 2);
+    run_traffic(300);
+  endtask
+
   // Test selection
   initial begin
     rst = 1'b1;
@@ -587,6 +883,9 @@
     answers_total = 0;
     writes_total = 0;
     idle_cycle = 0;
+    latency_min = -1;
+    bist_fail_allowed = 6'd0;
+    bist_ops.delete();
     forget();
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "traffic";
@@ -613,6 +912,9 @@
       "drain": test_drain();
       "replace": test_replace();
       "reset": test_reset();
+      "workload": test_workload();
+      "mbist": test_mbist();
+      "mbist_fault": test_mbist_fault();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -15,6 +15,7 @@ module sf_tb;
   localparam int SWEEP_LIMIT = 400;
   localparam int ERROR_LIMIT = 20;
   localparam real THROUGHPUT_TARGET = 0.98;
+  localparam int PATTERN_PART_CYCLES = 250;
   localparam int LATENCY_LIMIT = 9;
 
   // Stream to one slice
@@ -50,6 +51,7 @@ module sf_tb;
     bit [39:0] address;
     bit serial;
     bit probe;
+    int gap;
     longint order;
     longint accept_cycle;
   } request_t;
@@ -175,6 +177,12 @@ module sf_tb;
   longint window_accepted;
   longint window_updates;
   longint window_answered;
+  int part_cycles;
+  longint part_offered[int];
+  longint part_accepted[int];
+  longint part_updates[int];
+  longint part_answered[int];
+  longint part_ready_low[int];
   int latency_min;
   int latency_max;
   int probe_latency_max;
@@ -196,6 +204,8 @@ module sf_tb;
   bit [39:0] victim_log[$];
   int behind_eviction[int];
   longint removals[bit [9:0]][$];
+  int fresh_tag;
+  int audits_done;
 
   // Report a failure
   function automatic void fail(string text);
@@ -230,6 +240,14 @@ module sf_tb;
     send(make_request(opcode, core, address));
   endfunction
 
+  // Request followed by idle cycles at the port
+  function automatic void send_spaced(bit [3:0] opcode, bit [5:0] core, bit [39:0] address, int gap);
+    request_t request;
+    request = make_request(opcode, core, address);
+    request.gap = gap;
+    send(request);
+  endfunction
+
   // Configuration packet words
   function automatic bit [39:0] way_mask_word(bit [1:0] slice, bit [15:0] mask);
     return {2'b00, slice, 20'h0, mask};
@@ -242,6 +260,11 @@ module sf_tb;
   // Line address from its parts
   function automatic bit [39:0] line_address(bit [29:0] tag, bit [7:0] set_index, bit [1:0] slice);
     return {tag, set_index, slice};
+  endfunction
+
+  // Part of the measured window that a cycle falls in
+  function automatic int part_index(longint at);
+    return int'((at - window_start) / part_cycles);
   endfunction
 
   function automatic bit bench_idle();
@@ -417,6 +440,9 @@ module sf_tb;
         ready_low_run = 0;
       end
       else begin
+        if (part_cycles > 0 && cycle >= window_start && cycle < window_end) begin
+          part_ready_low[part_index(cycle)]++;
+        end
         ready_low_run++;
         if (ready_low_run > ready_low_run_max) begin
           ready_low_run_max = ready_low_run;
@@ -480,7 +506,10 @@ module sf_tb;
       req_valid = 1'b0;
       return;
     end
-    if (!presenting && driver_enable) begin
+    if (!presenting && driver_enable && gap_left > 0) begin
+      gap_left--;
+    end
+    else if (!presenting && driver_enable) begin
       if (send_queue.size() > 0 && (!send_queue[0].serial || outstanding.num() == 0)) begin
         presented = send_queue.pop_front();
         presented.txid = next_txid;
@@ -497,6 +526,9 @@ module sf_tb;
     // Handshake at the next rising edge
     if (in_window && presenting) begin
       window_offered++;
+      if (part_cycles > 0) begin
+        part_offered[part_index(cycle + 1)]++;
+      end
     end
     if (presenting && req_ready === 1'b1 && !core_in_reset) begin
       presented.accept_cycle = cycle + 1;
@@ -505,12 +537,16 @@ module sf_tb;
       outstanding[int'(presented.txid)] = presented;
       line_pending[presented.address].push_back(int'(presented.txid));
       accepted_total++;
+      gap_left = presented.gap;
       if (trace) begin
         $display("[%0d] accept txid %0d op %0h core %0d line %010h", cycle + 1, presented.txid, presented.opcode,
                  presented.core, presented.address);
       end
       if (in_window) begin
         window_accepted++;
+        if (part_cycles > 0) begin
+          part_accepted[part_index(cycle + 1)]++;
+        end
       end
       if (check_first_access) begin
         check_first_access = 0;
@@ -690,10 +726,16 @@ module sf_tb;
       updates_applied++;
       if (request.accept_cycle >= window_start && request.accept_cycle < window_end) begin
         window_updates++;
+        if (part_cycles > 0) begin
+          part_updates[part_index(request.accept_cycle)]++;
+        end
       end
     end
     if (request.accept_cycle >= window_start && request.accept_cycle < window_end) begin
       window_answered++;
+      if (part_cycles > 0) begin
+        part_answered[part_index(request.accept_cycle)]++;
+      end
     end
     model.apply(request.opcode, request.core, request.address);
     if (outcome.snoop && !model.has_line(request.address)) begin
@@ -848,6 +890,7 @@ module sf_tb;
     reset_seen = 1;
     reset_fall_cycle = cycle;
     presenting = 0;
+    gap_left = 0;
     req_valid = 1'b0;
     forget_traffic();
     if (!keep_traffic) begin

@@ -368,9 +368,57 @@
     end
     drain("few patterns warm-up");
     few_patterns = 1;
+    part_cycles = PATTERN_PART_CYCLES;
+    part_offered.delete();
+    part_accepted.delete();
+    part_updates.delete();
+    part_answered.delete();
+    part_ready_low.delete();
     measure_window(1500, 1, rate, update_share);
     few_patterns = 0;
     $display("[%0d] rate with few distinct patterns: %0.4f requests a cycle", cycle, rate);
+    $display("FIGURE few_patterns_req_per_cycle %0.4f", rate);
+    $display("FIGURE few_patterns_update_share %0.4f", update_share);
+    judge_parts(1500);
+    part_cycles = 0;
+  endtask
+
+  // Rate in every part of the window with at most one update in four
+  // The worst part goes out as a figure that sign-off holds to 0.98, because a failing run would stop the
+  // mutant and coverage checks. A window with no part to judge still fails.
+  task automatic judge_parts(int length);
+    real part_rate;
+    real part_share;
+    real worst_rate;
+    int worst_part;
+    int judged;
+    worst_rate = 1.0;
+    worst_part = -1;
+    for (int part = 0; part < length / part_cycles; part++) begin
+      part_rate = (part_offered[part] > 0) ? real'(part_accepted[part]) / real'(part_offered[part]) : 0.0;
+      part_share = (part_answered[part] > 0) ? real'(part_updates[part]) / real'(part_answered[part]) : 1.0;
+      $display("[%0d] part %0d: %0d of %0d offered accepted, %0.4f requests a cycle; %0d updates in %0d, share %0.3f; req_ready low %0d cycles",
+               cycle, part, part_accepted[part], part_offered[part], part_rate, part_updates[part],
+               part_answered[part], part_share, part_ready_low[part]);
+      if (part_share <= 0.25) begin
+        judged++;
+        if (worst_part < 0 || part_rate < worst_rate) begin
+          worst_rate = part_rate;
+          worst_part = part;
+        end
+      end
+    end
+    $display("[%0d] %0d of %0d parts of %0d cycles have at most one update in four", cycle, judged,
+             length / part_cycles, part_cycles);
+    if (judged == 0) begin
+      fail("few patterns: no part of the window has at most one update in four");
+      return;
+    end
+
+    // Report the worst judged part
+    $display("[%0d] worst judged part %0d: %0.4f requests a cycle, target %0.2f", cycle, worst_part, worst_rate,
+             THROUGHPUT_TARGET);
+    $display("FIGURE few_patterns_window_req_per_cycle %0.4f", worst_rate);
   endtask
 
   // Stream to one slice
@@ -909,6 +957,263 @@
     background_on = 0;
     drain("after both resets");
     check_idcode();
+    status_across_reset();
+  endtask
+
+  // Status read held across rst_n
+  // The TAP keeps its snapshot request high in Run-Test/Idle. The clk side copies a snapshot only for a
+  // request that rises after a low one seen since its own reset, so the first capture after rst_n is
+  // not valid, and the next one, whose Capture-DR dropped and raised the request, shows the reset state.
+  task automatic status_across_reset();
+    logic [63:0] data_out;
+    bist_status_t status;
+    $display("[%0d] MBIST_STATUS read request held across rst_n", cycle);
+    bist_command(1'b0, 27'd16, 5'd7);
+    tap_ir(IR_MBIST_STATUS);
+    tap_idle(1);
+    tap_dr(STATUS_LENGTH, 64'h0, data_out);
+    status = decode_status(data_out);
+    if (!status.valid || status.log_select != 5'd7) begin
+      fail($sformatf("MBIST_STATUS before rst_n: valid %0b select %0d", status.valid, status.log_select));
+    end
+    tap_idle(3);
+    core_reset(RESET_MIN_CYCLES, 0);
+    wait_ready();
+    tap_idle(2);
+    tap_dr(STATUS_LENGTH, 64'h0, data_out);
+    status = decode_status(data_out);
+    if (status.valid) begin
+      fail($sformatf("first MBIST_STATUS capture after rst_n is valid (select %0d): a request held across the reset was answered",
+                     status.log_select));
+    end
+    tap_idle(3);
+    tap_dr(STATUS_LENGTH, 64'h0, data_out);
+    status = decode_status(data_out);
+    if (!status.valid || status.log_select != 5'd0 || status.busy || status.done) begin
+      fail($sformatf("second MBIST_STATUS capture after rst_n: valid %0b select %0d busy %0b done %0b", status.valid,
+                     status.log_select, status.busy, status.done));
+    end
+    else begin
+      $display("[%0d] no snapshot for the request held across rst_n, then select %0d after it", cycle,
+               status.log_select);
+    end
+    tap_logic_reset();
+  endtask
+
+  // Single-core vectors of one table set
+  // Under seed zero the vector of core c hashes to one of the eight table sets 1, 2, 4 to 128, so
+  // every such set holds exactly eight single-core vectors.
+  function automatic void set_cores(bit [7:0] table_set, ref int cores[$]);
+    cores.delete();
+    for (int core = 0; core < 64; core++) begin
+      if (hash_set(64'h1 << core, model.hash_seed) == table_set) begin
+        cores.push_back(core);
+      end
+    end
+  endfunction
+
+  // New line, spread over slice sets
+  function automatic bit [39:0] fresh_line(int slice);
+    fresh_tag++;
+    return line_address(30'(20000 + fresh_tag), 8'(fresh_tag * 7), 2'(slice));
+  endfunction
+
+  // Free ways of a table set against the model
+  // Every single-core vector of the set that holds no entry is allocated in turn until the model has
+  // put one in broadcast. A count that the design let fall to zero too early leaves a way free that
+  // the model holds, and one that stayed above zero leaves a way taken that the model has freed, so
+  // a probe or a line then reads another vector or status than the model's.
+  task automatic audit_table_set(bit [7:0] table_set, bit [39:0] lines[$], string what);
+    int cores[$];
+    int live;
+    bit [39:0] probes[$];
+    int probe_cores[$];
+    bit [39:0] address;
+    set_cores(table_set, cores);
+    live = int'(model.live_in_set(table_set));
+    foreach (cores[index]) begin
+      if (probes.size() < 5 - live && model.count_of(table_set, 64'h1 << cores[index]) == 0) begin
+        address = fresh_line(probes.size() % 4);
+        serial_op(OP_READ_SHARED, 6'(cores[index]), address);
+        probes.push_back(address);
+        probe_cores.push_back(cores[index]);
+      end
+    end
+    if (probes.size() != 5 - live || !model.is_broadcast(probes[probes.size() - 1])) begin
+      fail($sformatf("audit of table set %0d after %s did not fill the set (%0d live, %0d probes)", table_set,
+                     what, live, probes.size()));
+    end
+    audits_done++;
+
+    // Read every line and probe
+    foreach (lines[index]) begin
+      if (model.has_line(lines[index])) begin
+        send_op(OP_QUERY, 6'd0, lines[index]);
+      end
+    end
+    foreach (probes[index]) begin
+      send_op(OP_QUERY, 6'd0, probes[index]);
+    end
+    drain("audit queries");
+
+    // Remove the precise probes
+    foreach (probes[index]) begin
+      if (!model.is_broadcast(probes[index])) begin
+        serial_op(OP_EVICT, 6'(probe_cores[index]), probes[index]);
+      end
+    end
+  endtask
+
+  // Exact count of every pattern on the lines
+  // The lines of each pattern are evicted one at a time, and the set is audited when one line is left
+  // and again when none is. Serial requests need no forwarding, so the audits see the counts that the
+  // traffic before them left.
+  task automatic settle_counts(bit [7:0] table_set, bit [39:0] lines[$], string what);
+    bit [63:0] vectors[$];
+    bit [39:0] on_vector[$];
+    bit [63:0] vector;
+    bit known;
+    foreach (lines[index]) begin
+      if (model.has_line(lines[index]) && !model.is_broadcast(lines[index])) begin
+        vector = model.line_vector(lines[index]);
+        known = 0;
+        foreach (vectors[other]) begin
+          if (vectors[other] == vector) begin
+            known = 1;
+          end
+        end
+        if (!known) begin
+          vectors.push_back(vector);
+        end
+      end
+    end
+    foreach (vectors[pattern]) begin
+      on_vector.delete();
+      foreach (lines[index]) begin
+        if (model.has_line(lines[index]) && model.line_vector(lines[index]) == vectors[pattern]) begin
+          on_vector.push_back(lines[index]);
+        end
+      end
+      if ($countones(vectors[pattern]) != 1 || hash_set(vectors[pattern], model.hash_seed) != table_set) begin
+        fail($sformatf("%s left line %010h on vector %016h outside table set %0d", what, on_vector[0],
+                       vectors[pattern], table_set));
+        continue;
+      end
+      $display("[%0d] %s: pattern %016h on %0d lines, model count %0d", cycle, what, vectors[pattern],
+               on_vector.size(), model.count_of(table_set, vectors[pattern]));
+      for (int index = 0; index + 1 < on_vector.size(); index++) begin
+        serial_op(OP_EVICT, 6'($clog2(vectors[pattern])), on_vector[index]);
+      end
+      audit_table_set(table_set, lines, $sformatf("%s, count 1 of %016h", what, vectors[pattern]));
+      serial_op(OP_EVICT, 6'($clog2(vectors[pattern])), on_vector[on_vector.size() - 1]);
+      audit_table_set(table_set, lines, $sformatf("%s, %016h emptied", what, vectors[pattern]));
+    end
+  endtask
+
+  // Back-to-back count changes on one table set
+  // Requests a distance of 1, 2 or 3 cycles apart at the port reach the update engine as far apart, so
+  // the count stage takes the word of the write register (1), of the older write register (2) or of
+  // the macro (3). Lines from two slices put their updates into the crossbar together whenever one
+  // slice's cycle-3 read waits for a row write.
+  task automatic forward_case(bit [7:0] table_set, int distance, int slices, int kind);
+    int cores[$];
+    int first_core;
+    int second_core;
+    bit [39:0] lines[$];
+    bit [39:0] others[$];
+    bit [39:0] address;
+    string what;
+    set_cores(table_set, cores);
+    first_core = cores[distance % cores.size()];
+    second_core = cores[(distance + 3) % cores.size()];
+    case (kind)
+      0: what = "increments";
+      1: what = "decrements";
+      2: what = "moves to a second pattern";
+      3: what = "moves both ways";
+      default: what = "slice pairs behind a row write";
+    endcase
+    what = $sformatf("%s at distance %0d from %0d slice", what, distance, slices);
+    if (slices > 1) begin
+      what = {what, "s"};
+    end
+    $display("[%0d] %s, table set %0d, cores %0d and %0d", cycle, what, table_set, first_core, second_core);
+
+    // Lines on the first pattern
+    for (int index = 0; index < ((kind == 4) ? 32 : 12); index++) begin
+      lines.push_back(fresh_line(index % slices));
+      if (kind != 0) begin
+        serial_op(OP_READ_SHARED, 6'(first_core), lines[index]);
+      end
+      if (kind == 3) begin
+        others.push_back(fresh_line((index + 1) % slices));
+        serial_op(OP_READ_SHARED, 6'(second_core), others[index]);
+      end
+    end
+
+    // Spaced changes
+    case (kind)
+      0: begin
+        foreach (lines[index]) begin
+          send_spaced(OP_READ_SHARED, 6'(first_core), lines[index], distance - 1);
+        end
+      end
+      1: begin
+        for (int index = 0; index < 8; index++) begin
+          send_spaced(OP_EVICT, 6'(first_core), lines[index], distance - 1);
+        end
+      end
+      2: begin
+        for (int index = 0; index < 8; index++) begin
+          send_spaced(OP_READ_UNIQUE, 6'(second_core), lines[index], distance - 1);
+        end
+      end
+      3: begin
+        for (int index = 0; index < 12; index++) begin
+          send_spaced(OP_READ_UNIQUE, 6'(second_core), lines[index], distance - 1);
+          send_spaced(OP_READ_UNIQUE, 6'(first_core), others[index], distance - 1);
+        end
+      end
+      default: begin
+        // Delay slice 0 behind its own row write
+        // A miss in slice 0 writes its row about 15 cycles later and holds back the cycle-3 read of the
+        // request that arrives then, so at distance 1 the slice 0 request of the pair reaches the
+        // crossbar together with the slice 1 request behind it. The offsets cover a few cycles either
+        // side of that latency.
+        for (int offset = 0; offset < 16; offset++) begin
+          address = fresh_line(0);
+          send_spaced(OP_READ_SHARED, 6'(first_core + 1), address, 12 + offset % 6);
+          send_spaced(OP_READ_UNIQUE, 6'(second_core), lines[2 * offset], distance - 1);
+          send_spaced(OP_READ_UNIQUE, 6'(second_core), lines[2 * offset + 1], 0);
+          drain(what);
+          serial_op(OP_EVICT, 6'(first_core + 1), address);
+        end
+      end
+    endcase
+    drain(what);
+    foreach (others[index]) begin
+      lines.push_back(others[index]);
+    end
+    settle_counts(table_set, lines, what);
+  endtask
+
+  // Count forwarding in the update engine
+  task automatic test_count_forward();
+    int case_index;
+    case_index = 0;
+    for (int kind = 0; kind < 5; kind++) begin
+      for (int slices = (kind == 4) ? 2 : 1; slices <= 2; slices++) begin
+        for (int distance = 1; distance <= 3; distance++) begin
+          forward_case(8'(1 << (case_index % 8)), distance, slices, kind);
+          case_index++;
+        end
+      end
+    end
+    $display("[%0d] %0d cases, %0d audits, %0d count changes in the model", cycle, case_index, audits_done,
+             model.count_changes);
+    if (model.count_changes == 0 || audits_done == 0) begin
+      fail("count_forward made no count change or no audit");
+    end
   endtask
 
   // Identification code
@@ -952,7 +1257,7 @@
     end
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    watchdog_cycles = (test_name == "crossing") ? 150000 : 60000;
+    watchdog_cycles = (test_name == "crossing" || test_name == "count_forward") ? 150000 : 60000;
     sweep_limit = SWEEP_LIMIT;
     tap_shift_check = 1;
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
@@ -995,6 +1300,7 @@
       "crossing": test_crossing();
       "mbist": test_mbist();
       "mbist_fault": test_mbist_fault();
+      "count_forward": test_count_forward();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
