@@ -96,6 +96,63 @@ are counted as standard cells after placement repair, without taps, fill or
 decap. The hold buffers on the macro pins (about five an input in this kit) come
 on top of the synthesized count and are part of the budget.
 
+Measured size
+~~~~~~~~~~~~~
+
+The routed databases of the closing runs (slice R6, top T4) hold these placed
+instances, sorted by ``scripts/count_instances.tcl``. Taps and fill are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Slice (R6)
+     - Top (T4)
+   * - logic
+     - 19,290
+     - 25,734
+   * - flops
+     - 3,722
+     - 6,856
+   * - clock gates and ties
+     - 184
+     - 414
+   * - function, together
+     - 23,196
+     - 33,004
+   * - clock tree
+     - 412
+     - 483
+   * - hold buffers
+     - 5,210
+     - 13,269
+   * - scan enable tree
+     - 272
+     - 562
+   * - other repair buffers
+     - 3,292
+     - 3,542
+   * - placed, together
+     - 32,382
+     - 50,860
+
+The cluster holds 4 x 32,382 + 50,860 = 180,388 placed instances against the
+planned 112,000. The slice's function comes within 4% of its planned 24,000.
+The top's function needs 33,004 instances, about twice the planned 16,000,
+because the four table ways with their collars, the update engine's eight slots
+with their 64-bit compares and the crossbar's sixteen queues are larger than the
+plan's estimate. The planned size of the top is therefore 33,000 instances of
+function, and that of the cluster 4 x 24,000 + 33,000 = 129,000. About 260 of the
+top's flops are the output queues' storage beyond the bypass, which is proven
+never to be written (see Throughput and sizing).
+
+Repair adds 9,186 instances a slice and 17,856 at the top. Most are hold
+buffers, and most of those end on scan inputs (4,070 a slice and 11,473 at the
+top), because a scan path from one flop to the next has almost no data delay and
+the flow repairs hold with a 20 ps margin on top of the 8 ps uncertainty, at SS
+and FF. The kit's delay cells cut the slice's hold buffers by a third at global
+route but left its setup 44 ps short (run X1), so they are not used.
+
 The tracker depth is the sizing parameter. It is set after the first synthesis,
 within 8 to 24, to the depth that comes nearest 24,000 placed instances a slice,
 but never below the depth that the throughput target needs (see Throughput and
@@ -546,8 +603,11 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline follows from its macro area, its cell estimate, 52%
-utilization and a 1.5:1 aspect ratio (width to height). Utilization counts
+The slice outline was first derived from its macro area, a cell estimate, 52%
+utilization and a 1.5:1 aspect ratio (width to height), and sized in each run
+from the placed cell area. The tree and repair then moved the routed figure by
+up to 2.5 points (run R4: 51% planned, 54.0% routed). At RTL freeze the outline
+is therefore fixed from the frozen design's routed area. Utilization counts
 cells, taps and macros over the core area.
 
 .. list-table::
@@ -559,19 +619,22 @@ cells, taps and macros over the core area.
    * - macro area
      - 8,427 um\ :sup:`2`
      - 6 x 16.72 x 84.0
-   * - cell area
-     - about 2,800 um\ :sup:`2`
-     - 24,000 instances at about 0.117 um\ :sup:`2` each, a mix of about one
-       flop in six; replaced by the first synthesis figure
+   * - routed area
+     - 12,940 um\ :sup:`2`
+     - cells, taps and macros of the routed slice of run R4
    * - core area
-     - 21,600 um\ :sup:`2`
-     - (8,427 + 2,800) / 0.52
+     - 24,873 um\ :sup:`2`
+     - 193.536 x 128.52 um, the nearest core on the 0.432 um strap pitch and
+       the 0.54 um row pair to 12,940 / 0.52
    * - outline
-     - 180 x 120 um
-     - height = sqrt(21,600 / 1.5) = 120, width = 1.5 x 120 = 180
+     - 194.4 x 129.6 um
+     - the core plus margins of 0.432 and 0.54 um, 25,194 um\ :sup:`2` at
+       1.5:1
    * - macro share
-     - 39%
-     - 8,427 / 21,600
+     - 34%
+     - 8,427 / 24,873
+
+The routed slice of run R6 sits at 52.1% in this outline.
 
 The long edge faces the spine and carries every port (the port edge). Logic
 lies along that edge. The six macros stand in three facing pairs along the far
@@ -593,14 +656,14 @@ are mirrored (MX) so that every slice faces the spine with its port edge.
      - Figure
      - Derivation
    * - width
-     - about 380 um
-     - 180 + 12 + 180 = 372 um of slices and channel, plus the core margins
+     - 400.33 um
+     - 194.4 + 11.664 + 194.4 um of slices and channel, plus the core margins
    * - height
-     - about 330 um
-     - 125 + 80 + 125 = 330 um of slices and spine, plus the core margins
+     - 340.2 um
+     - 129.6 + 79.92 + 129.6 um of slices and spine, plus the core margins
    * - spine
-     - 389 x 80 um
-     - 31,100 um\ :sup:`2` for the top's 8 macros (4,213 um\ :sup:`2`), its
+     - 400 x 80 um
+     - 32,000 um\ :sup:`2` for the top's 8 macros (4,213 um\ :sup:`2`), its
        cells (about 6,000 um\ :sup:`2` with the tree and hold buffers) and the
        ports, about a third full
    * - channels
@@ -810,7 +873,7 @@ add, and the limit is shared as 0.4% in the slice and 2.0% at the top.
 The slice's grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over
 the macros' M4 supply pins, and its supply pins on M6. The top adds M7, M8 and M9
 straps, fed by bumps on a 50 um array with VDD and VSS alternating. Each bump is a
-20 um pad, modeled as source points on every M9 strap under it. The 389 x 332 um
+20 um pad, modeled as source points on every M9 strap under it. The 400 x 340 um
 outline holds 8 x 7 bumps on an array centred on the die, half of them VDD, and
 each pad covers two M9 straps of its net (scripts/bump_sources.tcl writes the
 points from the top's grid). The floorplan spreads the
@@ -1050,6 +1113,14 @@ trees, routing and sign-off of both levels called for one RTL change, the
 parallel selection of the hit way's fields in the slice's cycle 4, and that
 change is the last. From here on an RTL change needs a reason from a report, a
 review or a failing test.
+
+The closing pass (slice run R6, top run T4) made no RTL change. Two findings
+wait for the next one. The output queues' storage beyond the bypass is proven
+never to be written and can be removed. The few-patterns bench run reaches
+0.880 requests a cycle where the rate of 0.98 applies, because every pattern of
+that run starts at table way 0 and that way's vector port is shared by lookups
+and the update engine; the cause is in the RTL's table-way hashing and port
+sharing and stays open in the pending list.
 
 The instance counts, cell areas, clock insertion delays and IR figures in this
 specification are derivations. The measured figures are in the run records,

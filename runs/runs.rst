@@ -239,3 +239,25 @@ rest on the typical-only SRAM views are estimates.
      - not run
      - 33,569 (4,989)
      - placement_second
+   * - R6
+     - dbf2b66, b0b766c from the ECO
+     - sf_slice
+     - GDS, ECO and sign-off
+     - +13.3 (sign-off)
+     - 0 (sign-off)
+     - +12.3 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 32,382 (4,377)
+     - slice_r6
+   * - X1
+     - dbf2b66 with the HB cells freed for hold repair
+     - sf_slice
+     - global route
+     - -43.9 at global route
+     - -1.9
+     - 0.0
+     - 0 after the first route
+     - not routed
+     - 30,493 (4,343)
+     - slice_r6
