@@ -656,7 +656,7 @@ are mirrored (MX) so that every slice faces the spine with its port edge.
      - Figure
      - Derivation
    * - width
-     - 400.33 um
+     - 401.33 um
      - 194.4 + 11.664 + 194.4 um of slices and channel, plus the core margins
    * - height
      - 340.2 um
@@ -873,7 +873,7 @@ add, and the limit is shared as 0.4% in the slice and 2.0% at the top.
 The slice's grid has M1 and M2 rails and M5 and M6 straps, with M5 straps over
 the macros' M4 supply pins, and its supply pins on M6. The top adds M7, M8 and M9
 straps, fed by bumps on a 50 um array with VDD and VSS alternating. Each bump is a
-20 um pad, modeled as source points on every M9 strap under it. The 400 x 340 um
+20 um pad, modeled as source points on every M9 strap under it. The 401 x 340 um
 outline holds 8 x 7 bumps on an array centred on the die, half of them VDD, and
 each pad covers two M9 straps of its net (scripts/bump_sources.tcl writes the
 points from the top's grid). The floorplan spreads the

@@ -261,3 +261,14 @@ rest on the typical-only SRAM views are estimates.
      - not routed
      - 30,493 (4,343)
      - slice_r6
+   * - T4
+     - b0b766c
+     - sf_cluster
+     - GDS, ECO and sign-off on the slice of R6
+     - -47.6 (sign-off)
+     - -0.26 (sign-off)
+     - -10.1 (SS, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 50,860 (6,707)
+     - top_t4
