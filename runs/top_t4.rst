@@ -100,9 +100,11 @@ misaimed arrivals leave four of the table's port registers 75.6 ps from the
 mean and the hold misses on a scan input port.
 
 The clock gate enables over the slew limit (the BIST log gate and the reset
-synchronizer's gate) remain although every constant now has a tie cell of its
-own, so the shared tie net was not their only cause. Their drivers and wires
-were not read in this run. The clock slew at TT follows the
+synchronizer's gate) now have a tie cell each, but those ties stand at the
+die's east edge, 325 and 420 um from their gates. The flow frees a tied enable
+from its tie for timing, from placement on, so the tie has no load while it is
+placed and repair never sees its wire. The ties must be placed beside their
+gates, or the enables left connected during placement. The clock slew at TT follows the
 update engine's gated leaves, as in T3.
 
 Next run
