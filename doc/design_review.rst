@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to break
 it. The plan in the specification is the fixed version. Cases R1 to R15 are the
 findings of that review. Cases L1 to L4 were found later by reading the plan
-again, and cases M1 and M2 by the protocol models. Cases V1 to V10 were found in
+again, and cases M1 to M3 by the protocol models. Cases V1 to V10 were found in
 verification, by bench runs on copies of the RTL with one fault planted, by the
 sign-off checks and by a proof. A case is serious when it loses or corrupts
 filter state, breaks an ordering rule, hangs the cluster or misses a target, and
@@ -160,11 +160,13 @@ requires each of them to fail.
        entry is freed and allocated again for another vector, so a later lookup
        through the register returns the old sharers.
      - serious
-     - The register is invalidated by every vector write to its way, by reset
-       and by BIST.
-     - Pipeline model variant without the invalidation. Bench run patterns,
-       part "a pattern emptied and taken again in one stream", where the freed
-       entry is allocated to a new vector and looked up again.
+     - Every vector write to a way replaces the way's register with the written
+       set and vector, and reset and BIST clear it. The crossbar's copy of the
+       register follows the same rule.
+     - Pipeline model variant without the write into the register (vector as
+       found differs). Bench run patterns, part "a pattern emptied and taken
+       again in one stream", where the freed entry is allocated to a new vector
+       and looked up again.
    * - L3
      - A new request reaches cycle 3 in the cycle after the tracker entry
        blocking its line is released, while a held request to the same line is
@@ -199,16 +201,37 @@ requires each of them to fail.
        each line, that responses come in arrival order and that each snoop's
        vector is the one the arrival order gives.
    * - M2
-     - A find that does not see the increment of the update ahead of it, in the
-       same cycle, takes an entry that was just allocated as free. Two patterns
-       then share one entry, and a line's vector and its entry's count are
-       wrong.
+     - A count operation reads the count word one cycle before the operation
+       one ahead of it writes the macro, and in the cycle in which the
+       operation two ahead writes it. Without the write register's forwarding,
+       two evicts that empty two lines of one pattern issue their decrements
+       one cycle apart, both read the count 2, and the entry is left at count
+       1 with no line pointing at it. Without the older-write register's
+       forwarding, two read-shared misses of one core to two lines issue their
+       finds two cycles apart, the second sees the entry as free, allocates it
+       again and writes count 1 for two lines.
      - serious
-     - The find sees the count loop's write of the same cycle and every
-       allocation in flight.
-     - Pipeline model variant without forwarding. Bench runs patterns (two
-       slices moving to and away from one pattern in the same cycles) and
-       workload, with every count change checked against the model.
+     - The count stage takes the word and the free bits from the write
+       register when it holds the same set, else from the older-write
+       register, else from the macro.
+     - Pipeline model variants without the write-register level and without
+       the older-write level (both fail as counts that do not match the
+       pointers at rest). Bench run count_forward (case V1).
+   * - M3
+     - With the crossbar grant registered, a granted lookup reads the vector
+       macro one cycle after arbitration. A crossbar that checked the engine's
+       access stage, the port use of the grant cycle, would grant a lookup into
+       the cycle in which the engine's confirm read or allocation write drives
+       the same way's port, and the lookup would return the engine's word.
+     - serious
+     - The engine announces its vector access from its vector stage, one cycle
+       ahead (port_busy), and the crossbar grants no lookup that needs that
+       port unless the way's last-vector register holds the lookup's set and
+       keeps it through the grant edge.
+     - Pipeline model, which asserts that no lookup reads a port that the
+       engine drives, and its variant that checks the access stage instead
+       (the assertion fails). Bench run patterns (V2), where way 0 carries
+       both the engine's accesses and the lookups.
    * - V1
      - A count change one or two places behind another on the same table set
        reads the count word before that write reaches the macro. Without the

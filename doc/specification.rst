@@ -912,6 +912,118 @@ flag and the first failing address and march element. The TAP reads any macro's
 log through a select register, and a summary gives the first failing macro.
 There are no spare rows.
 
+Memory BIST fault coverage
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The march writes and reads whole words, every bit of a word with the same value, so a word is all zeros
+or all ones. Its elements are numbered from 0 in the log, with the two pauses as elements 5 and 7. The
+reference document "Technology and Layout-Related Testing of Semiconductor RAMs", in its section on the
+self-test technique used by BISRAMGEN, gives the march's coverage as stuck-at faults, address decoder
+faults, transition faults, unlinked idempotent and inversion coupling faults, pairwise state coupling
+faults and data retention faults. The table gives the first failing march element that a fault of each
+class leaves in the collar's log. Here v is the victim word and a the aggressor word of a coupling fault.
+For an address decoder fault a is the second word that the faulty address reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault class
+     - a below v
+     - a above v
+   * - stuck-at 0
+     - 2
+     -
+   * - stuck-at 1
+     - 1
+     -
+   * - transition up (0 to 1 fails)
+     - 2
+     -
+   * - transition down (1 to 0 fails)
+     - 3
+     -
+   * - data retention of a 0
+     - 6
+     -
+   * - data retention of a 1
+     - 8
+     -
+   * - inversion coupling, rising aggressor
+     - 1
+     - 2
+   * - inversion coupling, falling aggressor
+     - 2
+     - 3
+   * - idempotent coupling, rising aggressor forces 0
+     - 4
+     - 2
+   * - idempotent coupling, rising aggressor forces 1
+     - 1
+     - 3
+   * - idempotent coupling, falling aggressor forces 0
+     - 2
+     - 4
+   * - idempotent coupling, falling aggressor forces 1
+     - 6
+     - 3
+   * - state coupling, aggressor 0 holds victim 0
+     - 2
+     - 2
+   * - state coupling, aggressor 0 holds victim 1
+     - 1
+     - 1
+   * - state coupling, aggressor 1 holds victim 0
+     - 2
+     - 2
+   * - state coupling, aggressor 1 holds victim 1
+     - 1
+     - 3
+   * - address reaches the other word instead of its own
+     - 1
+     - 1
+   * - address reaches both words, read as their AND
+     - 2
+     - 1
+
+An address decoder fault is logged at the higher of the two addresses. Every class was run on the final
+top netlist in each macro type (tag, pointer, vector and count), through the delivered BIST sequence and
+its 16,384-cycle pauses, and each fault was found in its own macro's log at the address and element
+above.
+
+The march does not cover the classes below, and the BIST results say nothing about them.
+
+* Linked coupling faults. The coverage of the BISRAMGEN self-test in "Technology and Layout-Related
+  Testing of Semiconductor RAMs" (section on the self-test technique used by BISRAMGEN) is limited to
+  unlinked idempotent and inversion couplings. Two couplings on one victim can mask each other.
+* Neighbourhood pattern-sensitive faults. The same document's fault model for RAM (section "Fault Model
+  for RAM") includes static and dynamic pattern-sensitive faults in five-cell and nine-cell
+  neighbourhoods. They are not in the BISRAMGEN coverage list, and the document tests them with separate
+  algorithms (sections "Parallel PSF Test" and "Deterministic BIST for Embedded Memories"), which need
+  the physical cell neighbourhood that the kit's macros do not give.
+* Stuck-open and delay faults in the cells, and parametric faults. The same document (sections
+  "Technology-Related Tests for SRAMs" and "Parametric Testing for Layout Defects") detects them with
+  current measurements, soft-defect detection and voltage and timing stress, not with a march. The BIST
+  runs at the functional clock, so only delays that fail at 900 MHz show.
+* Stuck-open addressing faults. "Physical Design of Memory and Detection of Stuck-at Faults" (section
+  2.5) names them among the faults of the read and write circuitry, because they turn the address
+  decoder into a sequential circuit. The BISRAMGEN coverage names address decoder faults without them.
+  A read of an address whose word is never selected returns the previous read's data, which the march
+  reads back as the expected value, so it is not found.
+* Couplings inside one word. Neither reference treats word-oriented data backgrounds. Because the march
+  writes the aggressor and the victim bit of one word together, an idempotent coupling whose forced
+  value equals the data written with the aggressor's transition (a rising aggressor forcing 1, or a
+  falling one forcing 0) never shows. Two such faults were run on the final top netlist and, as
+  expected, were not logged. Covering them needs further data backgrounds in the BIST controller, which
+  is an RTL change.
+
+Data retention is tested only over the programmed pause. The reference's BISRAMGEN test disables the RAM
+for two 100 ms delays, which is a pause of 90,000,000 cycles and a run of about 0.2 s. The delivered
+sequence uses 16,384 cycles (about 18 us), so that a run stays under the 50,000-cycle limit, and finds
+only cells that lose their data within that time. For a production retention screen, load the pause
+length of 90,000,000 in MBIST_CTRL and extend the sequence's wait to match. The memory models make a
+retention fault leak after three quarters of the pause, so the runs show that such a fault is logged at
+the right element, not how long a cell holds its data.
+
 Protocol models
 ---------------
 
@@ -959,61 +1071,123 @@ queues fails.
 Pipeline model
 ~~~~~~~~~~~~~~
 
-The pipeline model is cycle-accurate from the slice's input queue to the table's
-answer. One rule is one clock of the whole slice and table, with the home
-agent's request as the only input. It contains the hold queue and its one-cycle
-wake-up, the tracker, the tag and pointer rows of one set in the macro and in
-the row buffer, the row write and its port priority over cycle-3 reads, the
-pseudo-LRU write in idle cycles, the cycle-4 compare and victim choice with the
-second victim compare, the table credits and crossbar, the cycle-5 and cycle-6
-vector read with the last-vector register, and the update engine with its find,
-confirm, increment and decrement stages, the count loop with forwarding and the
-free list.
+The pipeline model is cycle-accurate from the slice's input queue to the
+slice's row write, and it follows the frozen RTL of the top stage by stage. One
+rule is one clock of the whole slice and table, with the home agent's request
+as the only input. On the slice side it contains the hold queue and its
+one-cycle wake-up, the tracker, the tag and pointer rows of one set in the macro
+and in the row buffer, the row write and its port priority over cycle-3 reads,
+the pseudo-LRU write in idle cycles, and the cycle-4 compare and victim choice
+with the second victim compare.
 
-It checks, at every cycle 6, that requests to one line take effect in arrival
+On the top side it contains these registers, each at the cycle at which the RTL
+loads it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Work in the model
+   * - 5
+     - crossbar holding queue and grant into the access register, with the
+       answer-queue, engine-room and vector-port conditions; the credit
+       register, and the slice's own credit register a cycle later
+   * - 6
+     - last-vector compare against the way's register, else the vector macro
+       read; the crossbar's copy of every way's register
+   * - 7
+     - lookup register, vector as found, and the assembly register toward the
+       engine or the direct answer
+   * - engine
+     - slots in arrival order; issue of one count operation a cycle (replay,
+       oldest find or oldest decrement, with the order, loop and unresolved
+       rules); read, count, write and older-write registers with both
+       forwarding levels and the lost-read replay; free bits; vector, access
+       and compare stages with the false-match retry and its undo
+   * - answer
+     - engine priority, the direct-answer queue, the port register and the
+       slice's response register
+
+It checks, at every cycle 7, that requests to one line take effect in arrival
 order and that the vector as found equals the vector that the specification's
 rules give for that line (the model's reference), or covers it if the line is
-broadcast. It checks that no count underflows, that the free list equals the
-zero counts in every state, and that a find's match is never taken in flight.
-When the pipeline is empty it checks that every count equals the number of
-lines pointing at its entry and that every line's vector equals the reference.
-A deadlock is a state whose only move leads back to itself, which rumur
-reports as stuttering. A liveness property, as in the message model, was too
-slow to prove at this size, so the pipeline model does not check livelock.
+broadcast. It checks that no count underflows or overflows, that no lookup
+reads a vector port that the engine drives in the same cycle, that the free
+bits equal the zero counts in every state, and that the crossbar's copy of each
+last-vector register equals the way's register in every state. When the
+cluster is empty it checks that every count equals the number of lines
+pointing at its entry and that every line's vector equals the reference. A
+deadlock is a state whose only move leads back to itself (rumur's stuttering
+check). The model does not check livelock.
 
-The model has 2 cores, 2 lines in one set of 2 ways, 2 table entries in one
-table set, 2 tracker entries, 2 table credits, an input queue of 1 and at most 2
-requests in flight. Its results are in the table below.
+``make model`` runs the pipeline model in two table shapes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Size
+     - ``sf_pipeline``
+     - ``sf_pipeline_one_way``
+   * - cores, lines
+     - 2, 2 lines in one slice set of 2 ways
+     - same
+   * - tracker, credits, input queue
+     - 2, 2, 1
+     - same
+   * - requests from dispatch to tracker release
+     - at most 2
+     - same
+   * - pattern table
+     - 2 sets of 2 ways
+     - 2 sets of 1 way
+   * - engine slots, answer queue
+     - 3, 2
+     - same
+
+Vector {0} hashes to set 1 at rotation 1, {1} to set 0 at rotation 0 and
+{0, 1} to set 1 at rotation 1. {0} and {0, 1} share one signature, so a find
+can match falsely and must retry. With one way, set 1 fills and the engine
+answers broadcast. With two ways, a find can write the way of a decrement at
+the other set, so the decrement loses its read and is replayed. Each of these
+paths was reached in a scratch copy of the model with an assertion that forbids
+it: the false-match retry, the replay, a grant held back by the engine's port,
+a find waiting for the count loop, a find taking its word from the older-write
+register, a lookup served by the last-vector register, a direct answer queued
+behind the engine, and the broadcast answer (one-way shape).
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The pipeline model holds at most two requests in flight, with an input queue
-  of one. With three requests and an input queue of two it explored 41 million
-  states in ten minutes without finishing, so it was cut down. Three requests
-  to one line (a held request overtaken by a third) are covered only by the
-  variant run, which finds its counterexample with three requests before the
-  state space grows.
-* The pipeline model checks deadlock but not livelock. A request that bounced
-  between the hold queue and cycle 4 forever would go unseen. The bench's
-  watchdog on every request's response covers this.
+* A request counts against the limit of two from dispatch until its tracker
+  entry is released. With the limit counted only up to the assembly register,
+  the one-set shape had explored 8.5 million states in 315 seconds with its
+  queue still growing, so it was cut down. Three requests to one line (a held
+  request overtaken by a third) are covered only by the variant run, which
+  finds its counterexample with three requests before the state space grows.
+* The slice side is the plan's slice. The RTL's row write is a
+  read-modify-write through the cycle-4 and cycle-5 registers, and its hold
+  queue wakes through one bit. The model keeps the row buffer and the
+  per-request wake-up of the plan, so these two RTL mechanisms are checked
+  only by the bench.
+* The top's input and dispatch registers (cycles 1 and 2) and the response and
+  snoop output registers and queues (cycle 8) are not in the pipeline model.
+  The message model covers the output queues.
+* Signatures are exact except for the one shared pair. The hash, the seed and
+  the 17-bit signature are not modeled.
+* The engine has 3 slots instead of 8, the answer queue 2 places instead of 4,
+  and the slice 2 credits instead of 4.
+* The model checks deadlock but not livelock. A request that bounced between
+  the hold queue and cycle 4 forever would go unseen. The bench's watchdog on
+  every request's response covers this.
 * The pipeline model has one slice. Two slices that hit one pattern in the same
-  cycle meet only in the update engine, whose queue serializes them in the
-  same way as two updates from one slice.
+  cycle meet only in the update engine, whose slots serialize them in the same
+  way as two updates from one slice.
 * Queries are left out of the pipeline model, because they change nothing and
   obey the same waits as other requests. The message model includes them.
-* The count loop's forwarding is modeled as exact: a find sees every count
-  change made before it and every allocation in flight. The two registers
-  that forward each value in the RTL are not in the model. The bench sees a
-  count that is wrong inside the table through the audit of its
-  ``count_forward`` run (see Update engine and count loop), which fails with
-  either forwarding level removed.
-* The pipeline model was written for the first pipeline, with the vector read
-  in cycles 5 and 6 and one count-forwarding level. The RTL now registers the
-  crossbar grant (latency 8) and the count write (two forwarding levels). The
-  model has not been brought up to date with either change.
 * Victim choice among equal candidates is free, which covers any pseudo-LRU
-  state. Allocation starts at the hash rotation of the vector.
+  state.
 * Resets, BIST runs and configuration packets other than the way mask are not
   in the pipeline model. The message model covers configuration packets and the
   all-zero way mask.
@@ -1033,13 +1207,16 @@ and the bench follow the same rules.
   it exists.
 * A request sent back from cycle 4 goes to the hold queue ahead of every held
   request to its line, since it is older than all of them.
-* The update engine takes one update every second cycle, so the increment and
-  the decrement of consecutive updates never meet in the count loop. With this
-  spacing the find of an update runs in the cycle in which the update ahead
-  increments, so only the forwarding of that one write is needed. The model's
-  variant without it fails (case M2 of the design review).
-* A find may match a free entry that still holds its vector. The increment then
-  takes it off the free list.
+* The engine issues one count operation a cycle. A count operation reads the
+  word one cycle before the operation one ahead writes it, and in the cycle in
+  which the operation two ahead writes it, so both forwarding levels are
+  needed. The model's variants without either level fail (case M2 of the
+  design review).
+* A find matches only an entry whose free bit is clear. A freed entry that
+  still holds its vector is taken again only by allocation.
+* A vector write replaces the way's last-vector register (case L2).
+* The engine announces its vector access one cycle ahead, because the crossbar
+  grant is registered (case M3).
 * A core has one request to a line outstanding at a time in both models, and
   evicts only a line that it holds. Different cores can have requests to one
   line outstanding together.
@@ -1047,63 +1224,77 @@ and the bench follow the same rules.
 Model results
 ~~~~~~~~~~~~~
 
-``make model`` was run with 2 threads. Each run builds the verifier, explores
-every reachable state and reports the first error it meets. A full run of the
-target, both models and all six variants, took 7 minutes 23 seconds.
+``make model`` was run with one thread (``MODEL_THREADS``, default 1). Each run
+builds the verifier, explores every reachable state and reports the first error
+it meets. The whole target, 3 runs and 8 variants, took 13 minutes 42 seconds,
+most of it in building the 11 verifiers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 34 14 10 16
+   :widths: 24 36 14 10 16
 
    * - Run
      - What is removed
      - States
      - Time (s)
      - Result
-   * - message model
+   * - sf_messages
      - nothing
      - 2,209,733
-     - 42
+     - 50
      - no error
-   * - pipeline model
+   * - sf_pipeline
      - nothing
-     - 16,159,791
-     - 198
+     - 1,403,280
+     - 53
+     - no error
+   * - sf_pipeline_one_way
+     - nothing, one table way
+     - 1,302,980
+     - 42
      - no error
    * - split_queues
      - one order for responses and snoops
-     - 9,058
+     - 5,433
      - 0
      - ownership fails (M1)
    * - zero_mask
      - refusal of an all-zero way mask
-     - 19,919
+     - 11,764
      - 0
      - deadlock (L4)
    * - no_victim_recheck
      - second victim compare in cycle 4
-     - 5,003
-     - 1
+     - 18,481
+     - 0
      - vector as found wrong (L1)
-   * - no_vector_invalidate
-     - last-vector register invalidation
-     - 1,291,610
-     - 12
+   * - no_last_vector_write
+     - vector write into the last-vector register
+     - 304,443
+     - 10
      - vector as found wrong (L2)
    * - no_hold_compare
      - compare of new requests with the hold queue, three requests
-     - 44,448
-     - 0
+     - 62,655
+     - 2
      - line order broken (L3)
-   * - no_flight_forward
-     - forwarding of the count written in the find's cycle
-     - 334,750
+   * - no_busy_ahead
+     - engine port announced from the vector stage
+     - 288,668
+     - 10
+     - lookup reads the engine's port (M3)
+   * - no_write_forward
+     - forwarding from the write register
+     - 91,915
      - 3
-     - counts and vectors wrong at rest (M2)
+     - counts wrong at rest (M2)
+   * - no_older_forward
+     - forwarding from the older-write register
+     - 4,739
+     - 0
+     - counts wrong at rest (M2)
 
-Each counterexample is a bench case in the design review. The pipeline model's
-times are near the five-minute limit, so any growth of the model must be paid
-for by a cut elsewhere.
+Each counterexample is a bench case in the design review.
 
 RTL freeze
 ----------
