@@ -66,6 +66,9 @@ Open (each with its figure in `signoff/pending`):
   cell name, though shift passes.
 - The top's units are still placed by the placer alone; a regional placement was not tried.
 - The output queues' storage beyond the bypass is proven unreachable and stays in the frozen RTL.
+- No release was made. `signoff run --release` at sf_slice on R6's database ended `SIGNOFF FAIL`: 27 checks pass,
+  electrical fails (a release excuses no pending row), and record failed because that checkout still held R4's
+  recorded figures. The top's release run was not made.
 
 ## Tools
 
