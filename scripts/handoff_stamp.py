@@ -213,11 +213,11 @@ def stamp_views(arguments):
         for name in modes:
             source = os.path.join(arguments.constraints, name)
             with open(source) as handle:
-                helper = re.search(r"^\s*source\s+(\S*sdc\.tcl)", handle.read(), re.MULTILINE)
+                sourced = re.search(r"^\s*source\s+(\S*sdc\.tcl)", handle.read(), re.MULTILINE)
             extra = []
-            if helper:
+            if sourced:
                 extra.append(f"Port budgets count from the clock's mean arrival at the registers, through "
-                             f"at_mean_arrival of {helper.group(1)}, which comes with the sign-off tool and not with "
+                             f"at_mean_arrival of {sourced.group(1)}, which comes with the sign-off tool and not with "
                              f"these views.")
             copy_with_header(source, os.path.join(out, "sdc", name),
                              header("#", f"{level} constraints of mode {name.split('.')[1]}, hand-off copy",
