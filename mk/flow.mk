@@ -12,6 +12,9 @@ SLICE_RTL := $(sort $(wildcard $(RTL_ROOT)/rtl/common/*.sv $(RTL_ROOT)/rtl/slice
 CLUSTER_RTL := $(sort $(SLICE_RTL) $(wildcard $(RTL_ROOT)/rtl/top/*.sv))
 SLICE_DIR := $(FLOW_BUILD)/sf_slice
 CLUSTER_DIR := $(FLOW_BUILD)/sf_cluster
+# A level's own scripts at named points of its stages (see stage_hook)
+SLICE_HOOKS := $(sort $(wildcard flow/sf_slice/hooks/*.tcl))
+CLUSTER_HOOKS := $(sort $(wildcard flow/sf_cluster/hooks/*.tcl))
 SLICE_VIEWS := $(SLICE_DIR)/sf_slice.lef $(SLICE_DIR)/sf_slice.SS.lib $(SLICE_DIR)/sf_slice.TT.lib \
   $(SLICE_DIR)/sf_slice.FF.lib
 
@@ -28,14 +31,14 @@ sf_slice_FLOORPLAN := $(SLICE_DIR)/synth.v $(FLOW_FLOORPLAN) flow/sf_slice/confi
 sf_slice_PDN := $(SLICE_DIR)/floorplan.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/sf_slice/pdn.tcl
 sf_slice_SCAN := $(SLICE_DIR)/pdn.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/scan_swap.tcl
 sf_slice_PLACE := $(SLICE_DIR)/scan.odb $(FLOW_FLOORPLAN) flow/sf_slice/config.mk flow/common/place.tcl \
-  constraints/sf_slice.func.sdc
+  constraints/sf_slice.func.sdc $(SLICE_HOOKS)
 sf_slice_STITCH := $(SLICE_DIR)/placed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/scan_stitch.tcl
 sf_slice_ABSTRACT := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(FLOW_OPENROAD) flow/sf_slice/config.mk \
   flow/common/abstract.tcl constraints/sf_slice.func.sdc
 sf_slice_CTS := $(SLICE_DIR)/stitched.odb $(FLOW_FLOORPLAN) flow/sf_slice/config.mk flow/common/cts.tcl \
-  constraints/sf_slice.func.sdc
+  constraints/sf_slice.func.sdc $(SLICE_HOOKS)
 sf_slice_GROUTE := $(SLICE_DIR)/cts.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/global_route.tcl \
-  constraints/sf_slice.func.sdc
+  constraints/sf_slice.func.sdc $(SLICE_HOOKS)
 sf_slice_ROUTE := $(SLICE_DIR)/groute.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/route.tcl
 sf_slice_FILL := $(SLICE_DIR)/routed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/fill.tcl
 sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl \
@@ -50,13 +53,13 @@ sf_cluster_PDN := $(CLUSTER_DIR)/floorplan.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) f
 sf_cluster_SCAN := $(CLUSTER_DIR)/pdn.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/scan_swap.tcl
 sf_cluster_PLACE := $(CLUSTER_DIR)/scan.odb $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flow/sf_cluster/config.mk \
-  flow/common/place.tcl constraints/sf_cluster.func.sdc
+  flow/common/place.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_STITCH := $(CLUSTER_DIR)/placed.odb $(SLICE_DIR)/sf_slice.chains $(SLICE_VIEWS) $(FLOW_OPENROAD) \
   flow/sf_cluster/config.mk flow/common/scan_stitch.tcl
 sf_cluster_CTS := $(CLUSTER_DIR)/stitched.odb $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flow/sf_cluster/config.mk \
-  flow/common/cts.tcl constraints/sf_cluster.func.sdc
+  flow/common/cts.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_GROUTE := $(CLUSTER_DIR)/cts.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/global_route.tcl constraints/sf_cluster.func.sdc
+  flow/common/global_route.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_ROUTE := $(CLUSTER_DIR)/groute.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/route.tcl
 sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
@@ -87,7 +90,8 @@ endef
 # Summary lines of the stage logs, a + standing for a space
 FLOW_STEPS := synth floorplan pdn scan placed abstract timing global+placement repair_design repair_timing \
   detailed+placement cts clock+tree cts+repair global+route global+route+repair_design \
-  global+route+repair_timing+1 global+route+repair_timing+2 route fill final gds eco eco+before eco+after
+  global+route+repair_timing+1 global+route+repair_timing+2 global+route+final+repair_design route fill final gds \
+  eco eco+before eco+after eco+slew eco+after+slew
 empty :=
 space := $(empty) $(empty)
 FLOW_SUMMARY := ($(subst +,$(space),$(subst $(space),|,$(strip $(FLOW_STEPS)))))

@@ -41,6 +41,7 @@ set buffers [lmap size [setting CTS_BUFFERS] {format "BUFx%s_ASAP7_75t_%s" $size
 clock_tree_synthesis -buf_list $buffers -root_buf [lindex $buffers end] \
     -sink_clustering_enable -repair_clock_nets {*}[setting CTS_ARGS]
 set tree_buffers [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] clkbuf*]]
+stage_hook cts_tree
 
 # Time the tree before the macros join it
 set ::clock_tree_built 1
@@ -292,6 +293,7 @@ report_slack "clock tree"
 report_clock_skew -digits 1
 
 # Repair setup, then hold, at every loaded corner
+stage_hook cts_repair
 repair_design
 repair_timing -setup -setup_margin [setting CTS_SETUP_MARGIN]
 repair_timing -hold -setup_margin [setting CTS_SETUP_MARGIN] -hold_margin [setting CTS_HOLD_MARGIN] \

@@ -153,13 +153,83 @@ foreach round {1 2 3 4} {
     }
 }
 
+# Repair slew
+# A data pin over the slew target gets its net's driver one flavour faster, where the driver's hold slack
+# keeps the guard. Run R6's slice left 16 pins over the limit behind BUFx2 drivers of long nets.
+proc slew_pins {target} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            if {$pin eq ""} {
+                continue
+            }
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && $slew ne "INF" && $slew > $target} {
+                lappend pins [list $net $slew]
+                break
+            }
+        }
+    }
+    return $pins
+}
+
+proc slew_round {target guard} {
+    set swapped 0
+    set kept 0
+    foreach entry [slew_pins $target] {
+        set net [lindex $entry 0]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![swappable $driver]} {
+            incr kept
+            continue
+        }
+        set master [flavour_master $driver $::faster]
+        if {$master eq "" || [cell_slack $driver min] < $guard} {
+            incr kept
+            continue
+        }
+        $driver swapMaster $master
+        set ::swapped_master([$driver getName]) 1
+        incr swapped
+    }
+    annotate
+    return [list $swapped $kept]
+}
+
+set slew_target [setting ECO_SLEW_TARGET]
+set slew_swaps 0
+foreach round {1 2 3} {
+    lassign [slew_round $slew_target $guard] count kept
+    incr slew_swaps $count
+    puts [format "eco slew round %d: %d swaps, %d nets over %d ps whose driver keeps its flavour" $round $count \
+        $kept $slew_target]
+    if {$count == 0} {
+        break
+    }
+}
+puts [format "eco slew: %d nets over %d ps after %d swaps" [llength [slew_pins $slew_target]] $slew_target \
+    $slew_swaps]
+report_slack "eco after slew"
+
 # Report
 set setup_after [expr {[sta::worst_slack_cmd max] * 1e12}]
 set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
 report_checks -path_delay max -group_path_count 1 -digits 1 -fields {cap slew}
 report_checks -path_delay min -group_path_count 1 -digits 1 -fields {cap slew}
-puts [format "eco: %d setup and %d hold flavour swaps, setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, %d s" \
-    $setup_swaps $hold_swaps [expr {min($setup_before, 0.0)}] [expr {min($setup_after, 0.0)}] \
+puts [format "eco: %d setup, %d hold and %d slew flavour swaps, setup WNS %.1f to %.1f ps, hold WNS %.1f to %.1f ps, %d s" \
+    $setup_swaps $hold_swaps $slew_swaps [expr {min($setup_before, 0.0)}] [expr {min($setup_after, 0.0)}] \
     [expr {min($hold_before, 0.0)}] [expr {min($hold_after, 0.0)}] [expr {[clock seconds] - $start}]]
 
 # Write the swaps and apply them to the filled database

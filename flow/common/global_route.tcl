@@ -58,6 +58,14 @@ foreach round {1 2} {
     legalize_and_route
     report_slack "global route repair_timing $round"
 }
+
+# Repair slew and capacitance again
+# The timing rounds buffer long nets with small cells and keep no slew margin: run R6's slice ended with
+# 16 pins over the slew limit behind BUFx2 drivers of long pipeline nets that the first repair had passed.
+repair_design -slew_margin 30 -cap_margin 20
+legalize_and_route
+report_slack "global route final repair_design"
+stage_hook groute
 check_placement -verbose
 
 # Route the tie nets again with their pins

@@ -83,6 +83,56 @@ proc release_tied_gates {} {
     puts "flow: [llength $::tied_gates] clock gates with a tied enable are timed as free"
 }
 
+# Give each tied clock gate a tie cell of its own beside it
+# The freed enables leave their tie cells without a load from placement on, so the placer put the ties of
+# run T4's top 325 and 420 um from their gates, and the enable wires missed the slew limit. Called before
+# legalization: each gate gets a new tie at its own place, and a tie left without a load is removed.
+proc tie_gates_locally {} {
+    set block [ord::get_db_block]
+    set entries {}
+    set old_nets {}
+    foreach entry $::tied_gates {
+        lassign $entry inst_name net_name
+        set gate [$block findInst $inst_name]
+        set old_net [$block findNet $net_name]
+        set tie_master ""
+        foreach iterm [$old_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set tie_master [[$iterm getInst] getMaster]
+                set tie_pin [[$iterm getMTerm] getName]
+            }
+        }
+        if {$tie_master eq ""} {
+            error "flow: tie net $net_name of $inst_name has no driver"
+        }
+        set name [string map {/ _ . _} $inst_name]_enable_tie
+        set tie [odb::dbInst_create $block $tie_master $name]
+        set net [odb::dbNet_create $block ${name}_net]
+        [$tie findITerm $tie_pin] connect $net
+        lassign [$gate getLocation] x y
+        $tie setLocation $x $y
+        $tie setPlacementStatus PLACED
+        lappend entries [list $inst_name ${name}_net]
+        if {[lsearch -exact $old_nets $net_name] < 0} {
+            lappend old_nets $net_name
+        }
+    }
+    set ::tied_gates $entries
+    set removed 0
+    foreach net_name $old_nets {
+        set net [$block findNet $net_name]
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+        if {[llength $loads] == 0 && [llength [$net getBTerms]] == 0} {
+            foreach iterm [$net getITerms] {
+                odb::dbInst_destroy [$iterm getInst]
+            }
+            odb::dbNet_destroy $net
+            incr removed
+        }
+    }
+    puts "flow: [llength $entries] tied clock gates have a tie cell beside them, $removed unloaded ties removed"
+}
+
 proc restore_tied_gates {} {
     set block [ord::get_db_block]
     foreach entry $::tied_gates {
@@ -99,11 +149,28 @@ proc restore_tied_gates {} {
 # Set the wire model
 # Placement-stage wires take the extracted figures of run R4's routed slice: its signal nets over 50 um
 # averaged 30 ohm and 0.190 fF per um, and its clock nets 51 ohm and 0.175 fF per um, since most clock
-# wire runs on M2 to M4 near the registers.
+# wire runs on M2 to M4 near the registers. A level whose clock runs mostly in long trunks names the
+# layer of those trunks in CLOCK_WIRE_LAYER instead, and its clock wires take that layer's figures.
 proc set_wire_model {} {
     source flow/common/rc.tcl
     set_wire_rc -signal -resistance 3.01E-02 -capacitance 1.90E-01
-    set_wire_rc -clock -resistance 5.09E-02 -capacitance 1.75E-01
+    set clock_layer [optional_setting CLOCK_WIRE_LAYER ""]
+    if {$clock_layer eq ""} {
+        set_wire_rc -clock -resistance 5.09E-02 -capacitance 1.75E-01
+    } else {
+        set_wire_rc -clock -layer $clock_layer
+    }
+}
+
+# Run a level's own script at a named point of a stage
+# A level may keep scripts in flow/LEVEL/hooks, named after the point; the make rules count them among
+# that level's stage inputs.
+proc stage_hook {name} {
+    set path flow/$::level/hooks/$name.tcl
+    if {[file exists $path]} {
+        puts "flow: $::level hook $name"
+        uplevel #0 [list source $path]
+    }
 }
 
 # Keep cells out of repair

@@ -71,6 +71,7 @@ global_placement -timing_driven -density [setting PLACE_DENSITY]
 unset_dont_touch [get_nets [$scan_net getName]]
 set tree_count 0
 build_buffer_tree $scan_net 24
+tie_gates_locally
 estimate_parasitics -placement
 report_slack "global placement"
 
@@ -95,6 +96,7 @@ estimate_parasitics -placement
 report_slack "repair_timing"
 
 # Connect the supplies of the repair buffers
+stage_hook place
 global_connect
 
 # Report

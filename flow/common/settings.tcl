@@ -20,6 +20,14 @@ proc setting {key} {
     return [dict get $::settings $key]
 }
 
+# A setting that a level may leave out, with the value that applies then
+proc optional_setting {key default} {
+    if {![dict exists $::settings $key] || [dict get $::settings $key] eq ""} {
+        return $default
+    }
+    return [dict get $::settings $key]
+}
+
 foreach name {LEVEL OUT} {
     if {![info exists ::env($name)]} {
         error "flow: $name is not set"

@@ -13,8 +13,9 @@ BLOCKS = sf_slice
 VT_FLAVOURS = LVT RVT SLVT
 # DFFHQx4 and DFFLQx4 have no scan twin, so flops map to the QN flops that the scan stage swaps.
 # The lockup latches stay DLLx1, as the chain description names them: repair resized four to DLLx2 in
-# run T2, and a dont_touch latch stops the tree builder (ODB-0370).
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLLx2* DLLx3*
+# run T2, and a dont_touch latch stops the tree builder (ODB-0370). They also keep the RVT flavour, since
+# repair swapped three to SLVT in run T4.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLLx1_ASAP7_75t_L DLLx1_ASAP7_75t_SL DLLx2* DLLx3*
 ABC_SCRIPT = speed
 KEEP_HIERARCHY = 1
 
@@ -45,6 +46,11 @@ ROUTING_ADJUSTMENT_LOW = 0.35
 ROUTING_ADJUSTMENT_HIGH = 0.15
 # Clock nets keep the tree builder's double spacing (1) or route with the default rule (0).
 CLOCK_NDR = 0
+# The top's clock runs mostly in long trunks on M4 and above, so its clock wires are estimated with M5's
+# figures. The slice's leaf fit (51 ohm/um) put run T4's register mean at 604 ps at the tree stage against
+# 447 ps at sign-off, and the macro and slice branches were aimed at those arrivals; run T3, estimated on
+# M5, met setup.
+CLOCK_WIRE_LAYER = M5
 
 # Placement
 # The spine's cells fill about a fifth of it, so a low density spreads the table and crossbar logic along
@@ -77,3 +83,5 @@ CTS_HOLD_MARGIN = 20
 ECO_SETUP_TARGET = 5
 ECO_HOLD_TARGET = 3
 ECO_GUARD = 15
+# Slew target of the driver swaps in ps, under the specification's 320 ps limit.
+ECO_SLEW_TARGET = 300

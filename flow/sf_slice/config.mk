@@ -11,7 +11,8 @@ BLOCKS =
 # LVT comes first, so flops and clock buffers are LVT; SLVT must stay under 32% of instances.
 VT_FLAVOURS = LVT RVT SLVT
 # DFFHQx4 and DFFLQx4 have no scan twin, so flops map to the QN flops that the scan stage swaps.
-DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+# The lockup latches keep the RVT flavour that the chain description names.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DLLx1_ASAP7_75t_L DLLx1_ASAP7_75t_SL
 ABC_SCRIPT = speed
 KEEP_HIERARCHY = 1
 
@@ -64,3 +65,5 @@ CTS_HOLD_MARGIN = 20
 ECO_SETUP_TARGET = 5
 ECO_HOLD_TARGET = 3
 ECO_GUARD = 15
+# Slew target of the driver swaps in ps, under the specification's 320 ps limit.
+ECO_SLEW_TARGET = 300
