@@ -59,7 +59,7 @@ sf_cluster_STITCH := $(CLUSTER_DIR)/placed.odb $(SLICE_DIR)/sf_slice.chains $(SL
 sf_cluster_CTS := $(CLUSTER_DIR)/stitched.odb $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flow/sf_cluster/config.mk \
   flow/common/cts.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_GROUTE := $(CLUSTER_DIR)/cts.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/global_route.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
+  flow/common/global_route.tcl flow/sf_cluster/global_route.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_ROUTE := $(CLUSTER_DIR)/groute.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/route.tcl
 sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
@@ -129,7 +129,7 @@ $(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.hash
 	$$(call flow_run,$(1),cts,env CORNERS="SS FF" $(OPENROAD_RUN) flow/common/cts.tcl)
 
 $(FLOW_BUILD)/$(1)/groute.odb: $(FLOW_BUILD)/$(1)/groute.hash
-	$$(call flow_run,$(1),groute,env CORNERS="SS FF" $(OPENROAD_RUN) flow/common/global_route.tcl)
+	$$(call flow_run,$(1),groute,env CORNERS="SS FF" $(OPENROAD_RUN) $$(firstword $$(wildcard flow/$(1)/global_route.tcl) flow/common/global_route.tcl))
 
 $(FLOW_BUILD)/$(1)/routed.odb: $(FLOW_BUILD)/$(1)/route.hash
 	$$(call flow_run,$(1),route,$(OPENROAD_RUN) flow/common/route.tcl)
