@@ -242,42 +242,90 @@
     end
     drain("random set traffic");
     rows_across_sets();
+    free_way_behind_other_set();
     hold_chains();
   endtask
 
-  // Row writes that alternate between sets
-  // A row write into a full set that follows a write to another set must merge into its own row, so the
-  // other ways of both pointer macros keep their pointers.
+  // Row writes that alternate between two full sets
+  // A row write into one full set that follows a write to the other must merge into its own row, so the
+  // other ways of both pointer macros keep their own pointers in both sets. The two sets hold lines of
+  // different cores, so a pointer taken from the wrong row points at another vector.
   task automatic rows_across_sets();
-    bit [39:0] full_line[4][16];
-    $display("[%0d] row writes alternating between a full set and another set in every slice", cycle);
+    bit [39:0] full_line[2][4][16];
+    $display("[%0d] row writes alternating between two full sets in every slice", cycle);
     for (int way = 0; way < 16; way++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        full_line[slice][way] = line_address(30'(8000 + way), 8'(232 + slice), 2'(slice));
-        send_op(OP_READ_SHARED, 6'(16 + way % 8), full_line[slice][way]);
+      for (int row = 0; row < 2; row++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          full_line[row][slice][way] = line_address(30'(8000 + 100 * row + way), 8'(232 + 4 * row + slice),
+                                                    2'(slice));
+          send_op(OP_READ_SHARED, 6'(16 + 8 * row + way % 8), full_line[row][slice][way]);
+        end
       end
     end
     drain("full sets");
 
     // Alternate the written set
     for (int way = 0; way < 16; way++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        send_op(OP_READ_SHARED, 6'(24 + way % 8), line_address(30'(8100 + way % 4), 8'(236 + slice), 2'(slice)));
+      for (int row = 0; row < 2; row++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          send_op(OP_READ_SHARED, 6'(32 + 8 * row + (way + 3) % 8), full_line[row][slice][way]);
+        end
+        drain("row write in a full set");
       end
-      drain("write to another set");
-      for (int slice = 0; slice < 4; slice++) begin
-        send_op(OP_READ_SHARED, 6'(24 + (way + 3) % 8), full_line[slice][way]);
-      end
-      drain("row write in a full set");
     end
 
     // Read every way back
     for (int way = 0; way < 16; way++) begin
-      for (int slice = 0; slice < 4; slice++) begin
-        send_op(OP_QUERY, 6'd0, full_line[slice][way]);
+      for (int row = 0; row < 2; row++) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          send_op(OP_QUERY, 6'd0, full_line[row][slice][way]);
+        end
       end
     end
     drain("full sets read back");
+  endtask
+
+  // A miss behind a lookup of another set
+  // Set 20 of each slice is filled and then loses the line of one way, and set 21 holds the lines of the
+  // ways below it. A miss in set 21, which takes that way there, is followed in the next cycle by a miss in
+  // set 20, which must take its own free way of the same number and displace nothing. Misses fill an empty
+  // set from way 0 up, so the way numbers are known.
+  task automatic free_way_behind_other_set();
+    bit [39:0] full_line[4][16];
+    int free_way[4];
+    $display("[%0d] misses into a free way right behind a miss in another set that takes the same way", cycle);
+    for (int slice = 0; slice < 4; slice++) begin
+      free_way[slice] = 4 * slice + 3;
+    end
+    for (int way = 0; way < 16; way++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        full_line[slice][way] = line_address(30'(8300 + way), 8'd20, 2'(slice));
+        send_op(OP_READ_SHARED, 6'(40 + way % 8), full_line[slice][way]);
+        if (way < free_way[slice]) begin
+          send_op(OP_READ_SHARED, 6'(48 + way % 8), line_address(30'(8400 + way), 8'd21, 2'(slice)));
+        end
+      end
+      drain("sets 20 and 21");
+    end
+
+    // Free one way of set 20
+    for (int slice = 0; slice < 4; slice++) begin
+      send_op(OP_EVICT, 6'(40 + free_way[slice] % 8), full_line[slice][free_way[slice]]);
+    end
+    drain("one way freed");
+    wait_cycles(2 * FREE_MARGIN);
+
+    // Back-to-back misses in the two sets
+    victim_log.delete();
+    for (int slice = 0; slice < 4; slice++) begin
+      send_op(OP_READ_SHARED, 6'd56, line_address(30'(8400 + free_way[slice]), 8'd21, 2'(slice)));
+      send_op(OP_READ_SHARED, 6'd57, line_address(30'd8316, 8'd20, 2'(slice)));
+    end
+    drain("misses behind another set");
+    if (victim_log.size() != 0) begin
+      fail($sformatf("%0d misses into a set with a free way displaced a line, first %010h", victim_log.size(),
+                     victim_log[0]));
+    end
   endtask
 
   // Chains of requests to two hot lines per slice
@@ -515,11 +563,17 @@
 
     // Long bursts into one slice
     // Every miss displaces the line of way 0, so one slice holds as many tracker entries as the table lets it.
+    // In the second round the thirteenth miss of every sixteen finds twelve earlier misses of the burst in
+    // the tracker, so it holds the deepest entry that a burst reaches. A query to the line that it displaces
+    // follows three misses later, and must wait for that miss and then find the line gone.
     for (int slice = 0; slice < 4; slice++) begin
       for (int round = 0; round < 2; round++) begin
         for (int index = 0; index < 48; index++) begin
           address = line_address(30'(7010 + round), 8'(100 + index), 2'(slice));
           send_op(OP_READ_UNIQUE, 6'(index % 8 + 48), address);
+          if (round == 1 && index % 16 == 15) begin
+            send_op(OP_QUERY, 6'd0, line_address(30'd7010, 8'(97 + index), 2'(slice)));
+          end
         end
       end
       drain("long miss burst");
