@@ -17,4 +17,5 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 global_connect
+estimate_parasitics -placement
 puts "cts: [expr {$leaf_splits - $leaf_splits_before}] macro clock branches split"
