@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to break
 it. The plan in the specification is the fixed version. Cases R1 to R15 are the
 findings of that review. Cases L1 to L4 were found later by reading the plan
-again, and cases M1 to M3 by the protocol models. Cases V1 to V10 were found in
+again, and cases M1 to M3 by the protocol models. Cases V1 to V11 were found in
 verification, by bench runs on copies of the RTL with one fault planted, by the
 sign-off checks and by a proof. A case is serious when it loses or corrupts
 filter state, breaks an ordering rule, hangs the cluster or misses a target, and
@@ -358,3 +358,55 @@ requires each of them to fail.
        stitched netlist. The shift simulation covers the chains.
      - Gate simulation at sf_slice with the slice bench as main bench, on the
        synthesized and final netlists from three random starts and all ones.
+   * - V11
+     - Seven of the 50 mutants drawn at sf_cluster survived the top's bench:
+       2 (slice 0's answer queue always ready to the crossbar), 4 (slice 0's
+       row merge always took the upper pointer row of its last write, in
+       whatever set), 8 (tracker entry 13 of slice 1 reloaded its line every
+       cycle), 91 (slice 1 took the lookup one cycle ahead for one in the same
+       set, whatever its set), 97 (the gate of the assembly's update register
+       without its reset term), 106 (tracker entry 12 of slice 0 recorded no
+       victim) and 109 (the table's init_done not cleared by reset or BIST). No
+       run wrote two full sets of one slice in turn, sent a miss right behind
+       a miss in another set that took the same way, or asked for a victim
+       while the deepest tracker entry of a burst held its miss.
+     - serious
+     - None in the RTL. Three bench parts were added. Mutant 97 changes no
+       output, and mutant 109 is taken to change none after a core reset, but
+       that is not shown for the cycles of a BIST run. The gate of mutant 97
+       still opens on a lookup and
+       while either valid bit is set, so a valid bit that is set at reset is
+       still cleared and a clear one stays clear, and only the data registers
+       beside them load less often. Every slice's reset and BIST mode pass
+       through a register at its edge, so its init_done is low whenever the
+       table's is, and the table's idle flag stays low through every sweep
+       because the sweep writes the count macros through the engine's write
+       register. Without the clear that flag rises for one cycle as a sweep
+       starts, and the port needs it for two cycles in a row to call the
+       cluster empty. A BIST start that reaches the controller in the sweep
+       after a core reset was refused on a copy with mutant 109, as on the
+       real RTL. During a BIST run the mutated init_done stays high while
+       the engine is idle, so the idle flag can stay high and the cluster
+       could be called empty through the run. Whether a held packet or a start
+       can wait at that time was not checked, so mutant 109 stays a survivor
+       with mutants 2 and 8. The answer queue held at most 4 answers with mutant 2 in the workload and one_slice runs
+       and in bursts of 2 to 8 updates followed by 4 to 20 unchanged re-reads
+       into slice 0 (at most 2 without it in every run), so no answer was
+       lost, and lookups of slice 0 only left the crossbar earlier, which moves responses between lines in time, where
+       the order is free. A slice claims an entry only when no row write
+       waits, so the entries in use at a claim belong to lookups between the
+       slice and the table's answer, which the 4 table credits and the 8
+       engine slots bound. No run and no burst of updates and re-reads claimed
+       an entry above 12, so entries 13 to 16 are never used.
+     - Bench run set_conflict, part "row writes that alternate between two
+       full sets", where every line of both sets is read back (catches mutant 4,
+       also with the change in slice 0 alone), and part "a miss behind a
+       lookup of another set", which requires the free way to be taken without
+       a victim (catches mutant 91, and fails with
+       tests/cases/bench/previous_lookup_any_set.patch). Bench run one_slice,
+       long bursts, where a query follows the thirteenth miss of every sixteen
+       three misses later to the line that it displaces (catches mutant 106,
+       and fails with tests/cases/bench/entry_victim_unrecorded.patch).
+       Mutants at sf_cluster: 27 of 30 and 16 of 20 caught before, 28 of 30
+       and 18 of 20 after. The parts add 748 simulated cycles to the runs
+       (606 to set_conflict, 142 to one_slice).
