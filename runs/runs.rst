@@ -272,3 +272,36 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 50,860 (6,707)
      - top_t4
+   * - R7
+     - e4b6cc3 (the same slice stage inputs as 7cb27c9)
+     - sf_slice
+     - GDS, ECO and sign-off
+     - -30.4 (sign-off)
+     - -2.31 (sign-off)
+     - +14.3 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 32,498 (4,394)
+     - slice_r7
+   * - T5
+     - 05171f8 (the same stage inputs as 7cb27c9)
+     - sf_cluster
+     - GDS, ECO and sign-off on the slice of R7
+     - -10.7 (sign-off)
+     - -0.013 (sign-off)
+     - -5.1 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 49,438 (6,592)
+     - top_t5
+   * - X2
+     - 9a03220, from T5's tree database
+     - sf_cluster
+     - ECO, not signed off
+     - 0.0 (ECO extraction)
+     - 0 (ECO extraction)
+     - -23.6 (ECO session, both corners loaded)
+     - 0 after the first route
+     - 0 (router)
+     - 49,438 at global route
+     - top_t5

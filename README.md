@@ -9,41 +9,40 @@ memory BIST controller. There are 32 SRAM macros.
 ![Routed top](runs/sf_cluster_routed.png)
 
 The design is **not signed off**. The RTL is frozen at commit 8ef3bef. The closing `make signoff` was started on an
-empty build folder in a clean checkout and built slice run R6 and top run T4 to GDS with the ECO stage in the chain.
-Its stage inputs are those of commit b0b766c and later (the ECO stage was corrected during the run and redone, see
-`runs/slice_r6.rst`). The slice ends `SIGNOFF OPEN` with 27 checks passing and only slew open; the top ends
-`SIGNOFF OPEN` with 24 checks passing and slack, clock slew, slew, levels and one bench goal open. Every miss stands in
-`signoff/pending` with its figure and cause. Figures below come from R6 and T4 unless a row says otherwise, and the
-sign-off figures are in `runs/signoff.csv`.
+empty build folder in a clean checkout of commit e4b6cc3 and built slice run R7 and top run T5 to GDS with the ECO stage
+in the chain. The top's stages were restarted at commits f4fa336 and 05171f8 as its own flow files changed, and the
+slice's stages were reused, since their inputs had not changed. Every stage's inputs equal those of commit 7cb27c9
+(`runs/slice_r7.rst`, `runs/top_t5.rst`). The sign-off runs inside it ended `SIGNOFF FAIL` at both levels: slack is
+open at both, and electrical and levels failed only because the pending rows then still described R6 and T4. The rows
+now in `signoff/pending` give every miss its figure and cause, but sign-off was not run again with them. Figures below
+come from R7 and T5 unless a row says otherwise, and the sign-off figures are in `runs/signoff.csv`.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup at SS, every mode, extracted | WNS >= 0 | +13.3 ps | R6, sign-off |
-| slice hold at FF | WNS >= 0 | +12.3 ps | R6, sign-off |
-| slice slew | 320 ps | 16 pins over at SS, worst 365.5 ps (open) | R6, sign-off |
-| slice routing, DRC, LVS, parasitics, gate-level bench, clocks | clean | pass | R6, sign-off |
-| slice IR drop at the MBIST load | 0.4% per rail | 0.168% | R6, sign-off |
-| slice outline, utilization | 1.5:1 at 52% within 2 points, die 24,600 to 25,900 um2 | 194.4 x 129.6 um (25,194 um2), 52.1% routed | R6 |
-| top setup at SS, extracted, on the slice's views | WNS >= 0 | -47.6 ps, 13 endpoints, table read to assembly (open) | T4, sign-off |
-| top hold | WNS >= 0 | -10.1 ps at SS, -2.9 ps at FF, a scan input port (open) | T4, sign-off |
-| top slew, clock slew at TT, port skew | 320 ps, 60 ps, 55.6 ps | 6 pins (worst 520.5 ps); 172 clock pins (worst 169.5 ps); 75.6 ps (open) | T4, sign-off |
-| top routing, DRC, LVS, crossings, equiv, gate-level bench | clean | pass | T4, sign-off |
-| top IR drop at the MBIST load, 20 um bumps on a 50 um checkerboard | 2.0% per rail | 1.62% | T4, sign-off |
-| top outline | at most 140,000 um2, channels at most 12 um | 401.33 x 340.2 um (136,532 um2), channels 11.66 um | T4 |
-| flat timing, both levels' netlists, one stitched SPEF | WNS >= 0 | setup -47.6 ps at SS, hold -3.0 ps, both at the top (open) | T4 with R6 |
+| slice setup at SS, every mode, extracted | WNS >= 0 | -30.4 ps, 270 endpoints, tag compare and hold queue (open) | R7, sign-off |
+| slice hold at FF | WNS >= 0 | +14.3 ps | R7, sign-off |
+| slice slew, clock slew at TT | 320 ps, 60 ps | none over; 40.4 ps | R7, sign-off |
+| slice routing, DRC, LVS, parasitics, gate-level bench, clocks | clean | pass | R7, sign-off |
+| slice IR drop at the MBIST load | 0.4% per rail | 0.168% | R7, sign-off |
+| slice outline, utilization | 1.5:1 at 52% within 2 points, die 24,600 to 25,900 um2 | 194.4 x 129.6 um (25,194 um2), 52.2% routed | R7 |
+| top setup at SS, extracted, on the slice's views | WNS >= 0 | -10.7 ps, 2 endpoints, update engine clock gate enable (open) | T5, sign-off |
+| top hold | WNS >= 0 | -5.1 ps at FF, 5 endpoints, update engine scan inputs (open); met at SS | T5, sign-off |
+| top slew, clock slew at TT, port skew | 320 ps, 60 ps, 55.6 ps | none over; 6 clock pins (worst 72.3 ps, open); 37.9 ps | T5, sign-off |
+| top routing, DRC, LVS, crossings, equiv, gate-level bench | clean | pass | T5, sign-off |
+| top IR drop at the MBIST load, 20 um bumps on a 50 um checkerboard | 2.0% per rail | 1.62% | T5, sign-off |
+| top outline | at most 140,000 um2, channels at most 12 um | 401.33 x 340.2 um (136,532 um2), channels 11.66 um | T5 |
+| flat timing, both levels' netlists, one stitched SPEF | WNS >= 0 | setup -30.3 ps at SS (the slices'), hold -5.1 ps at FF (the top's) (open) | T5 with R7 |
 | lookup latency | at most 9 cycles | 8 cycles | bench workload |
-| throughput, one update in four | at least 0.98 requests a cycle | 0.995 (workload); 0.880 in the few-patterns run (open) | sign-off T4 |
-| placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,382 + 50,860 = 180,388, of which 4 x 23,196 + 33,004 function | R6, T4 |
-| SLVT share | at most 32% per level | slice 25.3%, top 19.8% | R6, T4 |
-| M7 tracks kept free | one third | 33.3% (33 stripes) | T4 |
-| scan chains | lengths within 2% | slice 930 to 931, top 1,355 to 1,357; 3 lockup latches in another Vt flavour than described (open) | R6, T4 |
-| scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R6, T4, `runs/test_final.rst` |
-| four-state reset on final netlists | no control output unknown | passes | R6, T4 |
-| BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 128 faults in all four macro types found with macro, address and element | T4, `runs/test_final.rst` |
-| coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 99.3% / 97.2% | R6, T4 sign-off |
-| mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 27 / 30, 16 / 20 | R6, T4 sign-off |
+| throughput, one update in four | at least 0.98 requests a cycle | 0.995 (workload); 0.880 in the few-patterns run (open) | sign-off T5 |
+| placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,498 + 49,438 = 179,430 | R7, T5 |
+| SLVT share | at most 32% per level | slice 24.0%, top 19.8% | R7, T5 |
+| M7 tracks kept free | one third | 33.3% (33 stripes) | T5 |
+| coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 99.3% / 97.2% | R7, T5 sign-off |
+| mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 28 / 30, 18 / 20 | R7, T5 sign-off |
+
+Scan, shift, four-state reset and BIST results on the final netlists are in `runs/test_final.rst`.
 
 ## What is closed and what is open
 
@@ -51,24 +50,24 @@ Closed: the specification, interface and review documents, the two Murphi models
 pipeline), the frozen RTL of both levels, the top-level bench with its reference model and a slice bench that is the
 slice's own main bench, the constraints of every mode, and the flow from synthesis to GDS at both levels with scan swap
 and stitching, clock trees, global and detailed routing, fill, a flavour-swap ECO stage, the final views and the GDS.
-The slice meets timing, utilization, routing, DRC, LVS and IR. `make signoff` builds both levels, writes the bump feed
-points, runs the sign-off of each, flat timing, the floorplan and test checks on the final databases and writes the
-hand-off views.
+Both levels meet slew, utilization, routing, DRC, LVS and IR, and the top meets port skew. `make signoff` builds both
+levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan and test checks on the final
+databases and writes the hand-off views.
 
 Open (each with its figure in `signoff/pending`):
-- Slice: 16 data pins over the slew limit behind BUFx2 drivers of long pipeline nets.
-- Top: setup -47.6 ps on the table read path and hold -10.1 ps on a scan input port, from clock branches aimed with a
-  clock wire model that suits the slice's leaves but overstates the top's trunks (`runs/top_t4.rst`); clock slew at
-  the update engine's gated leaves; two clock gate enables over the slew limit; port register skew.
+- Slice setup -30.4 ps. Global-route repair, which R6 closed from the same tree database but for three tie nets, ended
+  at -86.4 ps, and the flavour swaps recovered 68 ps. The cause of the lost convergence is not established
+  (`runs/slice_r7.rst`).
+- Top setup -10.7 ps and hold -5.1 ps at FF in the update engine, after the last slew repair at global route routed
+  every net again and undid the timing rounds. Trial X2 without that repair met setup at the ECO stage but was not
+  signed off (`runs/top_t5.rst`).
+- Top clock slew at TT: 6 pins of the assembly's update gate at 72.3 ps (172 pins at 169.5 ps in T4).
 - The few-patterns bench run reaches 0.880 requests a cycle against 0.98, limited by table way 0's vector port; the
   RTL is frozen, so the cause stays.
-- Three of the top's lockup latches were swapped to the SLVT flavour by repair, so the chain check fails on their
-  cell name, though shift passes.
+- Mutants 2, 8 and 109 of the top's draw survive (design review V11).
 - The top's units are still placed by the placer alone; a regional placement was not tried.
 - The output queues' storage beyond the bypass is proven unreachable and stays in the frozen RTL.
-- No release was made. `signoff run --release` at sf_slice on R6's database ended `SIGNOFF FAIL`: 27 checks pass,
-  electrical fails (a release excuses no pending row), and record failed because that checkout still held R4's
-  recorded figures. The top's release run was not made.
+- No release was made, since neither level is signed off.
 
 ## Tools
 
