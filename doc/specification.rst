@@ -99,7 +99,7 @@ on top of the synthesized count and are part of the budget.
 Measured size
 ~~~~~~~~~~~~~
 
-The routed databases of the closing runs (slice R6, top T4) hold these placed
+The routed databases of slice run R6 and top run T4 hold these placed
 instances, sorted by ``scripts/count_instances.tcl``. Taps and fill are left out.
 
 .. list-table::
@@ -634,7 +634,7 @@ cells, taps and macros over the core area.
      - 34%
      - 8,427 / 24,873
 
-The routed slice of run R6 sits at 52.1% in this outline.
+The routed slice of run R7 sits at 52.2% in this outline (R6: 52.1%).
 
 The long edge faces the spine and carries every port (the port edge). Logic
 lies along that edge. The six macros stand in three facing pairs along the far
@@ -1305,7 +1305,7 @@ parallel selection of the hit way's fields in the slice's cycle 4, and that
 change is the last. From here on an RTL change needs a reason from a report, a
 review or a failing test.
 
-The closing pass (slice run R6, top run T4) made no RTL change. Two findings
+The closing passes (slice runs R6 and R7, top runs T4 and T5) made no RTL change. Two findings
 wait for the next one. The output queues' storage beyond the bypass is proven
 never to be written and can be removed. The few-patterns bench run reaches
 0.880 requests a cycle where the rate of 0.98 applies, because every pattern of

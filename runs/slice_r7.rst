@@ -80,6 +80,11 @@ only because its pending row had nothing left to excuse.
      - 0.168%
      - 0.4%
 
+With the pending rows brought up to date (the electrical row removed and the
+setup miss listed), ``signoff run signoff/sf_slice.toml -j 4`` on the same
+databases ended ``SIGNOFF OPEN sf_slice (not signed off): 27 passed; open:
+slack``.
+
 The slew fix worked: the last repair at global route and the slew swaps left
 no pin over the limit, and the ECO found none over 300 ps.
 

@@ -136,6 +136,9 @@ test run, so T5 stays the closing top and commit 9a03220 was reverted.
 Not run or not checked
 ----------------------
 
-Sign-off was not run again with the pending rows brought up to date, so the
-recorded verdict is FAIL where the rows would give OPEN. The top floorplan was
+The top's sign-off was not run again with the pending rows brought up to date
+(the slice's was, and ended OPEN), so its recorded verdict stays FAIL. Flat
+timing read setup -30.3 ps at SS (the slices' own paths) and hold -5.1 ps at
+FF (the top's). Shift through all 16 chains, the chain check, the four-state
+reset and BIST on the final netlist passed (``runs/test_final.rst``). The top floorplan was
 not changed (units are still placed by the placer alone).

@@ -1,8 +1,8 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T4, /var/cache/waccamaw/relbuild1/sf_cluster/final.odb, sha256 f633ba0d7839
-.. Source: /var/cache/waccamaw/relbuild1/handoff.work/clock.SS.figures
-.. Source: /var/cache/waccamaw/relbuild1/handoff.work/clock.TT.figures
-.. Source: /var/cache/waccamaw/relbuild1/handoff.work/clock.FF.figures
+.. Source: run T5, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 e6bf25ccba69
+.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.SS.figures
+.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.TT.figures
+.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.FF.figures
 
 .. list-table:: Clock latency at the port registers, functional mode
    :header-rows: 1
@@ -18,51 +18,51 @@
    * - ``clk``
      - SS
      - 212
-     - 412.8
-     - 443.8
-     - 529.1
-     - 116.3
-     - 453.4
+     - 414.7
+     - 439.2
+     - 479.5
+     - 64.9
+     - 441.6
    * - ``clk``
      - TT
      - 212
-     - 306.6
-     - 332.3
-     - 395.5
-     - 88.9
-     - 342.1
+     - 313.4
+     - 335.5
+     - 365.1
+     - 51.7
+     - 338.3
    * - ``clk``
      - FF
      - 212
-     - 247.5
-     - 270.6
-     - 321.3
-     - 73.8
-     - 280.3
+     - 257.2
+     - 278.1
+     - 302.0
+     - 44.8
+     - 281.2
    * - ``tck``
      - SS
      - 25
-     - 244.9
-     - 248.7
-     - 257.9
-     - 13.0
-     - 252.0
+     - 244.4
+     - 248.1
+     - 256.1
+     - 11.7
+     - 250.4
    * - ``tck``
      - TT
      - 25
-     - 179.7
-     - 182.5
-     - 189.2
-     - 9.5
-     - 185.0
+     - 181.3
+     - 184.1
+     - 190.6
+     - 9.2
+     - 186.0
    * - ``tck``
      - FF
      - 25
-     - 143.6
-     - 145.8
-     - 151.0
-     - 7.4
-     - 147.8
+     - 146.2
+     - 148.4
+     - 153.9
+     - 7.7
+     - 150.1
 
 .. list-table:: Clock arrival at the slices' clock pins
    :header-rows: 1
@@ -73,18 +73,18 @@
      - ``u_slice2/clk`` (ps)
      - ``u_slice3/clk`` (ps)
    * - SS
-     - 235.8
-     - 241.3
-     - 248.5
-     - 233.1
+     - 210.6
+     - 222.5
+     - 211.1
+     - 224.2
    * - TT
-     - 177.7
-     - 185.7
-     - 188.5
-     - 177.9
+     - 164.1
+     - 178.0
+     - 167.7
+     - 179.2
    * - FF
-     - 145.9
-     - 154.6
-     - 155.4
-     - 147.5
+     - 138.9
+     - 152.7
+     - 143.1
+     - 153.5
 

@@ -1,8 +1,8 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T4, /var/cache/waccamaw/relbuild1/sf_cluster/final.odb, sha256 f633ba0d7839
-.. Source: /var/cache/waccamaw/relbuild1/handoff.work/clock.SS.figures
-.. Source: /var/cache/waccamaw/relbuild1/handoff.work/clock.TT.figures
-.. Source: /var/cache/waccamaw/relbuild1/handoff.work/clock.FF.figures
+.. Source: run T5, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 e6bf25ccba69
+.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.SS.figures
+.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.TT.figures
+.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.FF.figures
 
 .. list-table:: TDO clock to pin
    :header-rows: 1
@@ -15,31 +15,31 @@
    * - SS
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 577.4
-     - 505.2
+     - 565.5
+     - 496.7
    * - SS
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 569.7
-     - 483.3
+     - 574.4
+     - 485.0
    * - TT
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 420.4
-     - 370.1
+     - 419.5
+     - 366.3
    * - TT
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 407.4
-     - 354.4
+     - 412.8
+     - 357.7
    * - FF
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 333.3
-     - 292.1
+     - 336.7
+     - 293.8
    * - FF
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 320.6
-     - 277.4
+     - 326.3
+     - 281.6
 

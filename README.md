@@ -14,7 +14,8 @@ in the chain. The top's stages were restarted at commits f4fa336 and 05171f8 as 
 slice's stages were reused, since their inputs had not changed. Every stage's inputs equal those of commit 7cb27c9
 (`runs/slice_r7.rst`, `runs/top_t5.rst`). The sign-off runs inside it ended `SIGNOFF FAIL` at both levels: slack is
 open at both, and electrical and levels failed only because the pending rows then still described R6 and T4. The rows
-now in `signoff/pending` give every miss its figure and cause, but sign-off was not run again with them. Figures below
+now in `signoff/pending` give every miss its figure and cause. With them, the slice's sign-off run again on R7's
+databases ended `SIGNOFF OPEN` with 27 checks passing and only slack open; the top's was not run again. Figures below
 come from R7 and T5 unless a row says otherwise, and the sign-off figures are in `runs/signoff.csv`.
 
 ## Targets and measured results
@@ -39,6 +40,7 @@ come from R7 and T5 unless a row says otherwise, and the sign-off figures are in
 | placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,498 + 49,438 = 179,430 | R7, T5 |
 | SLVT share | at most 32% per level | slice 24.0%, top 19.8% | R7, T5 |
 | M7 tracks kept free | one third | 33.3% (33 stripes) | T5 |
+| scan chains | lengths within 2% | slice 930 to 931, top 1,355 to 1,357, lockup latches as described | R7, T5 |
 | coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 99.3% / 97.2% | R7, T5 sign-off |
 | mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 28 / 30, 18 / 20 | R7, T5 sign-off |
 
