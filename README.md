@@ -43,8 +43,9 @@ come from R7 and T5 unless a row says otherwise, and the sign-off figures are in
 | scan chains | lengths within 2% | slice 930 to 931, top 1,355 to 1,357, lockup latches as described | R7, T5 |
 | coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 99.3% / 97.2% | R7, T5 sign-off |
 | mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 28 / 30, 18 / 20 | R7, T5 sign-off |
-
-Scan, shift, four-state reset and BIST results on the final netlists are in `runs/test_final.rst`.
+| scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R7, T5, `runs/test_final.rst` |
+| four-state reset on final netlists | no control output unknown | passes | R7, T5 |
+| BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T5, `runs/test_final.rst` |
 
 ## What is closed and what is open
 
