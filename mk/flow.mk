@@ -41,7 +41,7 @@ sf_slice_GROUTE := $(SLICE_DIR)/cts.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk
   constraints/sf_slice.func.sdc $(SLICE_HOOKS)
 sf_slice_ROUTE := $(SLICE_DIR)/groute.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/route.tcl
 sf_slice_FILL := $(SLICE_DIR)/routed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/fill.tcl
-sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/net_names.tcl \
+sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl \
   constraints/sf_slice.func.sdc
 sf_slice_FINAL := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/final.tcl flow/common/net_names.tcl
 sf_slice_GDS := $(SLICE_DIR)/final.def $(FLOW_COMMON) flow/sf_slice/config.mk flow/common/gds.tcl flow/common/gds.py
@@ -65,7 +65,7 @@ sf_cluster_ROUTE := $(CLUSTER_DIR)/groute.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) fl
 sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/fill.tcl
 sf_cluster_ECO := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
+  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
 sf_cluster_FINAL := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/final.tcl flow/common/net_names.tcl
 sf_cluster_GDS := $(CLUSTER_DIR)/final.def $(SLICE_VIEWS) $(SLICE_DIR)/final.gds $(FLOW_COMMON) \
@@ -138,8 +138,12 @@ $(FLOW_BUILD)/$(1)/filled.odb: $(FLOW_BUILD)/$(1)/fill.hash
 	$$(call flow_run,$(1),fill,$(OPENROAD_RUN) flow/common/fill.tcl)
 
 # The ECO stage repairs the filled database on extracted parasitics, and the final views are written from it.
+# Its first pass makes the edits that need routing and routes them; its second swaps flavours on the result.
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.hash
-	$$(call flow_run,$(1),eco,env CORNERS="SS FF" $(OPENROAD_RUN) flow/common/eco.tcl)
+	$$(call flow_run,$(1),eco,env CORNERS="SS FF" ECO_IN=filled ECO_OUT=eco_physical ECO_PHYSICAL=1 \
+	  $(OPENROAD_RUN) flow/common/eco.tcl)
+	$$(call flow_run,$(1),eco_swaps,env CORNERS="SS FF" ECO_IN=eco_physical ECO_OUT=eco ECO_PHYSICAL=0 \
+	  $(OPENROAD_RUN) flow/common/eco.tcl)
 
 $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/filled.odb
 

@@ -1,11 +1,20 @@
 # Timing ECO on the routed database
+#
+# Two passes: the first (ECO_PHYSICAL = 1) reads filled.odb and makes flavour swaps, clock skew edits
+# (eco_skew.tcl), hold buffers and port repeaters, which are legalized and routed again; the second
+# (ECO_PHYSICAL = 0) reads the first's database, extracted afresh, and makes flavour swaps alone, which need
+# no routing, against what the new routes changed. ECO_IN and ECO_OUT name the databases.
 
 source flow/common/openroad.tcl
 if {[llength $corners] != 2} {
     error "eco: CORNERS must name the slow and the fast corner"
 }
 lassign $corners slow_corner fast_corner
-load_design $out/filled.odb
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "filled"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "eco"}]
+set physical [expr {[info exists ::env(ECO_PHYSICAL)] ? $::env(ECO_PHYSICAL) : 1}]
+puts "eco: pass from $eco_in.odb to $eco_out.odb, physical edits [expr {$physical ? "on" : "off"}]"
+load_design $out/$eco_in.odb
 set ::clock_tree_built 1
 source flow/common/net_names.tcl
 name_nets_apart eco
@@ -24,14 +33,14 @@ set start [clock seconds]
 # The kit has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco.spef
+write_spef $out/$eco_out.spef
 
 # Annotate both corners
 # A swapped instance keeps its nets' parasitics only when they are read again: without that, OpenSTA read
 # -1,111 ps after the first round of swaps on run R4's slice, against -15.3 ps in a new session.
 proc annotate {} {
     foreach corner $::corners {
-        read_spef -corner $corner $::out/eco.spef
+        read_spef -corner $corner $::out/$::eco_out.spef
     }
 }
 annotate
@@ -231,10 +240,16 @@ report_slack "eco after slew"
 # ahead of its pin, one for each ECO_HOLD_BUFFER_DELAY ps of the deficit, where its setup slack keeps the
 # guard and that delay. eco_apply.tcl inserts them, legalizes them and routes their nets.
 set hold_buffer [optional_setting ECO_HOLD_BUFFER ""]
+set hold_delay [optional_setting ECO_HOLD_BUFFER_DELAY 10]
 set hold_inserts {}
 set hold_skipped 0
-if {$hold_buffer ne ""} {
-    set hold_delay [setting ECO_HOLD_BUFFER_DELAY]
+set skew_edits {}
+
+# Clock skew edits, with the hold buffers that a launch moved earlier needs
+if {$physical} {
+    source flow/common/eco_skew.tcl
+}
+if {$hold_buffer ne "" && $physical} {
     # The paths are read out before any pin is queried, since a query may invalidate them. Times are in
     # the SDC's unit, ps.
     set ends {}
@@ -255,6 +270,9 @@ if {$hold_buffer ne ""} {
         }
         lappend hold_inserts [list $pin_name $count $hold_buffer]
     }
+    foreach repair $skew_hold_inserts {
+        lappend hold_inserts [list {*}$repair $hold_buffer]
+    }
     puts [format "eco hold: %d endpoints get %d buffers, %d kept for their setup slack" \
         [llength $hold_inserts] [tcl::mathop::+ 0 {*}[lmap entry $hold_inserts {lindex $entry 1}]] $hold_skipped]
 }
@@ -271,16 +289,24 @@ puts [format "eco: %d setup, %d hold and %d slew flavour swaps, setup WNS %.1f t
 # Write the swaps and apply them to the filled database
 # Extraction drops the router's patches from the database it reads, so the swaps go to a new session on
 # filled.odb: written from this session, run R6's slice lost 13,523 M2 minimum-area patches.
-set handle [open $out/eco.swaps w]
+set handle [open $out/$eco_out.swaps w]
 foreach inst [$block getInsts] {
     if {[info exists swapped_master([$inst getName])]} {
         puts $handle "[$inst getName] [[$inst getMaster] getName]"
     }
 }
 close $handle
-set handle [open $out/eco.holds w]
+set handle [open $out/$eco_out.holds w]
 foreach entry $hold_inserts {
     puts $handle $entry
 }
 close $handle
+set handle [open $out/$eco_out.clocks w]
+foreach entry $skew_edits {
+    puts $handle $entry
+}
+close $handle
+set ::env(ECO_IN) $eco_in
+set ::env(ECO_OUT) $eco_out
+set ::env(ECO_PHYSICAL) $physical
 exec openroad -threads $threads -no_init -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr

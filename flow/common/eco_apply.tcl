@@ -1,14 +1,17 @@
-# ECO swaps and hold buffers on the filled database
+# ECO swaps, clock skew edits, hold buffers and port repeaters on the pass's input database
 
 source flow/common/openroad.tcl
-load_design $out/filled.odb
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+set physical $::env(ECO_PHYSICAL)
+load_design $out/$eco_in.odb
 set block [ord::get_db_block]
 source flow/common/net_names.tcl
 name_nets_apart eco
 
 # Swap each listed cell
 set count 0
-set handle [open $out/eco.swaps]
+set handle [open $out/$eco_out.swaps]
 foreach line [split [read $handle] "\n"] {
     if {[llength $line] != 2} {
         continue
@@ -23,13 +26,13 @@ foreach line [split [read $handle] "\n"] {
     incr count
 }
 close $handle
-puts "eco: $count swaps applied to filled.odb"
+puts "eco: $count swaps applied to $eco_in.odb"
 
 # Insert the hold buffers
 # Each listed endpoint pin gets its buffers in a chain ahead of it, placed at the pin's cell; legalization
 # then finds them a place among the unchanged cells, which keep theirs.
 set inserts {}
-set handle [open $out/eco.holds]
+set handle [open $out/$eco_out.holds]
 foreach line [split [read $handle] "\n"] {
     if {[llength $line] == 3} {
         lappend inserts $line
@@ -43,6 +46,70 @@ foreach inst [$block getInsts] {
 }
 set buffer_count 0
 set dbu [$block getDbUnitsPerMicron]
+
+# Clock skew edits
+# remove: the tree's delay buffers named, in one run; their output loads join the run's input net.
+# tap: a register's clock pin joins a net higher up its branch. delay: buffers ahead of a clock pin.
+set clock_dirty {}
+set handle [open $out/$eco_out.clocks]
+set clock_edits [lmap line [split [read $handle] "\n"] {expr {[llength $line] > 0 ? $line : [continue]}}]
+close $handle
+foreach edit $clock_edits {
+    set args [lassign $edit kind]
+    switch $kind {
+        remove {
+            if {[llength $args] == 0} {
+                error "eco: a remove edit names no buffer"
+            }
+            foreach name $args {
+                if {[$block findInst $name] eq "NULL"} {
+                    error "eco: no delay buffer $name"
+                }
+            }
+            set top_inst [$block findInst [lindex $args end]]
+            set input [[$top_inst findITerm A] getNet]
+            set input_name [$input getName]
+            # remove_buffers with no name strips every buffer: the names were checked above.
+            remove_buffers {*}$args
+            set net [$block findNet $input_name]
+            if {$net eq "NULL"} {
+                set net [[[$block findInst [lindex $args 0]] findITerm A] getNet]
+            }
+            lappend clock_dirty $net
+            puts "eco: removed $args, [$net getName] drives [expr {[llength [$net getITerms]] - 1}] pins"
+        }
+        tap {
+            lassign $args pin_name net_name
+            regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
+            set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+            set old [$iterm getNet]
+            set new [$block findNet $net_name]
+            if {$new eq "NULL"} {
+                error "eco: no net $net_name"
+            }
+            $iterm disconnect
+            $iterm connect $new
+            lappend clock_dirty $old $new
+            puts "eco: $pin_name moved from [$old getName] to $net_name"
+        }
+        delay {
+            lassign $args pin_name count master_name
+            set inst [$block findInst [regsub {/[^/]+$} $pin_name ""]]
+            lassign [$inst getLocation] x y
+            for {set index 0} {$index < $count} {incr index} {
+                set name eco_clock_$buffer_count
+                insert_buffer -buffer_cell $master_name -load_pins [get_pins $pin_name] -location [list \
+                    [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+                incr buffer_count
+            }
+            puts "eco: $count $master_name ahead of $pin_name"
+        }
+        default {
+            error "eco: unknown clock edit $edit"
+        }
+    }
+}
+
 foreach entry $inserts {
     lassign $entry pin_name buffers master_name
     set pin [get_pins $pin_name]
@@ -55,19 +122,73 @@ foreach entry $inserts {
         incr buffer_count
     }
 }
+# Repeaters on long port wires
+# With ECO_REPEATER_SPAN set, an output port whose driver stands more than that many um from it gets
+# repeaters spaced evenly on the line between them, one for each span. The scan stage places each scan
+# output's port buffer at its slice's pin, so run T6's sixteen scan outputs ran 210 to 337 um to their
+# ports, 637 ps of slew at scan_out[4], and missed output setup by 11.0 ps at sign-off; trial X4 repeated
+# them and that miss was gone in the ECO's timing.
+set span [optional_setting ECO_REPEATER_SPAN 0]
+set repeated_ports 0
+if {$physical && $span > 0} {
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set port_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set port_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq ""} {
+            continue
+        }
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {(abs($driver_x - $port_x) + abs($driver_y - $port_y)) / double($dbu)}]
+        set count [expr {int($distance / $span)}]
+        if {$count == 0} {
+            continue
+        }
+        set driver_master [[$driver getInst] getMaster]
+        if {[string match BUF* [$driver_master getName]]} {
+            set master_name [$driver_master getName]
+        } else {
+            regexp {_ASAP7_75t_(L|R|SL)$} [$driver_master getName] -> tag
+            set master_name BUFx12f_ASAP7_75t_$tag
+        }
+        # The repeater nearest the port goes in first; each later one takes the driver's side of the net.
+        for {set index $count} {$index >= 1} {incr index -1} {
+            set fraction [expr {double($index) / ($count + 1)}]
+            set x [expr {($driver_x + ($port_x - $driver_x) * $fraction) / double($dbu)}]
+            set y [expr {($driver_y + ($port_y - $driver_y) * $fraction) / double($dbu)}]
+            set name eco_repeater_$buffer_count
+            insert_buffer -buffer_cell $master_name -net [get_nets [[$driver getNet] getName]] \
+                -location [list $x $y] -buffer_name $name -net_name ${name}_net
+            incr buffer_count
+        }
+        puts [format "eco: %s %.1f um from its driver, %d repeaters" [$bterm getName] $distance $count]
+        incr repeated_ports
+    }
+}
+
 set new_cells {}
 foreach inst [$block getInsts] {
     if {![info exists existing([$inst getName])]} {
         lappend new_cells [$inst getName]
     }
 }
-puts "eco: [llength $new_cells] hold buffers inserted ahead of [llength $inserts] endpoints"
+puts "eco: [llength $new_cells] new cells, hold buffers ahead of [llength $inserts] endpoints"
 
 # Legalize and route the new cells
 # Fillers are taken out and the new buffers legalized; the nets of the new buffers and of any cell that
 # legalization moved lose their wires and are routed again, and the other nets keep theirs. With the
 # placed cells locked, legalization moved none of the new buffers off their overlaps.
-if {[llength $new_cells] > 0} {
+if {[llength $new_cells] > 0 || [llength $clock_dirty] > 0} {
     set start [clock seconds]
     remove_fillers
     foreach inst [$block getInsts] {
@@ -83,6 +204,9 @@ if {[llength $new_cells] > 0} {
         }
     }
     set dirty [dict create]
+    foreach net $clock_dirty {
+        dict set dirty [$net getName] $net
+    }
     foreach name $changed {
         foreach iterm [[$block findInst $name] getITerms] {
             set net [$iterm getNet]
@@ -109,4 +233,4 @@ if {[llength $new_cells] > 0} {
     puts [format "eco: %d nets routed again, %d DRC violations, %d s" [dict size $dirty] $violations \
         [expr {[clock seconds] - $start}]]
 }
-save_stage eco
+save_stage $eco_out

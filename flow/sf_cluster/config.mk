@@ -89,3 +89,5 @@ ECO_SLEW_TARGET = 300
 # update engine's scan inputs took 11.4 to 13.0 ps each at FF.
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 ECO_HOLD_BUFFER_DELAY = 10
+# Repeaters on output port wires longer than this, in um (eco_apply.tcl).
+ECO_REPEATER_SPAN = 100
