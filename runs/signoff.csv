@@ -4,32 +4,32 @@ sf_cluster,bench_few_patterns_update_share,0.2498
 sf_cluster,bench_few_patterns_window_req_per_cycle,0.88
 sf_cluster,bench_lookup_latency_cycles,8
 sf_cluster,bench_req_per_cycle,0.995
-sf_cluster,cell_area_um2,6580.86
+sf_cluster,cell_area_um2,6590.7
 sf_cluster,core_area_um2,135805
 sf_cluster,die_area_um2,136532
 sf_cluster,excepted_endpoints,1406
 sf_cluster,exceptions,72
-sf_cluster,hold_slack_ns,0.010219
+sf_cluster,hold_slack_ns,0.001122
 sf_cluster,max_delays_ns,11.111
 sf_cluster,multicycles,3
 sf_cluster,period_ns,1.111
-sf_cluster,power_mw,157.191
-sf_cluster,setup_slack_ns,-0.014237
+sf_cluster,power_mw,157.275
+sf_cluster,setup_slack_ns,-0.015593
 sf_cluster,synth_cells,34362
 sf_cluster,timed_endpoints,75680
-sf_cluster,wire_length_um,403270
+sf_cluster,wire_length_um,403076
 sf_slice,bench_slice_lookup_cycles,3
 sf_slice,bench_slice_req_per_cycle,0.666
 sf_slice,bench_slice_update_share,0.246
-sf_slice,cell_area_um2,4394.03
+sf_slice,cell_area_um2,4394.27
 sf_slice,core_area_um2,24873.2
 sf_slice,die_area_um2,25194.2
 sf_slice,excepted_endpoints,0
 sf_slice,exceptions,12
-sf_slice,hold_slack_ns,0.014319
+sf_slice,hold_slack_ns,0.003945
 sf_slice,period_ns,1.111
-sf_slice,power_mw,29.8015
-sf_slice,setup_slack_ns,-0.026336
+sf_slice,power_mw,29.8105
+sf_slice,setup_slack_ns,-0.025743
 sf_slice,synth_cells,25573
 sf_slice,timed_endpoints,34024
-sf_slice,wire_length_um,330685
+sf_slice,wire_length_um,330732

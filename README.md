@@ -8,22 +8,23 @@ memory BIST controller. There are 32 SRAM macros.
 
 ![Routed top](runs/sf_cluster_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 8ef3bef. The closing `make signoff` ran at commit
-1f6463a in the build folder that an earlier `make signoff` had started empty in a clean checkout of commit e4b6cc3.
-Make redid every stage whose inputs had changed since: the slice's ECO, final, GDS and view stages (slice run R8,
-whose earlier stages are R7's) and the whole top (top run T6), then both sign-offs, flat timing, the floorplan and
-test checks and the hand-off views (`runs/slice_r8.rst`, `runs/top_t6.rst`). Figures below come from R8 and T6 at
-commit 1f6463a unless a row says otherwise; later commits change only records, documents, pending rows, the
-instance-count script, the trial scripts in `runs/trials` and, in a12e6b4, the ECO and final stages' net renaming, now
-one shared procedure. Make redid those two stages at both levels on the same build folder after a12e6b4 and wrote
-byte-identical databases, netlists and DEF (the SPEF differs only in its date line), so no later stage was redone. The
-sign-off figures are in `runs/signoff.csv`.
-
-Run in the main checkout with the current rows of `signoff/pending`, the slice's sign-off ended `SIGNOFF OPEN
-sf_slice` with 27 checks passing and only slack open, and the top's ended `SIGNOFF OPEN sf_cluster` with 26 passing and
-slack, levels (the slice) and goals (the few-patterns rate) open. Inside `make signoff`, where the build's checkout has
-no locked limits, the top's run had said `SIGNOFF FAIL` only because the pending row for T5's clock slew had nothing
-left to excuse.
+The design is **not signed off**. The RTL is frozen at commit 8ef3bef. The latest `make signoff` ran at commit
+1ba067e (ECO stage with clock skew edits, port repeaters and a second swap pass) in the build folder of the earlier
+closing run, redoing the stages whose inputs changed: the slice's ECO onward (slice run R9, earlier stages R7's) and
+the whole top (top run T7). Results of that run, from its logs (records of R9/T7 are still to be written; the tables
+below still show R8/T6 where not stated here):
+- Slice R9: `SIGNOFF OPEN sf_slice`, 27 passed, open slack: setup -25.7 ps, 259 endpoints, all from the second hold
+  queue pointer register `u_hold_queue/_7999_` (the ECO moved only the worst one, `_7998_`, since it read only the
+  worst path of each endpoint); the stage 5 path closed with one clock buffer; hold +3.9 ps.
+- Top T7: `SIGNOFF FAIL sf_cluster`, 25 passed; internal setup met (flag gate path closed by the ECO); open output
+  setup -15.6 ps at scan_out[12] (2 of 149 port endpoints) after the repeaters; **failed clocks**: clock slew
+  61.2 ps at TT at one pin (u_table/u_update/_13688_/CLK, limit 60 ps), in the flag gate's branch whose first net
+  took the moved flag register as an extra load; hold +1.1 ps; levels (slice) and goals (few-patterns) open.
+- Flat timing: setup -25.7 ps at SS (the slices'), hold met. Shift of the slice's 4 chains passes; the rest of the
+  test checks and the hand-off of this run were not re-read before this commit.
+- Trial X6 (`runs/trials/x6_eco_skew.patch`, not in the flow): the ECO reads every failing start point from output
+  slack and takes single-fanout delay-buffer runs out from the bottom; on R8's filled slice its ECO reading ended at
+  -15.9 ps at one endpoint (tag macro 0 into stage 5, whose later clock the hold margin refused). Not signed off.
 
 ## Targets and measured results
 
