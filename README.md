@@ -20,8 +20,10 @@ below still show R8/T6 where not stated here):
   setup -15.6 ps at scan_out[12] (2 of 149 port endpoints) after the repeaters; **failed clocks**: clock slew
   61.2 ps at TT at one pin (u_table/u_update/_13688_/CLK, limit 60 ps), in the flag gate's branch whose first net
   took the moved flag register as an extra load; hold +1.1 ps; levels (slice) and goals (few-patterns) open.
-- Flat timing: setup -25.7 ps at SS (the slices'), hold met. Shift of the slice's 4 chains passes; the rest of the
-  test checks and the hand-off of this run were not re-read before this commit.
+- Flat timing: setup -25.7 ps at SS in func, capture, mbist and tap (the slices'), hold met. Floorplan checks, shift of
+  the 4 + 16 chains, four-state reset and BIST (36,118 cycles, 130 faults in 9 runs as expected) pass on the final
+  netlists, and the hand-off was rebuilt (`make signoff` log; the make failed only at signoff-cluster and flat-timing).
+  The "Open" list below still describes R8/T6.
 - Trial X6 (`runs/trials/x6_eco_skew.patch`, not in the flow): the ECO reads every failing start point from output
   slack and takes single-fanout delay-buffer runs out from the bottom; on R8's filled slice its ECO reading ended at
   -15.9 ps at one endpoint (tag macro 0 into stage 5, whose later clock the hold margin refused). Not signed off.
