@@ -238,8 +238,12 @@ report_slack "eco after slew"
 # A hold path whose cells are already RVT cannot be slowed by a swap: run T5's update engine scan inputs
 # kept -5.1 ps at FF behind three RVT hold buffers. Each endpoint under the hold target gets delay buffers
 # ahead of its pin, one for each ECO_HOLD_BUFFER_DELAY ps of the deficit, where its setup slack keeps the
-# guard and that delay. eco_apply.tcl inserts them, legalizes them and routes their nets.
-set hold_buffer [optional_setting ECO_HOLD_BUFFER ""]
+# guard and that delay. eco_apply.tcl inserts them, legalizes them and routes their nets. Without
+# ECO_HOLD_BUFFER a level takes the BUFx2 RVT: the clock skew step needs hold buffers for the pins that a
+# moved clock brings under the hold target, and on run R9's filled slice it could not clock stage 5
+# register u_pipeline/_5874_ later because its scan input would then hold at 3.0 ps at FF, under the
+# target plus the step's margin, with no hold buffer set.
+set hold_buffer [optional_setting ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
 set hold_delay [optional_setting ECO_HOLD_BUFFER_DELAY 10]
 set hold_inserts {}
 set hold_skipped 0

@@ -124,10 +124,51 @@ foreach entry $inserts {
 }
 # Repeaters on long port wires
 # With ECO_REPEATER_SPAN set, an output port whose driver stands more than that many um from it gets
-# repeaters spaced evenly on the line between them, one for each span. The scan stage places each scan
-# output's port buffer at its slice's pin, so run T6's sixteen scan outputs ran 210 to 337 um to their
-# ports, 637 ps of slew at scan_out[4], and missed output setup by 11.0 ps at sign-off; trial X4 repeated
-# them and that miss was gone in the ECO's timing.
+# repeaters, one for each span, spaced evenly along one of the two L-shaped paths between them: the one
+# that runs the shorter length over macros (hard macros and slices), so that the repeaters stand in the
+# channels that the wire takes. The scan stage places each scan output's port buffer at its slice's pin,
+# so run T6's sixteen scan outputs ran 210 to 337 um to their ports, 637 ps of slew at scan_out[4], and
+# missed output setup by 11.0 ps at sign-off; trial X4 repeated them and that miss was gone in the ECO's
+# timing. Run T7 spaced them on the straight line, which crossed the slice: the legalizer put the two
+# repeaters of scan_out[12] at the slice's edges 41 and 170 um apart, and that port missed by 15.6 ps.
+proc macro_overlap {x1 y1 x2 y2} {
+    set length 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$y1 == $y2} {
+            if {$y1 <= [$box yMin] || $y1 >= [$box yMax]} {
+                continue
+            }
+            set low [expr {max(min($x1, $x2), [$box xMin])}]
+            set high [expr {min(max($x1, $x2), [$box xMax])}]
+        } else {
+            if {$x1 <= [$box xMin] || $x1 >= [$box xMax]} {
+                continue
+            }
+            set low [expr {max(min($y1, $y2), [$box yMin])}]
+            set high [expr {min(max($y1, $y2), [$box yMax])}]
+        }
+        if {$high > $low} {
+            set length [expr {$length + $high - $low}]
+        }
+    }
+    return $length
+}
+# The point at a distance along the path of corners {x0 y0 x1 y1 x2 y2}
+proc path_point {corners distance} {
+    lassign $corners x0 y0 x1 y1 x2 y2
+    set first [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$distance <= $first} {
+        set fraction [expr {$first > 0 ? double($distance) / $first : 0.0}]
+        return [list [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]]
+    }
+    set second [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    set fraction [expr {$second > 0 ? double($distance - $first) / $second : 0.0}]
+    return [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+}
 set span [optional_setting ECO_REPEATER_SPAN 0]
 set repeated_ports 0
 if {$physical && $span > 0} {
@@ -161,17 +202,26 @@ if {$physical && $span > 0} {
             regexp {_ASAP7_75t_(L|R|SL)$} [$driver_master getName] -> tag
             set master_name BUFx12f_ASAP7_75t_$tag
         }
+        set across [list $driver_x $driver_y $port_x $driver_y $port_x $port_y]
+        set down [list $driver_x $driver_y $driver_x $port_y $port_x $port_y]
+        set across_over [expr {[macro_overlap $driver_x $driver_y $port_x $driver_y]
+            + [macro_overlap $port_x $driver_y $port_x $port_y]}]
+        set down_over [expr {[macro_overlap $driver_x $driver_y $driver_x $port_y]
+            + [macro_overlap $driver_x $port_y $port_x $port_y]}]
+        set corners [expr {$across_over <= $down_over ? $across : $down}]
         # The repeater nearest the port goes in first; each later one takes the driver's side of the net.
         for {set index $count} {$index >= 1} {incr index -1} {
-            set fraction [expr {double($index) / ($count + 1)}]
-            set x [expr {($driver_x + ($port_x - $driver_x) * $fraction) / double($dbu)}]
-            set y [expr {($driver_y + ($port_y - $driver_y) * $fraction) / double($dbu)}]
+            lassign [path_point $corners [expr {$distance * $dbu * $index / ($count + 1)}]] x y
+            set x [expr {$x / double($dbu)}]
+            set y [expr {$y / double($dbu)}]
             set name eco_repeater_$buffer_count
             insert_buffer -buffer_cell $master_name -net [get_nets [[$driver getNet] getName]] \
                 -location [list $x $y] -buffer_name $name -net_name ${name}_net
             incr buffer_count
         }
-        puts [format "eco: %s %.1f um from its driver, %d repeaters" [$bterm getName] $distance $count]
+        puts [format "eco: %s %.1f um from its driver, %d repeaters along the path %s first, %.1f um over macros" \
+            [$bterm getName] $distance $count [expr {$corners eq $across ? "horizontal" : "vertical"}] \
+            [expr {min($across_over, $down_over) / double($dbu)}]]
         incr repeated_ports
     }
 }

@@ -3,13 +3,14 @@
 # Sourced by eco.tcl in its timing session (both corners, extracted parasitics). Where a setup path still
 # fails after the flavour swaps and its own logic has no cell left to speed up, the clock of one of its
 # registers is moved:
-#   - a launching register is clocked earlier, by connecting its clock pin alone to a net higher up in its
-#     own gated branch, or else by taking the tree's delay buffers (delaybuf*) out of its branch;
-#   - a capturing register is clocked later, by delay buffers ahead of its clock pin.
+#   - a launching register is clocked earlier, by taking the tree's delay buffers (delaybuf*) out of its
+#     branch, or else by connecting its clock pin alone to a net higher up in its own gated branch;
+#   - a capturing register is clocked later, by delay buffers ahead of its clock pin;
+#   - a register whose clock pin's slew is over a bound joins a nearer buffer of its own gate's tree.
 # A move shifts every register, clock gate and macro below the changed pin (its cone). It is made only
 # where each of them keeps, on its data inputs and outputs, the setup guard and the hold target plus a
-# margin after the shift, with clock arrivals read at SS (setup) and FF (hold) from this session. A launch
-# moved earlier may take hold buffers on the paths it then misses, where their endpoints' setup allows.
+# margin after the shift, with clock arrivals read at SS (setup) and FF (hold) from this session. A pin
+# that would then miss hold takes hold buffers (ECO_HOLD_BUFFER) where its setup allows.
 # The edits go to eco.clocks; eco_apply.tcl makes them, legalizes the new cells and routes the changed nets.
 #
 # Run R8's slice: the hold queue's pointer registers were clocked 80 ps late behind two delay buffers
@@ -153,46 +154,94 @@ proc skew_cone_slacks {cone} {
     return $worst
 }
 
-# Hold paths that a cone clocked earlier by shift ps (at FF) would miss: {1 {{endpoint-pin buffers} ...}}
-# for the hold buffers they need, or {0 {}} where an endpoint's setup slack cannot take them.
-proc skew_hold_repairs {cone shift} {
-    set repairs {}
-    set pins {}
-    foreach entry $cone {
-        lassign $entry inst clock_pin kind
-        if {$kind ne "sink"} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                set pin [skew_pin $iterm]
-                if {$pin ne ""} {
-                    lappend pins $pin
+# Hold repairs that a cone's move needs: {1 {{pin buffers} ...} ""} for the hold buffers ahead of the pins
+# that would miss the hold target plus the margin, or {0 {} reason} where one of them cannot take them.
+# Clocked earlier by shift_fast ps at FF, the cone's outputs reach their endpoints sooner: the endpoints of
+# the hold paths through the cone's outputs are read. Clocked later, the cone's own data inputs need their
+# data later: their pins are read, and their setup gains shift ps at SS. A pin named failing_pin (the
+# setup path that the move is for) cannot take buffers. Hold buffers cost each pin twice their delay of
+# setup against the guard.
+proc skew_hold_repairs {cone direction shift shift_fast {failing_pin ""}} {
+    set limit [expr {$::hold_target + $::skew_hold_margin}]
+    set candidates {}
+    if {$direction eq "earlier"} {
+        set pins {}
+        foreach entry $cone {
+            lassign $entry inst clock_pin kind
+            if {$kind ne "sink"} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set pin [skew_pin $iterm]
+                    if {$pin ne ""} {
+                        lappend pins $pin
+                    }
                 }
             }
         }
+        # Every path's properties are read before any pin's: a pin query may update the timing and
+        # free the path ends (a trial on run T7's filled top stopped in OpenSTA with the two interleaved).
+        set ends {}
+        if {[llength $pins] > 0} {
+            foreach path [find_timing_paths -path_delay min -through $pins -group_path_count 2000 \
+                    -endpoint_path_count 1 -slack_max [expr {$limit + $shift_fast}]] {
+                lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+            }
+        }
+        foreach end $ends {
+            lassign $end pin_name slack
+            lappend candidates [list $pin_name [expr {$slack - $shift_fast}] \
+                [get_property [get_pins $pin_name] slack_max]]
+        }
+    } else {
+        foreach entry $cone {
+            lassign $entry inst clock_pin kind
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {[[$iterm getMTerm] getName] eq $clock_pin || $net eq "NULL"
+                        || [$net getSigType] in {POWER GROUND} || ![$iterm isInputSignal]} {
+                    continue
+                }
+                set pin [skew_pin $iterm]
+                if {$pin eq ""} {
+                    continue
+                }
+                set hold [get_property $pin slack_min]
+                if {$hold eq "" || [string match *INF* $hold]} {
+                    continue
+                }
+                set setup [get_property $pin slack_max]
+                if {![string match *INF* $setup]} {
+                    set setup [expr {$setup + $shift}]
+                }
+                lappend candidates [list [get_full_name $pin] [expr {$hold - $shift_fast}] $setup]
+            }
+        }
     }
-    if {[llength $pins] == 0} {
-        return [list 1 {}]
-    }
-    set limit [expr {$::hold_target + $::skew_hold_margin + $shift}]
-    set ends {}
-    foreach path [find_timing_paths -path_delay min -through $pins -group_path_count 200 -endpoint_path_count 1 \
-            -slack_max $limit] {
-        lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-    }
-    foreach end $ends {
-        lassign $end pin_name slack
-        set deficit [expr {$limit - $slack}]
-        set count [expr {int(ceil($deficit / $::hold_delay))}]
-        set setup [get_property [get_pins $pin_name] slack_max]
-        if {$::hold_buffer eq "" || [[ord::get_db_block] findInst [regsub {/[^/]+$} $pin_name ""]] eq "NULL"
-                || ($setup ne "INF" && $setup < $::guard + 2 * $count * $::hold_delay)} {
-            return [list 0 {}]
+    set repairs {}
+    foreach candidate $candidates {
+        lassign $candidate pin_name hold setup
+        if {$hold >= $limit} {
+            continue
+        }
+        set count [expr {int(ceil(($limit - $hold) / $::hold_delay))}]
+        set reason ""
+        if {$pin_name eq $failing_pin} {
+            set reason "its failing pin"
+        } elseif {$::hold_buffer eq ""} {
+            set reason "no hold buffer is set"
+        } elseif {[[ord::get_db_block] findInst [regsub {/[^/]+$} $pin_name ""]] eq "NULL"} {
+            set reason "no instance"
+        } elseif {![string match *INF* $setup] && $setup < $::guard + 2 * $count * $::hold_delay} {
+            set reason [format "setup %.1f ps" $setup]
+        }
+        if {$reason ne ""} {
+            return [list 0 {} [format "%s would hold at %.1f ps against %.1f (%s)" $pin_name $hold $limit $reason]]
         }
         lappend repairs [list $pin_name $count]
     }
-    return [list 1 $repairs]
+    return [list 1 $repairs ""]
 }
 
 # Can a cone move by shift ps (SS) and shift_fast ps (FF)? Direction earlier or later. Earlier: inputs
@@ -220,41 +269,92 @@ set skew_edits {}
 set skew_hold_inserts {}
 set skew_hold_margin [optional_setting ECO_SKEW_HOLD_MARGIN 5]
 set skew_buffer_cell [optional_setting ECO_SKEW_BUFFER BUFx12_ASAP7_75t_$primary_tag]
-set skew_delay [optional_setting ECO_SKEW_DELAY_SS 15]
-set skew_delay_fast [optional_setting ECO_SKEW_DELAY_FF 8]
+# Delay of one skew buffer with its short wire, ps: run R9's BUFx12 LVT ahead of a stage 5 register took
+# 24.2 ps at SS and 14.7 ps at FF at sign-off.
+set skew_delay [optional_setting ECO_SKEW_DELAY_SS 24]
+set skew_delay_fast [optional_setting ECO_SKEW_DELAY_FF 15]
 set skew_levels [optional_setting ECO_SKEW_LEVELS 2]
 set skew_reach [optional_setting ECO_SKEW_REACH 40]
 if {![info exists hold_buffer]} {
-    set hold_buffer [optional_setting ECO_HOLD_BUFFER ""]
+    set hold_buffer [optional_setting ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
     set hold_delay [optional_setting ECO_HOLD_BUFFER_DELAY 10]
 }
 
-# The failing setup paths, read before any query
+# The failing setup paths, read before any query: the worst path to each endpoint
 set skew_paths {}
-foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+foreach path [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 1 \
         -slack_max $setup_target] {
     lappend skew_paths [list [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 set skew_block [ord::get_db_block]
 
-# Expected gain of each launching and capturing instance, in ps at SS
+# Expected gain of each register, gate and macro clocked earlier, in ps at SS
 set launch_gain [dict create]
-set capture_loss [dict create]
 set moved_cones {}
+proc skew_gain {name} {
+    expr {[dict exists $::launch_gain $name] ? [dict get $::launch_gain $name] : 0}
+}
+proc skew_add_gain {name shift} {
+    dict set ::launch_gain $name [expr {[skew_gain $name] + $shift}]
+}
 
 # Launching registers clocked earlier
+# Every register and macro whose outputs miss setup is a start point, read from its output pins' slack:
+# the worst path to each endpoint alone hides the others (run R9's first ECO pass saw only the worst of
+# the hold queue's pointer registers and moved it alone). Each start point in turn, worst first: the delay
+# buffers of its branch come out first, since they move its neighbours on that branch too, and then the
+# register alone may join a net higher up its branch. A move whose cone holds an endpoint of the start
+# point's failing paths gains those paths nothing.
 set launches [dict create]
-foreach entry $skew_paths {
-    lassign $entry path_start path_end slack
-    set inst [$skew_block findInst [regsub {/[^/]+$} $path_start ""]]
-    if {$inst eq "NULL"} {
+foreach inst [$skew_block getInsts] {
+    if {[skew_gate $inst] || [skew_buffer $inst]} {
         continue
     }
-    if {![dict exists $launches [$inst getName]] || $slack < [dict get $launches [$inst getName]]} {
-        dict set launches [$inst getName] $slack
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL"} {
+        set clock [$inst findITerm clk]
+    }
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set pin [skew_pin $iterm]
+        if {$pin eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && ![string match *INF* $slack] && $slack < $setup_target
+                && (![dict exists $launches [$inst getName]] || $slack < [dict get $launches [$inst getName]])} {
+            dict set launches [$inst getName] $slack
+        }
     }
 }
+puts "eco skew: [dict size $launches] start points of failing setup paths"
+
+# The endpoints of a start point's failing paths
+proc skew_launch_ends {name} {
+    set pins {}
+    set inst [[ord::get_db_block] findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            set pin [skew_pin $iterm]
+            if {$pin ne ""} {
+                lappend pins $pin
+            }
+        }
+    }
+    set ends {}
+    foreach path [find_timing_paths -path_delay max -through $pins -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $::setup_target] {
+        lappend ends [regsub {/[^/]+$} [get_full_name [get_property $path endpoint]] ""]
+    }
+    return [lsort -unique $ends]
+}
+
 set order {}
 dict for {name slack} $launches {
     lappend order [list $slack $name]
@@ -265,11 +365,91 @@ foreach name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
     if {$clock eq "NULL"} {
         set clock [$inst findITerm clk]
     }
-    if {$clock eq "NULL"} {
+    set needed [expr {$setup_target - [dict get $launches $name] - [skew_gain $name]}]
+    if {$needed <= 0} {
         continue
     }
-    set needed [expr {$setup_target - [dict get $launches $name]}]
     set chain [skew_chain $clock]
+    set ends [skew_launch_ends $name]
+
+    # Runs of delay buffers in the branch, nearest first. A run takes a higher delay buffer only where
+    # that one drives the run's last alone, so that removing it moves no other branch.
+    set runs {}
+    set run {}
+    foreach cell $chain {
+        set single [expr {[llength $run] == 0 || [llength [[[skew_output $cell] getNet] getITerms]] == 2}]
+        if {[regexp {(^|/)delaybuf_[^/]*$} [$cell getName]] && $single} {
+            lappend run $cell
+        } else {
+            if {[llength $run] > 0} {
+                lappend runs $run
+            }
+            set run [expr {[regexp {(^|/)delaybuf_[^/]*$} [$cell getName]] ? [list $cell] : {}}]
+        }
+    }
+    if {[llength $run] > 0} {
+        lappend runs $run
+    }
+    foreach run $runs {
+        if {$needed <= 0} {
+            break
+        }
+        set bottom [lindex $run 0]
+        if {[lsearch -exact $moved_cones [$bottom getName]] >= 0} {
+            continue
+        }
+        set cone [skew_cone [[skew_output $bottom] getNet]]
+        set inside 0
+        foreach end_name $ends {
+            if {[skew_in_cone $cone [$skew_block findInst $end_name]]} {
+                set inside 1
+                break
+            }
+        }
+        if {$inside} {
+            puts [format "eco skew: %s keeps %s, its failing paths end in the same cone" $name \
+                [lmap cell $run {$cell getName}]]
+            continue
+        }
+        # The bottom buffers of the run, as many as the cone allows, and no more than the shift needed
+        set chosen {}
+        for {set count 1} {$count <= [llength $run]} {incr count} {
+            set part [lrange $run 0 [expr {$count - 1}]]
+            set part_top [lindex $part end]
+            set shift [expr {[skew_arrival [skew_output $bottom] max] - [skew_arrival [skew_clock_input $part_top] max]}]
+            set shift_fast [expr {[skew_arrival [skew_output $bottom] min] - [skew_arrival [skew_clock_input $part_top] min]}]
+            if {![skew_cone_fits $cone earlier $shift $shift_fast]} {
+                puts [format "eco skew: %s keeps %s, its cone (%d cells) lacks the setup for %.1f ps" $name \
+                    [lmap cell $part {$cell getName}] [llength $cone] $shift]
+                break
+            }
+            lassign [skew_hold_repairs $cone earlier $shift $shift_fast] repairable repairs reason
+            if {!$repairable} {
+                puts [format "eco skew: %s keeps %s, hold after %.1f ps at FF cannot be repaired: %s" $name \
+                    [lmap cell $part {$cell getName}] $shift_fast $reason]
+                break
+            }
+            set chosen [list $part $shift $shift_fast $repairs]
+            if {$shift >= $needed} {
+                break
+            }
+        }
+        if {[llength $chosen] == 0} {
+            continue
+        }
+        lassign $chosen part shift shift_fast repairs
+        lappend skew_edits [list remove {*}[lmap cell $part {$cell getName}]]
+        lappend moved_cones [$bottom getName]
+        foreach repair $repairs {
+            lappend skew_hold_inserts $repair
+        }
+        set needed [expr {$needed - $shift}]
+        foreach entry $cone {
+            skew_add_gain [[lindex $entry 0] getName] $shift
+        }
+        puts [format "eco skew: %s clocked %.1f ps earlier at SS (%.1f at FF): removing %s, cone of %d cells, %d hold repairs" \
+            $name $shift $shift_fast [lmap cell $part {$cell getName}] [llength $cone] [llength $repairs]]
+    }
 
     # A register alone moved up its own gated branch: its clock pin joins the output net of a buffer at
     # most ECO_SKEW_LEVELS levels up, or of its clock gate, within ECO_SKEW_REACH um of it, the nearest
@@ -296,89 +476,50 @@ foreach name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
             set shift [expr {[skew_arrival $clock max] - [skew_arrival $best max]}]
             set shift_fast [expr {[skew_arrival $clock min] - [skew_arrival $best min]}]
             set cone [list [list $inst [[$clock getMTerm] getName] sink]]
-            lassign [skew_hold_repairs $cone $shift_fast] repairable repairs
+            lassign [skew_hold_repairs $cone earlier $shift $shift_fast] repairable repairs reason
             if {![skew_cone_fits $cone earlier $shift $shift_fast]} {
                 puts [format "eco skew: %s stays on its branch, its inputs lack the setup for %.1f ps" $name $shift]
             } elseif {!$repairable} {
-                puts [format "eco skew: %s stays on its branch, hold after %.1f ps at FF cannot be repaired" $name $shift_fast]
+                puts [format "eco skew: %s stays on its branch, hold after %.1f ps at FF cannot be repaired: %s" $name \
+                    $shift_fast $reason]
             } else {
                 lappend skew_edits [list tap [[$clock getInst] getName]/[[$clock getMTerm] getName] [[$best getNet] getName]]
                 foreach repair $repairs {
                     lappend skew_hold_inserts $repair
                 }
-                dict set launch_gain $name $shift
+                skew_add_gain $name $shift
                 set needed [expr {$needed - $shift}]
                 puts [format "eco skew: %s clocked %.1f ps earlier at SS (%.1f at FF) from net %s, %d hold repairs" \
                     $name $shift $shift_fast [[$best getNet] getName] [llength $repairs]]
             }
         }
     }
-
-    # Runs of delay buffers in the branch, nearest first
-    set runs {}
-    set run {}
-    foreach cell $chain {
-        if {[regexp {(^|/)delaybuf_[^/]*$} [$cell getName]]} {
-            lappend run $cell
-        } elseif {[llength $run] > 0} {
-            lappend runs $run
-            set run {}
-        }
-    }
-    if {[llength $run] > 0} {
-        lappend runs $run
-    }
-    foreach run $runs {
-        if {$needed <= 0} {
-            break
-        }
-        set bottom [lindex $run 0]
-        set run_top [lindex $run end]
-        if {[lsearch -exact $moved_cones [$run_top getName]] >= 0} {
-            continue
-        }
-        set shift [expr {[skew_arrival [skew_output $bottom] max] - [skew_arrival [skew_clock_input $run_top] max]}]
-        set shift_fast [expr {[skew_arrival [skew_output $bottom] min] - [skew_arrival [skew_clock_input $run_top] min]}]
-        set cone [skew_cone [[skew_output $bottom] getNet]]
-        if {![skew_cone_fits $cone earlier $shift $shift_fast]} {
-            puts [format "eco skew: %s keeps %s, its cone (%d cells) lacks the setup for %.1f ps" $name \
-                [lmap cell $run {$cell getName}] [llength $cone] $shift]
-            continue
-        }
-        lassign [skew_hold_repairs $cone $shift_fast] repairable repairs
-        if {!$repairable} {
-            puts [format "eco skew: %s keeps %s, hold after %.1f ps at FF cannot be repaired" $name \
-                [lmap cell $run {$cell getName}] $shift_fast]
-            continue
-        }
-        lappend skew_edits [list remove {*}[lmap cell $run {$cell getName}]]
-        lappend moved_cones [$run_top getName]
-        foreach repair $repairs {
-            lappend skew_hold_inserts $repair
-        }
-        set needed [expr {$needed - $shift}]
-        dict set launch_gain $name [expr {[dict exists $launch_gain $name] ? [dict get $launch_gain $name] : 0} + $shift]
-        foreach entry $cone {
-            dict set launch_gain [[lindex $entry 0] getName] $shift
-        }
-        puts [format "eco skew: %s clocked %.1f ps earlier at SS (%.1f at FF): removing %s, cone of %d cells, %d hold repairs" \
-            $name $shift $shift_fast [lmap cell $run {$cell getName}] [llength $cone] [llength $repairs]]
-    }
 }
 
 # Capturing registers clocked later
 # An endpoint whose path still misses after the launch moves gets delay buffers ahead of its clock pin,
 # one for each ECO_SKEW_DELAY_SS ps of the deficit, as many as its cone's slacks allow, unless its
-# failing path starts in that cone.
+# failing path starts in that cone. Another data input of the cone that would then miss hold gets hold
+# buffers where its setup slack allows; the failing pin itself must keep its hold.
+proc skew_later_fits {cone shift shift_fast failing_pin} {
+    lassign [skew_cone_slacks $cone] setup_in hold_in setup_out hold_out
+    if {$setup_out - $shift < $::guard} {
+        return [list 0 {} [format "its outputs' setup %.1f ps" $setup_out]]
+    }
+    return [skew_hold_repairs $cone later $shift $shift_fast $failing_pin]
+}
+
+set delayed [dict create]
 foreach entry $skew_paths {
     lassign $entry path_start path_end slack
     set start_inst [regsub {/[^/]+$} $path_start ""]
-    set expected [expr {$slack + ([dict exists $launch_gain $start_inst] ? [dict get $launch_gain $start_inst] : 0)}]
+    set expected [expr {$slack + [skew_gain $start_inst]}]
     if {$expected >= $setup_target} {
         continue
     }
     set inst [$skew_block findInst [regsub {/[^/]+$} $path_end ""]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [dict exists $launch_gain [$inst getName]]} {
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [skew_gain [$inst getName]] != 0
+            || [dict exists $delayed [$inst getName]]} {
         puts [format "eco skew: %s left at %.1f ps expected" $path_end $expected]
         continue
     }
@@ -397,18 +538,183 @@ foreach entry $skew_paths {
     }
     set wanted [expr {int(ceil(($setup_target - $expected) / double($skew_delay)))}]
     set count 0
-    while {$count < $wanted && [skew_cone_fits $cone later [expr {($count + 1) * $skew_delay}] \
-            [expr {($count + 1) * $skew_delay_fast}]]} {
+    set repairs {}
+    set reason ""
+    while {$count < $wanted} {
+        lassign [skew_later_fits $cone [expr {($count + 1) * $skew_delay}] [expr {($count + 1) * $skew_delay_fast}] \
+            $path_end] fits next_repairs reason
+        if {!$fits} {
+            break
+        }
         incr count
+        set repairs $next_repairs
     }
     if {$count == 0} {
-        puts [format "eco skew: %s left at %.1f ps expected, its cone cannot be clocked later" $path_end $expected]
+        puts [format "eco skew: %s left at %.1f ps expected, its cone cannot be clocked later: %s" $path_end $expected \
+            $reason]
         continue
     }
     lappend skew_edits [list delay [[$clock getInst] getName]/CLK $count $skew_buffer_cell]
-    dict set launch_gain [$inst getName] 0
-    puts [format "eco skew: %s clocked about %d ps later with %d %s (expected %.1f ps)" [$inst getName] \
-        [expr {$count * $skew_delay}] $count $skew_buffer_cell $expected]
+    foreach repair $repairs {
+        lappend skew_hold_inserts $repair
+    }
+    dict set delayed [$inst getName] 1
+    puts [format "eco skew: %s clocked about %d ps later with %d %s (expected %.1f ps), %d hold repairs" \
+        [$inst getName] [expr {$count * $skew_delay}] $count $skew_buffer_cell $expected [llength $repairs]]
 }
+
+# Clock pins over the slew bound
+# A register's clock pin whose slew at SS exceeds ECO_CLOCK_SLEW_SS ps stands at the end of a long wire of
+# its net. It joins the output net of another buffer of the same gate's tree (of the root's tree for an
+# ungated register) that stands nearer, within ECO_SKEW_REACH um, whose loads' slew is ECO_CLOCK_SLEW_ROOM
+# ps under the bound, and whose clock arrival the register's cone takes: earlier as a launch move, later as
+# a capture move, with their hold repairs; the smallest change of arrival is taken. Run T7's top left
+# u_table/u_update/_13688_ 34 um from its leaf buffer, 61.2 ps at TT against the limit of 60 (68.2 ps at
+# SS, where its leaf buffer's output had 24.5), so the bound at SS is 62 ps.
+set clock_slew_bound [optional_setting ECO_CLOCK_SLEW_SS 62]
+set clock_slew_room [optional_setting ECO_CLOCK_SLEW_ROOM 10]
+proc skew_first_gate {chain} {
+    foreach cell $chain {
+        if {[skew_gate $cell]} {
+            return [$cell getName]
+        }
+    }
+    return ""
+}
+proc skew_net_slew {net} {
+    set worst 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [skew_pin $iterm]
+        if {$pin eq ""} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && ![string match *INF* $slew] && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+# The buffers of a tree below a net, down to the next clock gates
+proc skew_tree_buffers {net} {
+    set buffers {}
+    set queue [list $net]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[skew_buffer $inst]} {
+                lappend buffers $inst
+                set output [skew_output $inst]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet]
+                }
+            }
+        }
+    }
+    return $buffers
+}
+set slew_moves 0
+set slew_left 0
+set dbu [$skew_block getDbUnitsPerMicron]
+foreach inst [$skew_block getInsts] {
+    if {[skew_gate $inst] || [skew_buffer $inst] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set pin [skew_pin $clock]
+    if {$pin eq ""} {
+        continue
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || [string match *INF* $slew] || $slew <= $clock_slew_bound} {
+        continue
+    }
+    set name [$inst getName]
+    if {[skew_gain $name] != 0 || [dict exists $delayed $name]} {
+        puts [format "eco skew: %s clock slew %.1f ps at SS left, its clock was moved for setup" $name $slew]
+        incr slew_left
+        continue
+    }
+    # The top of the register's tree: the output net of its clock gate, or the net at the top of its chain
+    set chain [skew_chain $clock]
+    set top_net ""
+    foreach cell $chain {
+        if {[skew_gate $cell]} {
+            set top_net [[skew_output $cell] getNet]
+            break
+        }
+        set input [skew_clock_input $cell]
+        if {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
+            set top_net [$input getNet]
+        }
+    }
+    if {$top_net eq ""} {
+        set top_net [$clock getNet]
+    }
+    lassign [$inst getLocation] x y
+    set current [skew_driver [$clock getNet]]
+    set current_distance 1e9
+    if {$current ne ""} {
+        lassign [[$current getInst] getLocation] cx cy
+        set current_distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    }
+    set cone [list [list $inst CLK sink]]
+    set best ""
+    foreach buffer [skew_tree_buffers $top_net] {
+        set output [skew_output $buffer]
+        if {$output eq "" || [$output getNet] eq "NULL" || [$output getNet] eq [$clock getNet]} {
+            continue
+        }
+        lassign [$buffer getLocation] bx by
+        set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+        if {$distance > $skew_reach || $distance >= $current_distance
+                || [skew_net_slew [$output getNet]] > $clock_slew_bound - $clock_slew_room} {
+            continue
+        }
+        set arrival [skew_arrival $output max]
+        set arrival_fast [skew_arrival $output min]
+        if {$arrival eq "" || $arrival_fast eq ""} {
+            continue
+        }
+        set shift [expr {[skew_arrival $clock max] - $arrival}]
+        set shift_fast [expr {[skew_arrival $clock min] - $arrival_fast}]
+        if {$shift >= 0} {
+            set fits [skew_cone_fits $cone earlier $shift [expr {max($shift_fast, 0)}]]
+            if {$fits} {
+                lassign [skew_hold_repairs $cone earlier $shift [expr {max($shift_fast, 0)}]] fits repairs reason
+            }
+        } else {
+            lassign [skew_later_fits $cone [expr {-$shift}] [expr {max(-$shift_fast, 0)}] ""] fits repairs reason
+        }
+        if {$fits && ($best eq "" || abs($shift) < abs([lindex $best 1]))} {
+            set best [list [$output getNet] $shift $distance $repairs]
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco skew: %s clock slew %.1f ps at SS left, no nearer buffer of its tree takes it" $name $slew]
+        incr slew_left
+        continue
+    }
+    lassign $best net shift distance repairs
+    lappend skew_edits [list tap $name/[[$clock getMTerm] getName] [$net getName]]
+    foreach repair $repairs {
+        lappend skew_hold_inserts $repair
+    }
+    incr slew_moves
+    puts [format "eco skew: %s clock slew %.1f ps at SS: joins net %s, %.1f um away (%.1f before), %.1f ps %s, %d hold repairs" \
+        $name $slew [$net getName] $distance $current_distance [expr {abs($shift)}] \
+        [expr {$shift >= 0 ? "earlier" : "later"}] [llength $repairs]]
+}
+puts [format "eco skew: %d clock pins over %.0f ps at SS moved, %d left" $slew_moves $clock_slew_bound $slew_left]
 puts [format "eco skew: %d clock edits, %d hold endpoints to repair with them" [llength $skew_edits] \
     [llength $skew_hold_inserts]]
