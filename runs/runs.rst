@@ -360,3 +360,36 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 32,497
      - slice_r8
+   * - R9
+     - 1ba067e (R7's stages to fill)
+     - sf_slice
+     - GDS, ECO with the clock skew step, sign-off
+     - -25.7 (sign-off)
+     - -2.10 (sign-off)
+     - +3.9 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 32,499 (4,394)
+     - slice_r9
+   * - T7
+     - 1ba067e
+     - sf_cluster
+     - GDS, ECO and sign-off on the slice of R9
+     - +6.4 internal, -15.6 at scan_out[12] (sign-off)
+     - -0.019 (sign-off)
+     - +1.1 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 49,250 (6,591)
+     - top_t7
+   * - X6
+     - 1ba067e with ``runs/trials/x6_eco_skew.patch``, on R8's filled database
+     - sf_slice
+     - ECO, not signed off
+     - -15.9 (ECO's second pass, 1 endpoint)
+     - 
+     - 0.0 (ECO session)
+     - 0 after the first route
+     - 0 (router)
+     - 
+     - slice_r9

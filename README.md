@@ -11,15 +11,16 @@ memory BIST controller. There are 32 SRAM macros.
 The design is **not signed off**. The RTL is frozen at commit 8ef3bef. The latest `make signoff` ran at commit
 1ba067e (ECO stage with clock skew edits, port repeaters and a second swap pass) in the build folder of the earlier
 closing run, redoing the stages whose inputs changed: the slice's ECO onward (slice run R9, earlier stages R7's) and
-the whole top (top run T7). Results of that run, from its logs (records of R9/T7 are still to be written; the tables
-below still show R8/T6 where not stated here):
+the whole top (top run T7). Results of that run (records `runs/slice_r9.rst` and `runs/top_t7.rst`; the tables below
+still show R8/T6 where not stated here):
 - Slice R9: `SIGNOFF OPEN sf_slice`, 27 passed, open slack: setup -25.7 ps, 259 endpoints, all from the second hold
   queue pointer register `u_hold_queue/_7999_` (the ECO moved only the worst one, `_7998_`, since it read only the
   worst path of each endpoint); the stage 5 path closed with one clock buffer; hold +3.9 ps.
 - Top T7: `SIGNOFF FAIL sf_cluster`, 25 passed; internal setup met (flag gate path closed by the ECO); open output
   setup -15.6 ps at scan_out[12] (2 of 149 port endpoints) after the repeaters; **failed clocks**: clock slew
-  61.2 ps at TT at one pin (u_table/u_update/_13688_/CLK, limit 60 ps), in the flag gate's branch whose first net
-  took the moved flag register as an extra load; hold +1.1 ps; levels (slice) and goals (few-patterns) open.
+  61.2 ps at TT at one pin (u_table/u_update/_13688_/CLK, limit 60 ps), a payload register 34 um from its leaf
+  buffer, where the leaf's other twelve registers stand within 15 um (not the flag gate's branch, as an earlier
+  version of this paragraph said; `runs/top_t7.rst`); hold +1.1 ps; levels (slice) and goals (few-patterns) open.
 - Flat timing: setup -25.7 ps at SS in func, capture, mbist and tap (the slices'), hold met. Floorplan checks, shift of
   the 4 + 16 chains, four-state reset and BIST (36,118 cycles, 130 faults in 9 runs as expected) pass on the final
   netlists, and the hand-off was rebuilt (`make signoff` log; the make failed only at signoff-cluster and flat-timing).
