@@ -372,24 +372,45 @@ requires each of them to fail.
        while the deepest tracker entry of a burst held its miss.
      - serious
      - None in the RTL. Three bench parts were added. Mutant 97 changes no
-       output, and mutant 109 is taken to change none after a core reset, but
-       that is not shown for the cycles of a BIST run. The gate of mutant 97
-       still opens on a lookup and
+       output. The gate of mutant 97 still opens on a lookup and
        while either valid bit is set, so a valid bit that is set at reset is
        still cleared and a clear one stays clear, and only the data registers
-       beside them load less often. Every slice's reset and BIST mode pass
-       through a register at its edge, so its init_done is low whenever the
-       table's is, and the table's idle flag stays low through every sweep
-       because the sweep writes the count macros through the engine's write
-       register. Without the clear that flag rises for one cycle as a sweep
-       starts, and the port needs it for two cycles in a row to call the
-       cluster empty. A BIST start that reaches the controller in the sweep
-       after a core reset was refused on a copy with mutant 109, as on the
-       real RTL. During a BIST run the mutated init_done stays high while
-       the engine is idle, so the idle flag can stay high and the cluster
-       could be called empty through the run. Whether a held packet or a start
-       can wait at that time was not checked, so mutant 109 stays a survivor
-       with mutants 2 and 8. The answer queue held at most 4 answers with mutant 2 in the workload and one_slice runs
+       beside them load less often. Mutant 109 changes no output that the
+       interface defines, for every core reset that holds rst for at least two
+       cycles (the minimum rst_n of 4 cycles gives three). The table's
+       init_done reaches three places. The port and the BIST controller read
+       it together with the slices' flags. A slice takes rst and bist_mode
+       through a register at its edge and registers its own flag, so that flag
+       is low from the third cycle of a reset and the fourth cycle of a BIST
+       run until two cycles after the table's sweep ends. The combined flag
+       therefore differs only in the second reset cycle, while rst still holds
+       req_ready low and the controller in reset, and in the second and third
+       BIST cycles, while bist_hold holds req_ready low and the controller is
+       in its march, where it does not read the flag. The crossbar's enable
+       differs during a reset and during each sweep. Every valid bit in the
+       crossbar is cleared by rst, no slice sends a table request after the
+       second reset cycle, and no request enters the cluster during a sweep,
+       so no head is eligible and the last-vector copy stays invalid in both
+       designs. The table's idle flag differs through a BIST run and in the
+       cycle after each sweep starts, because the sweep loads the engine's
+       write register in every one of its cycles. That flag feeds only the
+       port's empty count. No held packet can wait during a run, because the
+       start needs an empty input register, req_ready falls in the second hold
+       cycle and a request taken in the first refuses the start. The
+       controller acts on a start only in its idle state, which it leaves for
+       the whole run. After a reset the controller is
+       idle, but the flag is high for one cycle, the port needs it for three
+       cycles in a row, and the count is cleared again in the next cycle.
+       Grants made while rst is high load stale requests into the crossbar's
+       data registers, so rsp_data can differ while rsp_valid is low, where
+       the interface gives it no meaning. A simulation that ran both designs side by
+       side on the stimulus of every bench run, built outside the project's
+       benches and not kept, showed no other difference at the ports; it is
+       not a proof, and the sign-off's mutant check still counts 109 as a
+       survivor. A
+       one-cycle rst, which only a rst_n pulse shorter than the minimum can
+       give, lets req_ready rise in its third cycle on the mutant. Mutants 2
+       and 8 stay survivors. The answer queue held at most 4 answers with mutant 2 in the workload and one_slice runs
        and in bursts of 2 to 8 updates followed by 4 to 20 unchanged re-reads
        into slice 0 (at most 2 without it in every run), so no answer was
        lost, and lookups of slice 0 only left the crossbar earlier, which moves responses between lines in time, where
@@ -397,7 +418,7 @@ requires each of them to fail.
        waits, so the entries in use at a claim belong to lookups between the
        slice and the table's answer, which the 4 table credits and the 8
        engine slots bound. No run and no burst of updates and re-reads claimed
-       an entry above 12, so entries 13 to 16 are never used.
+       an entry above 12, so entries 13 to 15 are never used.
      - Bench run set_conflict, part "row writes that alternate between two
        full sets", where every line of both sets is read back (catches mutant 4,
        also with the change in slice 0 alone), and part "a miss behind a
