@@ -99,7 +99,7 @@ on top of the synthesized count and are part of the budget.
 Measured size
 ~~~~~~~~~~~~~
 
-The routed databases of slice run R8 and top run T6 hold these placed
+The routed databases of slice run R10 and top run T8 hold these placed
 instances, sorted by ``scripts/count_instances.tcl``. Taps and fill are left out.
 The counts of runs R6 and T4 in earlier copies of this table put the tree
 buffers of the gated clocks among the logic, since those buffers carry the
@@ -110,11 +110,11 @@ an unescaped divider.
    :header-rows: 1
 
    * - Class
-     - Slice (R8)
-     - Top (T6)
+     - Slice (R10)
+     - Top (T8)
    * - logic
-     - 18,719
-     - 24,268
+     - 18,720
+     - 24,306
    * - flops
      - 3,722
      - 6,856
@@ -122,27 +122,27 @@ an unescaped divider.
      - 184
      - 414
    * - function, together
-     - 22,625
-     - 31,538
+     - 22,626
+     - 31,576
    * - clock tree
-     - 983
-     - 2,023
+     - 982
+     - 2,024
    * - hold buffers
-     - 5,377
-     - 11,856
+     - 5,378
+     - 11,806
    * - scan enable tree
      - 272
      - 562
    * - other repair buffers
      - 3,241
-     - 3,377
+     - 3,328
    * - placed, together
-     - 32,498
-     - 49,356
+     - 32,499
+     - 49,296
 
-The cluster holds 4 x 32,498 + 49,356 = 179,348 placed instances against the
+The cluster holds 4 x 32,499 + 49,296 = 179,292 placed instances against the
 planned 112,000. The slice's function comes within 6% of its planned 24,000.
-The top's function needs 31,538 instances, about twice the planned 16,000,
+The top's function needs 31,576 instances, about twice the planned 16,000,
 because the four table ways with their collars, the update engine's eight slots
 with their 64-bit compares and the crossbar's sixteen queues are larger than the
 plan's estimate. The planned size of the top is therefore 33,000 instances of
@@ -638,7 +638,7 @@ cells, taps and macros over the core area.
      - 34%
      - 8,427 / 24,873
 
-The routed slice of runs R7 and R8 sits at 52.2% in this outline (R6: 52.1%).
+The routed slice of runs R7 to R10 sits at 52.2% in this outline (R6: 52.1%).
 
 The long edge faces the spine and carries every port (the port edge). Logic
 lies along that edge. The six macros stand in three facing pairs along the far
@@ -1309,7 +1309,7 @@ parallel selection of the hit way's fields in the slice's cycle 4, and that
 change is the last. From here on an RTL change needs a reason from a report, a
 review or a failing test.
 
-The closing passes (slice runs R6 to R8, top runs T4 to T6) made no RTL change. Two findings
+The closing passes (slice runs R6 to R10, top runs T4 to T8) made no RTL change. Two findings
 wait for the next one. The output queues' storage beyond the bypass is proven
 never to be written and can be removed. The few-patterns bench run reaches
 0.880 requests a cycle where the rate of 0.98 applies, because every pattern of

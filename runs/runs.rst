@@ -393,3 +393,25 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router)
      - 
      - slice_r9
+   * - R10
+     - 3d93e49 (R7's stages to fill)
+     - sf_slice
+     - GDS, ECO and sign-off (SIGNOFF PASS, release bars pass)
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +13.3 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 32,499 (4,394)
+     - slice_r10
+   * - T8
+     - 3d93e49
+     - sf_cluster
+     - GDS, ECO and sign-off on the slice of R10 (SIGNOFF OPEN, goals)
+     - +7.8 internal, +2.9 at scan_out[12] (sign-off)
+     - 0 (sign-off)
+     - +2.4 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 49,296 (6,589)
+     - top_t8

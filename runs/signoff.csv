@@ -4,20 +4,20 @@ sf_cluster,bench_few_patterns_update_share,0.2498
 sf_cluster,bench_few_patterns_window_req_per_cycle,0.88
 sf_cluster,bench_lookup_latency_cycles,8
 sf_cluster,bench_req_per_cycle,0.995
-sf_cluster,cell_area_um2,6590.7
+sf_cluster,cell_area_um2,6589.02
 sf_cluster,core_area_um2,135805
 sf_cluster,die_area_um2,136532
 sf_cluster,excepted_endpoints,1406
 sf_cluster,exceptions,72
-sf_cluster,hold_slack_ns,0.001122
+sf_cluster,hold_slack_ns,0.002404
 sf_cluster,max_delays_ns,11.111
 sf_cluster,multicycles,3
 sf_cluster,period_ns,1.111
-sf_cluster,power_mw,157.275
-sf_cluster,setup_slack_ns,-0.015593
+sf_cluster,power_mw,157.209
+sf_cluster,setup_slack_ns,0.002872
 sf_cluster,synth_cells,34362
 sf_cluster,timed_endpoints,75680
-sf_cluster,wire_length_um,403076
+sf_cluster,wire_length_um,403008
 sf_slice,bench_slice_lookup_cycles,3
 sf_slice,bench_slice_req_per_cycle,0.666
 sf_slice,bench_slice_update_share,0.246

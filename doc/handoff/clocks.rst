@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T6, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 adac76f3c370
+.. Source: run T8, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 7c55027ab7bc
 .. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.SS.figures
 .. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.TT.figures
 .. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.FF.figures
@@ -18,51 +18,51 @@
    * - ``clk``
      - SS
      - 212
-     - 418.6
-     - 440.3
-     - 481.1
-     - 62.5
-     - 443.0
+     - 407.7
+     - 439.0
+     - 493.2
+     - 85.5
+     - 444.8
    * - ``clk``
      - TT
      - 212
-     - 316.9
-     - 336.8
-     - 367.2
-     - 50.3
-     - 339.5
+     - 306.9
+     - 331.2
+     - 369.3
+     - 62.3
+     - 336.7
    * - ``clk``
      - FF
      - 212
-     - 260.5
-     - 279.6
-     - 304.5
-     - 44.0
-     - 282.4
+     - 251.9
+     - 272.2
+     - 301.3
+     - 49.4
+     - 277.5
    * - ``tck``
      - SS
      - 25
-     - 250.3
-     - 254.3
-     - 263.9
-     - 13.5
-     - 256.5
+     - 245.6
+     - 249.7
+     - 259.9
+     - 14.4
+     - 252.5
    * - ``tck``
      - TT
      - 25
+     - 185.2
      - 188.4
-     - 191.5
-     - 197.8
-     - 9.4
-     - 193.2
+     - 195.0
+     - 9.8
+     - 190.6
    * - ``tck``
      - FF
      - 25
-     - 153.8
-     - 156.2
-     - 160.7
-     - 7.0
-     - 157.6
+     - 151.3
+     - 154.0
+     - 158.6
+     - 7.3
+     - 155.7
 
 .. list-table:: Clock arrival at the slices' clock pins
    :header-rows: 1
@@ -73,18 +73,18 @@
      - ``u_slice2/clk`` (ps)
      - ``u_slice3/clk`` (ps)
    * - SS
-     - 218.1
-     - 216.1
-     - 200.3
-     - 226.2
+     - 225.6
+     - 227.7
+     - 232.1
+     - 249.4
    * - TT
-     - 170.4
-     - 171.6
-     - 157.3
-     - 181.7
+     - 173.8
+     - 178.5
+     - 183.6
+     - 199.2
    * - FF
-     - 144.6
-     - 146.4
-     - 133.2
-     - 156.3
+     - 146.2
+     - 151.2
+     - 156.6
+     - 170.9
 

@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T6, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 adac76f3c370
+.. Source: run T8, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 7c55027ab7bc
 
 .. list-table:: Reserved M7 stripes
    :header-rows: 1

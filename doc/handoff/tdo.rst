@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T6, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 adac76f3c370
+.. Source: run T8, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 7c55027ab7bc
 .. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.SS.figures
 .. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.TT.figures
 .. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.FF.figures
@@ -15,31 +15,31 @@
    * - SS
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 586.7
-     - 512.5
+     - 592.6
+     - 516.7
    * - SS
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 578.7
-     - 489.2
+     - 590.6
+     - 501.4
    * - TT
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 432.5
-     - 379.8
+     - 427.8
+     - 376.0
    * - TT
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 419.4
-     - 363.8
+     - 429.5
+     - 374.6
    * - FF
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 346.4
-     - 302.8
+     - 336.0
+     - 294.3
    * - FF
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 333.7
-     - 288.3
+     - 343.6
+     - 296.4
 
