@@ -407,8 +407,7 @@ requires each of them to fail.
        side on the stimulus of every bench run, built outside the project's
        benches and not kept, showed no other difference at the ports; it is
        not a proof, and the sign-off's mutant check still counts 109 as a
-       survivor. A
-       one-cycle rst, which only a rst_n pulse shorter than the minimum can
+       survivor. A one-cycle rst, which only a rst_n pulse shorter than the minimum can
        give, lets req_ready rise in its third cycle on the mutant. Mutants 2
        and 8 stay survivors. The answer queue held at most 4 answers with mutant 2 in the workload and one_slice runs
        and in bursts of 2 to 8 updates followed by 4 to 20 unchanged re-reads

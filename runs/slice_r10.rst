@@ -111,5 +111,6 @@ the main checkout on the same databases while the top was being built, ended:
 Placed instances by class (``scripts/count_instances.tcl`` on ``final.odb``):
 logic 18,720, flops 3,722, clock gates and ties 184, clock tree 982, hold
 buffers 5,378, scan enable tree 272, other repair buffers 3,241; 32,499 in all.
-Of the hold buffers, 4,114 serve scan inputs, 278 data inputs, 2 macro pins, 2
-the scan enable and 1,583 other pins.
+The script also counts the hold buffers by the kinds of pin they serve, once
+for each kind a buffer serves, so these overlap: scan inputs 4,114, data inputs
+278, macro pins 2, scan enable 2, other pins 1,583.

@@ -43,8 +43,9 @@ Stage lines
     (second pass) eco: 5 setup, 0 hold and 3 slew flavour swaps, setup WNS 0.0 to 0.0 ps, hold WNS 0.0 to 0.0 ps, 240 s
 
 The session prints WNS clipped at 0 once it is met; the step works to the ECO's
-setup target of 5 ps. The first pass's setup WNS before the skew step (-3.9 ps)
-was the three flag registers' paths into their gate's enable.
+setup target of 5 ps. After the swaps (-3.9 ps) the skew step read three start
+points of failing paths, and moved the three flag registers, whose paths end at
+their gate's enable.
 
 Sign-off
 --------

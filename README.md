@@ -22,9 +22,9 @@ its floorplan (T8, on R10's views). Later commits change only records, documents
 each level's own sign-off failed only on a pending row that its run had made stale (the slice's and the top's setup
 rows, written for R9 and T7); with the rows removed, the same sign-off commands run by hand in the main checkout on the
 same databases gave the verdicts above (`runs/slice_r10.rst`, `runs/top_t8.rst`). Flat timing, the floorplan checks,
-the test checks on the final netlists and the hand-off ran in that make. The hand-off was then built again with the runs named (`make handoff
-HANDOFF_RUNS="sf_slice=R10 sf_cluster=T8"`), after the top's second sign-off had written the report that its IR table
-reads; `doc/handoff` holds its notes.
+the test checks on the final netlists and the hand-off ran in that make. The hand-off was then built again with the
+runs named (`make handoff HANDOFF_RUNS="sf_slice=R10 sf_cluster=T8"`), after the top's second sign-off had written the
+report that its IR table reads; `doc/handoff` holds its notes.
 
 ## Targets and measured results
 
