@@ -22,7 +22,7 @@
     "rtl/common/sf_reset_sync.sv",
     "rtl/top/sf_hash.sv",
     "rtl/top/sf_req_port.sv",
-    "rtl/top/sf_out_queue.sv",
+    "rtl/top/sf_out_register.sv",
     "rtl/top/sf_xbar_queue.sv",
     "rtl/top/sf_xbar.sv",
     "rtl/top/sf_update_free.sv",

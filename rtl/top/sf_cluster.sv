@@ -82,13 +82,11 @@ module sf_cluster (
   logic                     table_init_done;
   logic [15:0]              bcast_count;
 
-  // Output queues
+  // Output pins
   logic                     port_rsp_valid;
   logic [23:0]              port_rsp_data;
-  logic                     queue_rsp_valid;
-  logic [23:0]              queue_rsp_data;
-  logic                     rsp_credit_ok;
-  logic                     snp_credit_ok;
+  logic                     pin_rsp_valid;
+  logic [23:0]              pin_rsp_data;
 
   // Memory BIST
   logic                     bist_hold;
@@ -158,8 +156,6 @@ module sf_cluster (
     .hash_seed      (hash_seed),
     .port_rsp_valid (port_rsp_valid),
     .port_rsp_data  (port_rsp_data),
-    .rsp_credit_ok  (rsp_credit_ok),
-    .snp_credit_ok  (snp_credit_ok),
     .bist_hold      (bist_hold),
     .req_valid_seen (req_valid_seen),
     .cluster_empty  (cluster_empty)
@@ -411,33 +407,31 @@ module sf_cluster (
 
   // Merge port responses
   // The port answers only when the cluster is empty, so the two never meet.
-  assign queue_rsp_valid = table_rsp_valid | port_rsp_valid;
-  assign queue_rsp_data = port_rsp_valid ? port_rsp_data : table_rsp_data;
+  assign pin_rsp_valid = table_rsp_valid | port_rsp_valid;
+  assign pin_rsp_data = port_rsp_valid ? port_rsp_data : table_rsp_data;
 
-  // Response queue and pins
-  sf_out_queue #(
+  // Response pins
+  sf_out_register #(
     .WIDTH(24)
-  ) u_rsp_queue (
+  ) u_rsp_register (
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
-    .in_valid (queue_rsp_valid),
-    .in_data  (queue_rsp_data),
-    .credit_ok(rsp_credit_ok),
+    .in_valid (pin_rsp_valid),
+    .in_data  (pin_rsp_data),
     .out_valid(rsp_valid),
     .out_data (rsp_data)
   );
 
-  // Snoop queue and pins
-  sf_out_queue #(
+  // Snoop pins
+  sf_out_register #(
     .WIDTH(104)
-  ) u_snp_queue (
+  ) u_snp_register (
     .clk      (clk),
     .rst      (rst),
     .scan_en  (scan_en),
     .in_valid (table_snp_valid),
     .in_data  ({table_snp_addr, table_snp_sharers}),
-    .credit_ok(snp_credit_ok),
     .out_valid(snp_valid),
     .out_data ({snp_addr, snp_sharers})
   );

@@ -13,9 +13,13 @@ module sf_hash (
   // Fold vector and seed
   assign mixed = vector[31:0] ^ {vector[47:32], vector[63:48]} ^ seed;
 
-  // Derive set, signature and first way
+  // Derive set and signature
   assign set = mixed[7:0] ^ mixed[15:8] ^ mixed[23:16] ^ mixed[31:24];
   assign signature = mixed[31:16] ^ {mixed[10:0], mixed[15:11]};
-  assign rotation = mixed[9:8] ^ mixed[25:24];
+
+  // Derive first way from every folded bit
+  // Bit i moves the rotation by 1, 2, 3 or 0 as i mod 4 is 0 to 3, so single-core patterns use all four ways.
+  assign rotation[0] = ^(mixed & 32'h5555_5555);
+  assign rotation[1] = ^(mixed & 32'h6666_6666);
 
 endmodule

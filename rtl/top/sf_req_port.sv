@@ -37,10 +37,6 @@ module sf_req_port
   output logic        port_rsp_valid,
   output logic [23:0] port_rsp_data,
 
-  // Output queue credit
-  input  logic        rsp_credit_ok,
-  input  logic        snp_credit_ok,
-
   // Memory BIST
   input  logic        bist_hold,
   output logic        req_valid_seen,
@@ -218,8 +214,7 @@ module sf_req_port
 
   // Ready for the next request
   assign held_next = (input_held & input_valid & ~apply) | accept_held;
-  assign ready_next = init_done_all & ~(|slice_stop) & ~held_next &
-                      rsp_credit_ok & snp_credit_ok & ~bist_hold;
+  assign ready_next = init_done_all & ~(|slice_stop) & ~held_next & ~bist_hold;
 
   always_ff @(posedge status_gclk) begin
     req_ready <= ready_next & ~rst;
