@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to break
 it. The plan in the specification is the fixed version. Cases R1 to R15 are the
 findings of that review. Cases L1 to L4 were found later by reading the plan
-again, and cases M1 to M3 by the protocol models. Cases V1 to V11 were found in
+again, and cases M1 to M3 by the protocol models. Cases V1 to V12 were found in
 verification, by bench runs on copies of the RTL with one fault planted, by the
 sign-off checks and by a proof. A case is serious when it loses or corrupts
 filter state, breaks an ordering rule, hangs the cluster or misses a target, and
@@ -258,14 +258,18 @@ requires each of them to fail.
        one update in four the cluster accepts 0.880 requests a cycle, against
        0.98.
      - serious
-     - Open, and listed in signoff/pending. The RTL is frozen. The engine queue
-       (1.7 of 8 slots on average, never full) and the output credits are not
-       the limit, so a fix must serve repeated lookups of a few patterns in one
-       way without a macro read. It needs its own review.
+     - The engine queue (1.7 of 8 slots on average, never full) and the output
+       credits were not the limit. The rotation read only 4 of the 32 folded
+       hash bits. In the RTL change of 3093ea8 every folded bit moves it, by an
+       exclusive OR with 1, 2, 3 or 0 as the bit's index modulo 4 is 0 to 3,
+       so the three patterns start at ways 1, 2 and 3. Two hot patterns can still share a way,
+       since 4 ways serve every pattern, and then lookups that alternate
+       between them share that way's port with the engine.
      - Bench run patterns, part "few distinct patterns at one request a
        cycle", which prints the worst such window as
-       few_patterns_window_req_per_cycle. The sign-off goal on that figure
-       (at least 0.98) fails.
+       few_patterns_window_req_per_cycle, held to at least 0.98 by a sign-off
+       goal. It failed at 0.880 before the change (sign-off of run T8) and
+       gives 0.996 after it.
    * - V3
      - A snapshot request that the TAP holds high across a core reset is
        answered at once after the reset if the clk side's status handshake
@@ -284,12 +288,13 @@ requires each of them to fail.
        empty and their credit stays high after reset, so about 260 flops and
        their clock gates serve no function.
      - minor
-     - None in the frozen RTL. The next RTL change removes the storage and the
-       credit logic, which leaves each pin register with its bypass mux.
-     - formal/prove_out_queue.sh, an sby proof on both queue widths that
-       nothing is stored after reset for any inputs and scan_en. It fails with
-       tests/cases/bench/out_queue_always_stored.patch. Coverage at sf_cluster
-       leaves the queue's push, pop and storage lines unreached.
+     - Removed in the RTL change of 3093ea8, with the credit on req_ready.
+       Each result port keeps its pin register.
+     - Before the removal, an sby proof on both queue widths showed that
+       nothing was stored after reset for any inputs and scan_en, and it
+       failed on a copy of the queue that stored every word. The proof left
+       with the queues. The bench runs at sf_cluster check every response and
+       snoop on the pin registers that remain.
    * - V5
      - At a release only the main bench of a level counts. The slice was judged
        by the top's bench, as sf_tb.dut.u_slice0, which reaches the slice only
@@ -430,3 +435,23 @@ requires each of them to fail.
        Mutants at sf_cluster: 27 of 30 and 16 of 20 caught before, 28 of 30
        and 18 of 20 after. The parts add 748 simulated cycles to the runs
        (606 to set_conflict, 142 to one_slice).
+   * - V12
+     - After the RTL change of 3093ea8 the mutant draw at sf_cluster changed,
+       and mutant 9 survived the top's bench: entry 1 of slice 0's hold queue
+       compared its offset with the count's bit 1 inverted. At a count of 2 or
+       3 a request held in that entry no longer matches a new request to its
+       line. Once the line's tracker entry is released while the queue's head
+       still waits for another line, the new request passes the held one. No
+       run sent a request to a released line while a request to it was held
+       behind one to another line.
+     - serious
+     - None in the RTL.
+     - Bench run set_conflict, part "requests to a released line behind its
+       held requests in every hold queue slot": 24 trials in slice 0, each
+       holding one or two requests to a blocking line ahead of one to the
+       line, and in a third group one more behind it, so that each group of 8
+       puts the held request in all 8 slots. It fails with
+       tests/cases/bench/hold_queue_count_bit_inverted.patch (12 responses out
+       of order). The part rests on the present latencies: a release more than
+       about 4 cycles earlier or later leaves it passing without reaching the
+       case.

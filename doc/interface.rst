@@ -173,8 +173,8 @@ on it, except that a BIST start is refused while req_valid is high (see BIST).
 req_ready is high only when all of these hold: the cluster is out of reset and
 every slice and the table have finished the initialization sweep, no slice
 asserts req_stop, no configuration packet or reserved opcode is held at the
-port, no BIST run is starting or running, and the output queues have room for a
-response and a snoop beyond every request already accepted and not yet queued.
+port, and no BIST run is starting or running. Results have no back-pressure, so
+req_ready never waits for the response and snoop ports.
 
 Configuration packets
 ---------------------
@@ -324,7 +324,8 @@ For a vector v and the seed:
    x[31:0]   = v[31:0] ^ {v[47:32], v[63:48]} ^ seed
    set[7:0]  = x[7:0] ^ x[15:8] ^ x[23:16] ^ x[31:24]
    sig[15:0] = x[31:16] ^ {x[10:0], x[15:11]}
-   rot[1:0]  = x[9:8] ^ x[25:24]
+   rot[0]    = ^(x & 32'h5555_5555)
+   rot[1]    = ^(x & 32'h6666_6666)
 
 The pattern is stored in table set ``set``. Allocation tries ways rot, rot+1,
 rot+2 and rot+3 (modulo 4) and takes the first free one. The pointer of a line is
@@ -418,7 +419,7 @@ Resets
    * - rst_n
      - 4 clk cycles low
      - Resets the clk domain: the request port, the slices, the table, the
-       update engine, the output queues, the BIST controller and its settings
+       update engine, the output registers, the BIST controller and its settings
        (pause length to 16,384, log select 0, logs cleared), the way masks and
        the hash seed. rsp_valid and snp_valid fall in the cycle after the
        synchronized reset arrives. After rst_n rises, the 256-cycle sweep runs,
@@ -437,6 +438,8 @@ Resets
 The length of rst_n covers the two-flop synchronizer (2 cycles), the registered
 distribution to the slices (1 cycle) and one cycle of synchronous reset in every
 register. A pulse shorter than 4 cycles may still act, but is not guaranteed to.
+It can reset the cluster in part, and the cluster's results are undefined until
+a pulse of full length follows.
 The TAP can also be reset without trst_n by holding tap_tms high for five rising
 edges of tck.
 

@@ -79,7 +79,7 @@ Units
      -
    * - top
      - response and snoop
-     - assembly register, output queues, pin registers
+     - assembly register, pin registers
      -
    * - top
      - test
@@ -330,8 +330,11 @@ point at one vector, 15 bits are enough. A find hashes the new vector to a table
 set and reads that set in all four count macros, which lookups never read, and
 compares signatures. A signature match is confirmed by one vector read and the
 full 64-bit compare. A miss allocates the first free way at a rotation taken from
-the hash, so patterns spread over the four ways. The hash is given in the
-interface specification, since the hash seed is programmable.
+the hash, so patterns spread over the four ways. Every bit of the folded word
+moves the rotation, by an exclusive OR with 1, 2, 3 or 0 as the bit's index
+modulo 4 is 0 to 3, so the single-core patterns of eight cores that fold to
+adjacent bits use all four ways, two each. The hash is given in the interface
+specification, since the hash seed is programmable.
 
 The update engine sustains about one update every three cycles, and its single
 count loop makes at most one count change a cycle. Within one table set the
@@ -406,24 +409,19 @@ The cluster accepts one request a cycle while at most one in four is an update
 and the addresses spread over the four slices. The limits that set this rate,
 and the sizes that follow from them, are these.
 
-Output queues and req_ready
+Result ports and req_ready
    Responses and snoops have no back-pressure. The table emits at most one
    response and one snoop a cycle, and every request has exactly one response
-   and at most one snoop. The response and the snoop of one request are queued
-   in the same cycle, and both pins take one word a cycle, so results leave in
-   the order the table produced them. req_ready is registered and is high only
-   when the output queues have room for a response and a snoop beyond every
-   request already accepted and not yet queued. Each output queue passes a word
-   to its pin register in the cycle it arrives, and a word would be stored only
-   if it arrived while an older one waited. At one word a cycle in and out that
-   never happens, so the storage beyond the bypass is never written after reset
-   and its credit never lowers req_ready. The proof
-   ``formal/prove_out_queue.sh`` shows this on both queue widths for any inputs
-   and scan_en, and it fails on a copy of the queue that stores every word. A
-   probe bound into the queues outside the bench counted no stored word in any
-   of the 12 bench runs. The storage and the credit logic stay in the frozen
-   RTL, and the next RTL change removes them, which leaves each pin register
-   with its bypass mux.
+   and at most one snoop. The response and the snoop of one request enter their
+   pin registers in the same cycle, and both pins take one word a cycle, so
+   results leave in the order the table produced them and no queue is needed.
+   req_ready is registered and waits only for the slices' input queues, the
+   port's own configuration and reserved packets, and BIST. Up to the frozen
+   RTL of 8ef3bef each result port had a queue behind a bypass, with a credit on
+   req_ready. An sby proof showed on both queue widths that nothing was ever
+   stored after reset, for any inputs and scan_en, and it failed on a copy of
+   the queue that stored every word. The queues were removed in the RTL change
+   of 3093ea8 (see RTL freeze).
 
 Table credits
    A slice sends a lookup in cycle 3 only with a table credit, and the crossbar
@@ -1046,7 +1044,7 @@ level of whole messages. The home agent issues requests and configuration
 packets for two cores on two lines of one set, through a valid/ready port with
 the credit rule for req_ready. The cluster applies requests to different lines
 in any order and to one line in arrival order, with a nondeterministic full
-table. Results go through the output queues to the home agent and the mesh stop.
+table. Results go through output queues to the home agent and the mesh stop.
 The mesh stop takes a victim snoop as an invalidation of every core in it and a
 read-unique snoop as an invalidation of every core except the requester.
 
@@ -1176,8 +1174,13 @@ What the models leave out
   per-request wake-up of the plan, so these two RTL mechanisms are checked
   only by the bench.
 * The top's input and dispatch registers (cycles 1 and 2) and the response and
-  snoop output registers and queues (cycle 8) are not in the pipeline model.
-  The message model covers the output queues.
+  snoop pin registers (cycle 8) are not in the pipeline model. The message
+  model keeps output queues and the credit rule for req_ready, which the RTL no
+  longer has (see Result ports and req_ready). The model's queues stand for the
+  delay between the cluster and the receivers. The RTL matches the model's
+  traces in which every result leaves at once, and in those the credit never
+  holds req_ready low. This is an argument, and the model was not rerun for
+  it.
 * Signatures are exact except for the one shared pair. The hash, the seed and
   the 17-bit signature are not modeled.
 * The engine has 3 slots instead of 8, the answer queue 2 places instead of 4,
@@ -1303,19 +1306,25 @@ Each counterexample is a bench case in the design review.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8ef3bef. The first full pass through the clock
+The RTL was frozen at commit 8ef3bef. The first full pass through the clock
 trees, routing and sign-off of both levels called for one RTL change, the
-parallel selection of the hit way's fields in the slice's cycle 4, and that
-change is the last. From here on an RTL change needs a reason from a report, a
-review or a failing test.
+parallel selection of the hit way's fields in the slice's cycle 4. From there on
+an RTL change needs a reason from a report, a review or a failing test.
 
-The closing passes (slice runs R6 to R10, top runs T4 to T8) made no RTL change. Two findings
-wait for the next one. The output queues' storage beyond the bypass is proven
-never to be written and can be removed. The few-patterns bench run reaches
-0.880 requests a cycle where the rate of 0.98 applies, because every pattern of
-that run starts at table way 0 and that way's vector port is shared by lookups
-and the update engine; the cause is in the RTL's table-way hashing and port
-sharing and stays open in the pending list.
+The closing passes (slice runs R6 to R10, top runs T4 to T8) made no RTL change.
+Commit 3093ea8 makes one, in the top only, for two findings:
+
+* The few-patterns bench run failed its sign-off goal, 0.880 requests a cycle
+  in the worst window against 0.98 (run T8). Its patterns {48}, {49} and
+  {48, 49} all started at table way 0, since the rotation read only 4 of the 32
+  folded bits, and that way's vector port was shared by every lookup and every
+  update. The rotation now takes every folded bit (see Update engine and count loop). The run
+  reaches 0.996, and the workload run 0.991 (0.995 before).
+* The output queues' storage beyond the bypass was proven never to be written.
+  It is removed with its credit logic (see Result ports and req_ready).
+
+The slice's RTL is unchanged, so its run R10 stands. Top run T9 is the first
+with this change.
 
 The instance counts, cell areas, clock insertion delays and IR figures in this
 specification are derivations. The measured figures are in the run records,

@@ -244,6 +244,7 @@
     rows_across_sets();
     free_way_behind_other_set();
     hold_chains();
+    held_line_after_release();
   endtask
 
   // Row writes that alternate between two full sets
@@ -352,6 +353,60 @@
       end
     end
     drain("hold chains");
+  endtask
+
+  // New requests to a line whose update has finished while requests to it still wait
+  // Slice 0 holds requests to a second line ahead of one to this line, so the head stays blocked after this
+  // line's tracker entry is released, and only the hold queue's compare keeps the new request in order.
+  // Each trial holds an odd number of requests, so eight trials of one kind put the held request to the line
+  // in every slot of the queue.
+  task automatic held_line_after_release();
+    bit [39:0] line;
+    bit [39:0] blocker;
+    int ahead;
+    int behind;
+    $display("[%0d] requests to a released line behind its held requests in every hold queue slot", cycle);
+
+    // Bring both lines of each trial into slice 0
+    for (int trial = 0; trial < 24; trial++) begin
+      send_op(OP_READ_SHARED, 6'd8, line_address(30'(9000 + trial), 8'(140 + trial), 2'd0));
+      send_op(OP_READ_SHARED, 6'd8, line_address(30'(9100 + trial), 8'(140 + trial), 2'd0));
+    end
+    drain("lines for held requests");
+    for (int trial = 0; trial < 24; trial++) begin
+      line = line_address(30'(9000 + trial), 8'(140 + trial), 2'd0);
+      blocker = line_address(30'(9100 + trial), 8'(140 + trial), 2'd0);
+      ahead = (trial / 8 == 1) ? 2 : 1;
+      behind = (trial / 8 == 2) ? 1 : 0;
+
+      // Wait for earlier row writes to finish
+      wait_cycles(32);
+
+      // Update the line, then the blocking line
+      send_spaced(OP_READ_SHARED, 6'd9, line, 8);
+      send_op(OP_READ_SHARED, 6'd9, blocker);
+
+      // Hold two or three requests
+      // The gap after them brings the new requests 20 cycles after the first update, when the line's tracker
+      // entry is free and the blocking line's is not.
+      for (int index = 0; index < ahead; index++) begin
+        send_op(OP_QUERY, 6'd8, blocker);
+      end
+      if (behind == 0) begin
+        send_spaced(OP_READ_SHARED, 6'd10, line, 9 - ahead);
+      end
+      else begin
+        send_op(OP_READ_SHARED, 6'd10, line);
+        send_spaced(OP_QUERY, 6'd8, blocker, 9 - ahead - behind);
+      end
+
+      // Send new requests to the line
+      send_op(OP_QUERY, 6'd8, line);
+      if (ahead + behind > 1) begin
+        send_op(OP_READ_SHARED, 6'd11, line);
+      end
+      drain("requests behind a released line");
+    end
   endtask
 
   // Patterns shared between slices
