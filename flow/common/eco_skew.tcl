@@ -716,5 +716,184 @@ foreach inst [$skew_block getInsts] {
         [expr {$shift >= 0 ? "earlier" : "later"}] [llength $repairs]]
 }
 puts [format "eco skew: %d clock pins over %.0f ps at SS moved, %d left" $slew_moves $clock_slew_bound $slew_left]
+
+# Port registers far from the mean
+# Sign-off holds every register on a port path within 5% of the period of the mean arrival of them all, at
+# every corner. A port register more than ECO_PORT_SKEW_SS ps from that mean at SS joins another buffer's
+# net of its own gate's tree (of the root's tree for an ungated register), within ECO_SKEW_REACH um, whose
+# arrival brings it inside the bound and whose cone takes the change, as a clock-slew move does; the
+# smallest change of arrival is taken. Run T9's top left the head of scan chain 12, u_table/u_xbar/_4873_,
+# behind three levels of the crossbar's last_gclk tree, 55.6 ps after the mean at SS against 55.55 ps. This
+# step found the same 211 port registers but read that one 79.2 ps from their mean, so its bound of 45 ps
+# is stricter than sign-off's.
+set port_skew_bound [optional_setting ECO_PORT_SKEW_SS 45]
+set port_depth [optional_setting ECO_PORT_DEPTH 4]
+if {$port_skew_bound > 0} {
+    proc skew_flop {inst} {
+        set master [[$inst getMaster] getName]
+        expr {[string match DFF* $master] || [string match SDF* $master] || [string match ASYNC_DFF* $master]}
+    }
+    proc skew_passes {inst} {
+        set master [[$inst getMaster] getName]
+        expr {[string match BUF* $master] || [string match INV* $master]}
+    }
+
+    # Find the registers of clk on port paths
+    # Paths are followed from each data port through buffers and inverters and at most ECO_PORT_DEPTH other
+    # cells; clk, tck, the resets, scan_en and the TAP's ports have no budget against clk in the func mode.
+    set clock_net [[$skew_block findBTerm clk] getNet]
+    set port_registers [dict create]
+    foreach bterm [$skew_block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [regexp {^(clk|tck|rst_n|trst_n|scan_en|tap_.*)$} [$bterm getName]]} {
+            continue
+        }
+        set forward [expr {[$bterm getIoType] eq "INPUT"}]
+        set queue [list [list $net 0]]
+        set seen [dict create]
+        while {[llength $queue] > 0} {
+            set queue [lassign $queue item]
+            lassign $item net depth
+            if {[dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[skew_flop $inst]} {
+                    if {[$iterm getMTerm] ne [[$inst findITerm CLK] getMTerm]} {
+                        dict set port_registers [$inst getName] $inst
+                    }
+                    continue
+                }
+                if {[[$inst getMaster] isBlock] || [skew_gate $inst] || [$inst findITerm CLK] ne "NULL"} {
+                    continue
+                }
+                set next_depth [expr {[skew_passes $inst] ? $depth : $depth + 1}]
+                if {$next_depth > $port_depth} {
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                        lappend queue [list [$other getNet] $next_depth]
+                    }
+                }
+            }
+        }
+    }
+    set port_arrivals [dict create]
+    dict for {name inst} $port_registers {
+        set clock [$inst findITerm CLK]
+        set chain [skew_chain $clock]
+        set root_net [$clock getNet]
+        if {[llength $chain] > 0} {
+            set root_input [skew_clock_input [lindex $chain end]]
+            if {$root_input ne "" && $root_input ne "NULL"} {
+                set root_net [$root_input getNet]
+            }
+        }
+        set arrival [skew_arrival $clock max]
+        if {$root_net eq $clock_net && $arrival ne ""} {
+            dict set port_arrivals $name $arrival
+        }
+    }
+    set port_mean 0.0
+    dict for {name arrival} $port_arrivals {
+        set port_mean [expr {$port_mean + $arrival}]
+    }
+    set port_count [dict size $port_arrivals]
+    if {$port_count > 0} {
+        set port_mean [expr {$port_mean / $port_count}]
+    }
+    puts [format "eco skew: %d port registers of clk, mean arrival %.1f ps at SS" $port_count $port_mean]
+
+    # Move the outliers
+    set port_moves 0
+    set port_left 0
+    set tapped [dict create]
+    foreach edit $skew_edits {
+        dict set tapped [file dirname [lindex $edit 1]] 1
+    }
+    dict for {name arrival} $port_arrivals {
+        set deviation [expr {$arrival - $port_mean}]
+        if {abs($deviation) <= $port_skew_bound} {
+            continue
+        }
+        if {[skew_gain $name] != 0 || [dict exists $delayed $name] || [dict exists $tapped $name]} {
+            puts [format "eco skew: %s %.1f ps from the port mean left, its clock was moved already" $name $deviation]
+            incr port_left
+            continue
+        }
+        set inst [dict get $port_registers $name]
+        set clock [$inst findITerm CLK]
+        set chain [skew_chain $clock]
+        set top_net ""
+        foreach cell $chain {
+            if {[skew_gate $cell]} {
+                set top_net [[skew_output $cell] getNet]
+                break
+            }
+            set input [skew_clock_input $cell]
+            if {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
+                set top_net [$input getNet]
+            }
+        }
+        if {$top_net eq ""} {
+            set top_net [$clock getNet]
+        }
+        lassign [$inst getLocation] x y
+        set cone [list [list $inst CLK sink]]
+        set best ""
+        foreach buffer [skew_tree_buffers $top_net] {
+            set output [skew_output $buffer]
+            if {$output eq "" || [$output getNet] eq "NULL" || [$output getNet] eq [$clock getNet]} {
+                continue
+            }
+            lassign [$buffer getLocation] bx by
+            set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
+            if {$distance > $skew_reach || [skew_net_slew [$output getNet]] > $clock_slew_bound - $clock_slew_room} {
+                continue
+            }
+            set target [skew_arrival $output max]
+            set target_fast [skew_arrival $output min]
+            if {$target eq "" || $target_fast eq "" || abs($target - $port_mean) > $port_skew_bound} {
+                continue
+            }
+            set shift [expr {$arrival - $target}]
+            set shift_fast [expr {[skew_arrival $clock min] - $target_fast}]
+            if {$shift >= 0} {
+                set fits [skew_cone_fits $cone earlier $shift [expr {max($shift_fast, 0)}]]
+                if {$fits} {
+                    lassign [skew_hold_repairs $cone earlier $shift [expr {max($shift_fast, 0)}]] fits repairs reason
+                }
+            } else {
+                lassign [skew_later_fits $cone [expr {-$shift}] [expr {max(-$shift_fast, 0)}] ""] fits repairs reason
+            }
+            if {$fits && ($best eq "" || abs($shift) < abs([lindex $best 1]))} {
+                set best [list [$output getNet] $shift $distance $repairs]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco skew: %s %.1f ps from the port mean left, no buffer of its tree within reach takes it" \
+                $name $deviation]
+            incr port_left
+            continue
+        }
+        lassign $best net shift distance repairs
+        lappend skew_edits [list tap $name/[[$clock getMTerm] getName] [$net getName]]
+        foreach repair $repairs {
+            lappend skew_hold_inserts $repair
+        }
+        incr port_moves
+        puts [format "eco skew: %s %.1f ps from the port mean at SS: joins net %s, %.1f um away, %.1f ps %s, %d hold repairs" \
+            $name $deviation [$net getName] $distance [expr {abs($shift)}] [expr {$shift >= 0 ? "earlier" : "later"}] \
+            [llength $repairs]]
+    }
+    puts [format "eco skew: %d port registers over %.0f ps from the mean moved, %d left" $port_moves \
+        $port_skew_bound $port_left]
+}
 puts [format "eco skew: %d clock edits, %d hold endpoints to repair with them" [llength $skew_edits] \
     [llength $skew_hold_inserts]]
