@@ -99,7 +99,7 @@ on top of the synthesized count and are part of the budget.
 Measured size
 ~~~~~~~~~~~~~
 
-The routed databases of slice run R10 and top run T8 hold these placed
+The routed databases of slice run R10 and top run T10 hold these placed
 instances, sorted by ``scripts/count_instances.tcl``. Taps and fill are left out.
 The counts of runs R6 and T4 in earlier copies of this table put the tree
 buffers of the gated clocks among the logic, since those buffers carry the
@@ -111,48 +111,48 @@ an unescaped divider.
 
    * - Class
      - Slice (R10)
-     - Top (T8)
+     - Top (T10)
    * - logic
      - 18,720
-     - 24,306
+     - 23,229
    * - flops
      - 3,722
-     - 6,856
+     - 6,592
    * - clock gates and ties
      - 184
-     - 414
+     - 410
    * - function, together
      - 22,626
-     - 31,576
+     - 30,231
    * - clock tree
      - 982
-     - 2,024
+     - 2,023
    * - hold buffers
      - 5,378
-     - 11,806
+     - 12,173
    * - scan enable tree
      - 272
      - 562
    * - other repair buffers
      - 3,241
-     - 3,328
+     - 3,454
    * - placed, together
      - 32,499
-     - 49,296
+     - 48,443
 
-The cluster holds 4 x 32,499 + 49,296 = 179,292 placed instances against the
+The cluster holds 4 x 32,499 + 48,443 = 178,439 placed instances against the
 planned 112,000. The slice's function comes within 6% of its planned 24,000.
-The top's function needs 31,576 instances, about twice the planned 16,000,
+The top's function needs 30,231 instances, about twice the planned 16,000,
 because the four table ways with their collars, the update engine's eight slots
 with their 64-bit compares and the crossbar's sixteen queues are larger than the
 plan's estimate. The planned size of the top is therefore 33,000 instances of
-function, and that of the cluster 4 x 24,000 + 33,000 = 129,000. About 260 of the
-top's flops are the output queues' storage beyond the bypass, which is proven
-never to be written (see Throughput and sizing).
+function, and that of the cluster 4 x 24,000 + 33,000 = 129,000. The RTL
+change of 3093ea8 removed 264 of the top's flops, the output queues' storage
+and pointers (see Result ports and req_ready).
 
-Repair and the clock trees add 9,873 instances a slice and 17,818 at the top.
+Repair and the clock trees add 9,873 instances a slice and 18,212 at the top.
 Most are hold buffers, and most of those end on scan inputs (4,115 a slice and
-10,600 at the top), because a scan path from one flop to the next has almost no data delay and
+11,087 at the top), because a scan path from one flop to the next has almost no data delay and
 the flow repairs hold with a 20 ps margin on top of the 8 ps uncertainty, at SS
 and FF. The kit's delay cells cut the slice's hold buffers by a third at global
 route but left its setup 44 ps short (run X1), so they are not used.
@@ -1324,7 +1324,8 @@ Commit 3093ea8 makes one, in the top only, for two findings:
   It is removed with its credit logic (see Result ports and req_ready).
 
 The slice's RTL is unchanged, so its run R10 stands. Top run T9 is the first
-with this change.
+with this change, and T10 the one signed off. The RTL is frozen again at
+3093ea8.
 
 The instance counts, cell areas, clock insertion delays and IR figures in this
 specification are derivations. The measured figures are in the run records,
