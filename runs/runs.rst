@@ -415,3 +415,25 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 49,296 (6,589)
      - top_t8
+   * - T9
+     - 3093ea8
+     - sf_cluster
+     - GDS, ECO and sign-off on the slice of R10, first with the RTL change of 3093ea8 (SIGNOFF FAIL, port skew)
+     - +5.3 internal, +42.3 at scan_out[12] (sign-off)
+     - 0 (sign-off)
+     - +3.9 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 48,443 (6,444)
+     - top_t9
+   * - T10
+     - aab81bc
+     - sf_cluster
+     - ECO with port-skew moves, GDS and sign-off on the slice of R10 (SIGNOFF PASS, release bars pass)
+     - +5.8 internal, +42.3 at scan_out[12] (sign-off)
+     - 0 (sign-off)
+     - +3.8 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 48,443 (6,444)
+     - top_t10

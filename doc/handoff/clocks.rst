@@ -1,8 +1,8 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T8, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 7c55027ab7bc
-.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.SS.figures
-.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.TT.figures
-.. Source: /var/cache/waccamaw/relbuild2/handoff.work/clock.FF.figures
+.. Source: run T10, /var/cache/waccamaw/relbuild4/sf_cluster/final.odb, sha256 679868479220
+.. Source: /var/cache/waccamaw/relbuild4/handoff.work/clock.SS.figures
+.. Source: /var/cache/waccamaw/relbuild4/handoff.work/clock.TT.figures
+.. Source: /var/cache/waccamaw/relbuild4/handoff.work/clock.FF.figures
 
 .. list-table:: Clock latency at the port registers, functional mode
    :header-rows: 1
@@ -17,52 +17,52 @@
      - Mean of all registers (ps)
    * - ``clk``
      - SS
-     - 212
-     - 407.7
-     - 439.0
-     - 493.2
-     - 85.5
-     - 444.8
+     - 211
+     - 414.5
+     - 450.8
+     - 495.9
+     - 81.3
+     - 468.8
    * - ``clk``
      - TT
-     - 212
-     - 306.9
-     - 331.2
-     - 369.3
-     - 62.3
-     - 336.7
+     - 211
+     - 307.2
+     - 339.5
+     - 372.2
+     - 65.0
+     - 353.2
    * - ``clk``
      - FF
-     - 212
-     - 251.9
-     - 272.2
-     - 301.3
-     - 49.4
-     - 277.5
+     - 211
+     - 247.3
+     - 277.2
+     - 303.3
+     - 56.0
+     - 288.7
    * - ``tck``
      - SS
      - 25
-     - 245.6
-     - 249.7
-     - 259.9
-     - 14.4
-     - 252.5
+     - 288.1
+     - 292.3
+     - 309.2
+     - 21.2
+     - 293.9
    * - ``tck``
      - TT
      - 25
-     - 185.2
-     - 188.4
-     - 195.0
-     - 9.8
-     - 190.6
+     - 222.8
+     - 225.9
+     - 237.0
+     - 14.2
+     - 227.2
    * - ``tck``
      - FF
      - 25
-     - 151.3
-     - 154.0
-     - 158.6
-     - 7.3
-     - 155.7
+     - 187.0
+     - 189.5
+     - 197.4
+     - 10.4
+     - 190.5
 
 .. list-table:: Clock arrival at the slices' clock pins
    :header-rows: 1
@@ -73,18 +73,18 @@
      - ``u_slice2/clk`` (ps)
      - ``u_slice3/clk`` (ps)
    * - SS
-     - 225.6
-     - 227.7
-     - 232.1
-     - 249.4
+     - 246.6
+     - 222.7
+     - 230.2
+     - 244.9
    * - TT
-     - 173.8
-     - 178.5
-     - 183.6
-     - 199.2
+     - 190.7
+     - 173.1
+     - 176.4
+     - 191.2
    * - FF
-     - 146.2
-     - 151.2
-     - 156.6
-     - 170.9
+     - 159.3
+     - 145.5
+     - 146.3
+     - 161.5
 

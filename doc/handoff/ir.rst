@@ -1,6 +1,6 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: /var/cache/waccamaw/relbuild2/signoff/sf_slice/report.json
-.. Source: /var/cache/waccamaw/relbuild2/signoff/sf_cluster/report.json
+.. Source: /var/cache/waccamaw/relbuild4/signoff/sf_slice/report.json
+.. Source: /var/cache/waccamaw/relbuild4/signoff/sf_cluster/report.json
 
 .. list-table:: Static IR drop from sign-off
    :header-rows: 1
@@ -25,19 +25,19 @@
      - pass, at u_tag_array/macro_clock_pins_34778 (169.506, 1.08), on this database; power 29.8 mW on the run test=mbist, mode mbist, corner SS
    * - sf_cluster
      - VDD
-     - 1.60
-     - 10.1
+     - 1.77
+     - 11.2
      - 2
-     - pass, at u_slice0 (97.632, 274.773), on this database; power 157.2 mW on the run test=mbist, mode mbist, corner SS
+     - pass, at macro_clock_wire_26323 (234.144, 160.11), on this database; power 157.2 mW on the run test=mbist, mode mbist, corner SS
    * - sf_cluster
      - VSS
-     - 1.61
+     - 1.62
      - 10.2
      - 2
-     - pass, at u_slice0 (97.632, 275.157), on this database; power 157.2 mW on the run test=mbist, mode mbist, corner SS
+     - pass, at u_slice2 (97.632, 65.043), on this database; power 157.2 mW on the run test=mbist, mode mbist, corner SS
    * - both levels
      - worst of each
-     - 1.78
+     - 1.94
      - 
      - 2.4
      - the sum of the worst rail of each level

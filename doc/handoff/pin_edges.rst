@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T8, /var/cache/waccamaw/relbuild2/sf_cluster/final.odb, sha256 7c55027ab7bc
+.. Source: run T10, /var/cache/waccamaw/relbuild4/sf_cluster/final.odb, sha256 679868479220
 
 .. list-table:: Pins by edge
    :header-rows: 1
