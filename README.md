@@ -42,7 +42,7 @@ commits change only records and documents.
 | placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,499 + 48,443 = 178,439 | R10, T10 |
 | SLVT share | at most 32% per level | slice 23.6%, top 19.9% | R10, T10, `make test` on the final netlists |
 | M7 tracks kept free | one third | 33.3% (33 stripes) | T10 |
-| scan chains | lengths within 2% | slice 930 to 931, top 1,355 to 1,357, lockup latches as described | R10, T10 |
+| scan chains | lengths within 2% | slice 930 to 931, top 1,339 to 1,341 (the longest 1,341), lockup latches as described | R10, T10 |
 | coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 100.0% / 99.1% | R10, T10 sign-off |
 | mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 28 / 30, 19 / 20 | R10, T10 sign-off |
 | scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R10, T10, `runs/test_final.rst` |
