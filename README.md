@@ -71,8 +71,11 @@ Open, with the reasons:
   bars. The design review (V11) argues that 98 changes no output and records what was run on 2 and 8, which are
   neither caught nor proven.
 - The top's units are still placed by the placer alone; a regional placement was not tried.
-- The closing `make signoff` ran in a clean checkout but not in an empty build folder: its earlier stages come from an
-  empty-folder build at e4b6cc3 with the same stage inputs, and a make from an empty folder takes about 5.5 hours.
+- The closing `make signoff` ran in a clean checkout but not in an empty build folder: the slice's stages up to fill
+  come from an empty-folder build at e4b6cc3 and the top's from run T9 at 3093ea8, each with the same stage inputs,
+  and a make from an empty folder takes about 5.5 hours.
+- Port skew at the top passes by 1.2 ps, on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
+  inside its own bound.
 - The message model keeps output queues and a credit rule that the RTL no longer has; the specification argues that
   the RTL's behaviour is among the model's traces, and the model was not run again.
 
