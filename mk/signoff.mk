@@ -163,7 +163,8 @@ signoff-cluster: $(CLUSTER_DIR)/final.gds
 
 # Everything from a clean checkout
 # The checks run to the end even where one fails, and the target fails if any did. The slice's sign-off runs
-# beside the top's build, on half the threads.
+# beside the top's build, on half the threads. The floorplan and test checks on the final databases (two threads)
+# run beside the top's sign-off and flat timing (eight threads); their output is shown when they end.
 signoff:
 	@failed=""; \
 	for target in slice-gds slice-views; do \
@@ -177,9 +178,25 @@ signoff:
 	$(MAKE) cluster-gds || failed="$$failed cluster-gds"; \
 	wait $$slice_job || failed="$$failed signoff-slice"; \
 	tail -n 5 $(FLOW_BUILD)/signoff-slice.log; \
-	for target in bumps bumps-bad signoff-cluster flat-timing flat-timing-bad floorplan-final test-final handoff; do \
+	echo "signoff: make floorplan-final test-final beside the top's sign-off, log in $(FLOW_BUILD)/test-final.log"; \
+	( status=0; \
+	  for target in floorplan-final test-final; do \
+	    echo "signoff: make $$target"; \
+	    $(MAKE) $$target || { status=1; echo "signoff: failed target $$target"; }; \
+	  done; \
+	  exit $$status ) > $(FLOW_BUILD)/test-final.log 2>&1 & \
+	test_job=$$!; \
+	for target in bumps bumps-bad signoff-cluster flat-timing flat-timing-bad; do \
 	  echo "signoff: make $$target"; \
 	  $(MAKE) $$target || failed="$$failed $$target"; \
 	done; \
+	test_status=0; wait $$test_job || test_status=1; \
+	cat $(FLOW_BUILD)/test-final.log; \
+	if [ $$test_status -ne 0 ]; then \
+	  failed="$$failed $$(sed -n 's/^signoff: failed target //p' $(FLOW_BUILD)/test-final.log | tr '\n' ' ')"; \
+	  grep -q '^signoff: failed target ' $(FLOW_BUILD)/test-final.log || failed="$$failed test-final-log"; \
+	fi; \
+	echo "signoff: make handoff"; \
+	$(MAKE) handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every level built, signed off and checked"
