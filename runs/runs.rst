@@ -437,3 +437,14 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 48,443 (6,444)
      - top_t10
+   * - X7
+     - c54cad3 with ``runs/trials/x7_place.patch`` and ``x7_place_regions.tcl``, on T9's scan database
+     - sf_cluster
+     - global placement with unit regions (three attempts), not adopted
+     - -85.2 (global placement, attempt 3; the flow's -26.1)
+     - -25.7 (global placement)
+     - 
+     - not routed
+     - not run
+     - 
+     - top_x7_regions

@@ -70,7 +70,10 @@ Open, with the reasons:
   its line) and 98 in control (the former 97, the assembly's update gate without its reset term) survive within the
   bars. The design review (V11) argues that 98 changes no output and records what was run on 2 and 8, which are
   neither caught nor proven.
-- The top's units are still placed by the placer alone; a regional placement was not tried.
+- The top's units are placed by the placer alone. A regional placement (request port and test logic in regions of
+  their own) was tried in trial X7 and not adopted: the placer's region mode fenced the other logic out, diverged in
+  all three attempts (global placement at -85.2 ps against the flow's -26.1 ps, 18.7% more wirelength) and the
+  resizer crashed on its database; the congestion of the spine's middle was not relieved (`runs/top_x7_regions.rst`).
 - The closing `make signoff` ran in a clean checkout but not in an empty build folder: the slice's stages up to fill
   come from an empty-folder build at e4b6cc3 and the top's from run T9 at 3093ea8, each with the same stage inputs,
   and a make from an empty folder takes about 5.5 hours.
