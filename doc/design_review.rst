@@ -196,8 +196,11 @@ requires each of them to fail.
      - serious
      - Results leave in the order the table produced them, and the response and
        snoop of one request leave in the same cycle. The table produces at most
-       one of each a cycle, and both queues drain one word a cycle.
-     - Message model variant with separate queues. Every bench run checks, for
+       one of each a cycle, and both queues drain one word a cycle. Since
+       3093ea8 each port is one pin register, loaded for both ports in one
+       cycle.
+     - Message model variant with a response queue behind the response pin
+       (the model has the pin registers since 3093ea8). Every bench run checks, for
        each line, that responses come in arrival order and that each snoop's
        vector is the one the arrival order gives.
    * - M2

@@ -1041,25 +1041,34 @@ Message model
 
 The message model covers the home agent, the cluster and the mesh stop at the
 level of whole messages. The home agent issues requests and configuration
-packets for two cores on two lines of one set, through a valid/ready port with
-the credit rule for req_ready. The cluster applies requests to different lines
-in any order and to one line in arrival order, with a nondeterministic full
-table. Results go through output queues to the home agent and the mesh stop.
+packets for two cores on two lines of one set, through a valid/ready port whose
+req_ready stays low from the acceptance of a configuration packet until it is
+applied and reads no result credit, as in the RTL (see Result ports and
+req_ready). The cluster applies requests to different lines in any order and to
+one line in arrival order, with a nondeterministic full table. A result's
+response and snoop enter their pin registers together and leave before the
+table's next result, since the pins take a word every cycle and have no
+back-pressure; the model expresses this by letting the table make a result only
+when the pins are empty.
 The mesh stop takes a victim snoop as an invalidation of every core in it and a
 read-unique snoop as an invalidation of every core except the requester.
 
 A message that a state does not expect is an error: a response to a transaction
 that is not outstanding, a status that does not fit the operation, a response
 that passes an earlier request to its line, a configuration answered before an
-earlier request, a snoop with no sharer, and a word pushed into a full output
-queue. Ownership is an invariant: a core that holds a line is in its vector, or
-the line is broadcast, or a queued snoop will take the line from it. A liveness
-property requires that every state can drain to an empty cluster, and a state
-with no move is reported as a deadlock.
+earlier request, a snoop with no sharer, and a result loaded into a full pin
+register. Ownership is an invariant: a core that holds a line is in its vector,
+or the line is broadcast, or a snoop on its way will take the line from it. A
+liveness property requires that every state can drain to an empty cluster, and
+a state with no move is reported as a deadlock.
 
-The model has 2 cores, 2 lines, 2 ways, 3 outstanding transactions and output
-queues of 2. It explores 2,209,733 states in 42 seconds with 2 threads and
-finds no error, liveness included.
+The model has 2 cores, 2 lines and 2 ways. Up to the RTL change of 3093ea8 it
+modeled output queues of 2 with a credit on req_ready, and 3 outstanding
+transactions (2,209,733 states). Without the credit the cluster holds every
+outstanding transaction, and 3 of them make 35,723,187 states, whose run takes
+about half an hour with one thread. ``make model`` therefore runs the model with
+2 outstanding transactions, and ``make model-long`` with 3. Both find no error,
+liveness included (see Model results).
 
 It found one fault in the plan. With independent response and snoop queues,
 a snoop can leave before the response of an earlier request to the same line. A
@@ -1067,8 +1076,9 @@ core that was snooped for read-unique before its own read-shared response
 arrived then holds the line while the filter lists only the new owner. The
 interface specification now requires results to leave in the order the table
 produced them, with a request's response and snoop in the same cycle. The model
-keeps one queue of both words to express this, and the variant with separate
-queues fails.
+keeps one register of both words to express this, and the variant with a
+response queue behind the response pin, so that a snoop can leave before the
+responses of earlier requests, fails.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1175,12 +1185,8 @@ What the models leave out
   only by the bench.
 * The top's input and dispatch registers (cycles 1 and 2) and the response and
   snoop pin registers (cycle 8) are not in the pipeline model. The message
-  model keeps output queues and the credit rule for req_ready, which the RTL no
-  longer has (see Result ports and req_ready). The model's queues stand for the
-  delay between the cluster and the receivers. The RTL matches the model's
-  traces in which every result leaves at once, and in those the credit never
-  holds req_ready low. This is an argument, and the model was not rerun for
-  it.
+  model has the pin registers and req_ready without a result credit, as built
+  since 3093ea8. Its variants run with 2 outstanding transactions only.
 * Signatures are exact except for the one shared pair. The hash, the seed and
   the 17-bit signature are not modeled.
 * The engine has 3 slots instead of 8, the answer queue 2 places instead of 4,
@@ -1231,10 +1237,13 @@ and the bench follow the same rules.
 Model results
 ~~~~~~~~~~~~~
 
-``make model`` was run with one thread (``MODEL_THREADS``, default 1). Each run
+``make model`` was run with one thread (``MODEL_THREADS``, default 1), at the
+commit that brought the message model to the pin registers of 3093ea8. Each run
 builds the verifier, explores every reachable state and reports the first error
-it meets. The whole target, 3 runs and 8 variants, took 13 minutes 42 seconds,
-most of it in building the 11 verifiers.
+it meets. The whole target, 3 runs and 8 variants, took 14 minutes 24 seconds,
+most of it in building the 11 verifiers. ``make model-long`` ran the message
+model with 3 outstanding transactions (``SLOT_COUNT=3``): 35,723,187 states, no
+error, liveness included, in 1,743 seconds with one thread.
 
 .. list-table::
    :header-rows: 1
@@ -1246,49 +1255,49 @@ most of it in building the 11 verifiers.
      - Time (s)
      - Result
    * - sf_messages
-     - nothing
-     - 2,209,733
+     - nothing, 2 outstanding transactions
+     - 1,421,801
      - 50
      - no error
    * - sf_pipeline
      - nothing
      - 1,403,280
-     - 53
+     - 57
      - no error
    * - sf_pipeline_one_way
      - nothing, one table way
      - 1,302,980
-     - 42
+     - 46
      - no error
    * - split_queues
-     - one order for responses and snoops
+     - one register for a result's response and snoop (a response queue)
      - 5,433
      - 0
      - ownership fails (M1)
    * - zero_mask
      - refusal of an all-zero way mask
-     - 11,764
+     - 11,112
      - 0
      - deadlock (L4)
    * - no_victim_recheck
      - second victim compare in cycle 4
      - 18,481
-     - 0
+     - 1
      - vector as found wrong (L1)
    * - no_last_vector_write
      - vector write into the last-vector register
      - 304,443
-     - 10
+     - 12
      - vector as found wrong (L2)
    * - no_hold_compare
      - compare of new requests with the hold queue, three requests
      - 62,655
-     - 2
+     - 3
      - line order broken (L3)
    * - no_busy_ahead
      - engine port announced from the vector stage
      - 288,668
-     - 10
+     - 11
      - lookup reads the engine's port (M3)
    * - no_write_forward
      - forwarding from the write register

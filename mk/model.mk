@@ -4,6 +4,7 @@ MODEL_SOURCE := model/murphi
 MODEL_BUILD := $(FLOW_BUILD)/model
 MODEL_THREADS ?= 1
 MODEL_TIME_LIMIT ?= 300
+MODEL_LONG_TIME_LIMIT ?= 3600
 RUMUR ?= rumur
 MODEL_CFLAGS := -O2 -mcx16 -pthread
 
@@ -18,6 +19,11 @@ MODEL_RUNS := \
   sf_messages:sf_messages: \
   sf_pipeline:sf_pipeline: \
   sf_pipeline_one_way:sf_pipeline:TABLE_WAYS=1
+
+# Runs of make model-long, each under MODEL_LONG_TIME_LIMIT. The message model with three outstanding
+# transactions takes about half an hour with one thread.
+MODEL_LONG_RUNS := \
+  sf_messages_three_slots:sf_messages:SLOT_COUNT=3
 
 # Variant: name, model, constants to set, and a word of the failure it must
 # report. Each removes one fix.
@@ -44,7 +50,28 @@ $(RUMUR) $$flags --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m >/dev/
 gcc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c
 endef
 
-.PHONY: model model-tools
+# Check runs that must pass: the runs and the time limit of each
+define model_runs
+for run in $(1); do \
+  name=$$(echo $$run | cut -d: -f1); \
+  model=$$(echo $$run | cut -d: -f2); \
+  settings=$$(echo $$run | cut -d: -f3 | tr , ' '); \
+  echo "model: checking $$name $$settings"; \
+  $(model_build); \
+  start=$$(date +%s); \
+  timeout $(2) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || true; \
+  seconds=$$(( $$(date +%s) - start )); \
+  if grep -q "No error found" $(MODEL_BUILD)/$$name.log; then \
+    echo "model: $$name passed in $$seconds s, $$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$name.log)"; \
+  else \
+    echo "model: $$name FAILED or ran past $(2) s, see $(MODEL_BUILD)/$$name.log"; \
+    grep -m 3 -i "failed\|deadlock" $(MODEL_BUILD)/$$name.log || true; \
+    exit 1; \
+  fi; \
+done
+endef
+
+.PHONY: model model-tools model-long
 
 model-tools:
 	@command -v $(RUMUR) >/dev/null || { echo "model: rumur not found, install the Debian package rumur"; exit 1; }
@@ -53,23 +80,7 @@ model-tools:
 model: model-tools
 	@set -e; \
 	mkdir -p $(MODEL_BUILD); \
-	for run in $(MODEL_RUNS); do \
-	  name=$$(echo $$run | cut -d: -f1); \
-	  model=$$(echo $$run | cut -d: -f2); \
-	  settings=$$(echo $$run | cut -d: -f3 | tr , ' '); \
-	  echo "model: checking $$name $$settings"; \
-	  $(model_build); \
-	  start=$$(date +%s); \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || true; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if grep -q "No error found" $(MODEL_BUILD)/$$name.log; then \
-	    echo "model: $$name passed in $$seconds s, $$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$name.log)"; \
-	  else \
-	    echo "model: $$name FAILED or ran past $(MODEL_TIME_LIMIT) s, see $(MODEL_BUILD)/$$name.log"; \
-	    grep -m 3 -i "failed\|deadlock" $(MODEL_BUILD)/$$name.log || true; \
-	    exit 1; \
-	  fi; \
-	done; \
+	$(call model_runs,$(MODEL_RUNS),$(MODEL_TIME_LIMIT)); \
 	for variant in $(MODEL_VARIANTS); do \
 	  name=$$(echo $$variant | cut -d: -f1); \
 	  model=$$(echo $$variant | cut -d: -f2); \
@@ -88,3 +99,10 @@ model: model-tools
 	  fi; \
 	done; \
 	echo "model: all checks done"
+
+# The longer runs, outside make model
+model-long: model-tools
+	@set -e; \
+	mkdir -p $(MODEL_BUILD); \
+	$(call model_runs,$(MODEL_LONG_RUNS),$(MODEL_LONG_TIME_LIMIT)); \
+	echo "model: all long runs done"

@@ -4,10 +4,15 @@ const
   CORE_COUNT: 2;
   LINE_COUNT: 2;
   WAY_COUNT: 2;
-  SLOT_COUNT: 3;
+  -- Outstanding transactions: without a result credit the cluster holds every one of them; make model-long
+  -- runs three (35.7 million states, about half an hour)
+  SLOT_COUNT: 2;
+  -- Places of the response queue of variant SPLIT_QUEUES; the built ports have one pin register each
   OUTPUT_DEPTH: 2;
 
   -- Variants that must fail: make model flips these in a scratch copy
+  -- SPLIT_QUEUES puts a response queue behind the response pin, so snoops can leave ahead of the
+  -- responses of earlier requests.
   SPLIT_QUEUES: false;
   REFUSE_ZERO_MASK: true;
 
@@ -76,7 +81,7 @@ var
   lines: array [line_t] of line_state_t;
   way_mask: mask_t;
 
-  -- output queues, one combined queue unless SPLIT_QUEUES
+  -- result pin registers: one word of both ports unless SPLIT_QUEUES
   outputs: array [output_count_t] of output_t;
   output_count: output_count_t;
   responses: array [output_count_t] of response_t;
@@ -115,19 +120,23 @@ begin
   return result;
 end;
 
--- Accept only with room for one more result beyond every accepted request
+-- req_ready reads no result credit. It stays low from the acceptance of a configuration packet until the
+-- packet is applied, and the home agent's free slots bound the requests in the cluster.
 function request_ready(): boolean;
 begin
-  if accepted_count > 0 then
-    if accepted[0].opcode = CONFIG then
-      return false;
-    endif;
-  endif;
+  return !exists i: slot_t do i < accepted_count & accepted[i].opcode = CONFIG end;
+end;
+
+-- The table makes a result only when the pins can take it. The response and the snoop of a result enter
+-- their pin registers in one cycle and leave in the next, before the table's next result, so a result is
+-- made only when the last one has left. Variant SPLIT_QUEUES: the snoop pin leaves at once and responses
+-- wait in a queue of OUTPUT_DEPTH.
+function result_room(): boolean;
+begin
   if SPLIT_QUEUES then
-    return accepted_count + response_count < OUTPUT_DEPTH
-         & accepted_count + snoop_count < OUTPUT_DEPTH;
+    return snoop_count = 0 & response_count < OUTPUT_DEPTH;
   else
-    return accepted_count + output_count < OUTPUT_DEPTH;
+    return output_count = 0;
   endif;
 end;
 
@@ -174,7 +183,7 @@ begin
   undefine accepted[accepted_count];
 end;
 
--- Queue one result; the ports have no back-pressure, so a full queue is an error
+-- Load one result into the pin registers; the ports have no back-pressure, so a full register is an error
 procedure push_output(has_response: boolean; response: response_t; has_snoop: boolean; snoop: snoop_t);
 begin
   if SPLIT_QUEUES then
@@ -184,12 +193,12 @@ begin
       response_count := response_count + 1;
     endif;
     if has_snoop then
-      assert snoop_count < OUTPUT_DEPTH "snoop queue overflow";
+      assert snoop_count = 0 "snoop pin register overwritten";
       snoops[snoop_count] := snoop;
       snoop_count := snoop_count + 1;
     endif;
   else
-    assert output_count < OUTPUT_DEPTH "output queue overflow";
+    assert output_count = 0 "result pin register overwritten";
     outputs[output_count].has_response := has_response;
     outputs[output_count].has_snoop := has_snoop;
     if has_response then
@@ -590,14 +599,14 @@ end;
 -- Cluster applies a request, lines independently
 ruleset index: slot_t; table_full: boolean do
   rule "apply"
-    can_process(index)
+    can_process(index) & result_room()
   ==>
   begin
     process(index, table_full);
   end;
 end;
 
--- Output pins, no back-pressure
+-- Result pins, no back-pressure: the mesh stop and the home agent take every word
 rule "combined output"
   !SPLIT_QUEUES & output_count > 0
 ==>
@@ -619,7 +628,7 @@ begin
   pop_snoop();
 end;
 
--- Ownership: every holder is in the vector, or a queued snoop will take the line from it
+-- Ownership: every holder is in the vector, or a snoop on its way will take the line from it
 invariant "ownership"
   forall c: core_t do forall l: line_t do
     holds[c][l] -> ((lines[l].valid & (lines[l].broadcast | lines[l].sharers[c])) | invalidation_queued(c, l))

@@ -79,13 +79,12 @@ Open, with the reasons:
   and a make from an empty folder takes about 5.5 hours.
 - Port skew at the top passes by 1.2 ps, on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound.
-- The message model keeps output queues and a credit rule that the RTL no longer has; the specification argues that
-  the RTL's behaviour is among the model's traces, and the model was not run again.
 
 ## Tools
 
 The project needs the machine's sign-off command `signoff`, and Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout
-and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make model` needs Debian's `rumur`.
+and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make model` and `make model-long` need
+Debian's `rumur`.
 
 ## Use
 
@@ -96,7 +95,8 @@ and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). 
 | `make slice-gds`, `make cluster-gds` | each level to GDS (the top on the routed slice's views) |
 | `make signoff` | both levels from a clean checkout to GDS, their sign-off, flat timing, the checks on the final databases and the hand-off views |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs, chain descriptions and the BIST sequence in `build/handoff` |
-| `make model` | the Murphi models (outside CI) |
+| `make model` | the Murphi models (outside CI, about 15 minutes) |
+| `make model-long` | the message model with three outstanding transactions (outside CI, about 30 minutes) |
 | `make test` | the project's own test checks (chains, shift, reset X, BIST faults, SLVT) |
 
 Build results go to `build/`, which may be a link to a cache folder.
