@@ -1070,6 +1070,14 @@ about half an hour with one thread. ``make model`` therefore runs the model with
 2 outstanding transactions, and ``make model-long`` with 3. Both find no error,
 liveness included (see Model results).
 
+When the credit was first taken out, the model still held req_ready low only
+for a configuration packet at the head of the accepted requests, and it
+deadlocked: a read, then a configuration packet, then a read to the same line
+were accepted; the configuration packet waited for an empty cluster and the
+second read waited behind it. The RTL turns req_ready off in the cycle it
+accepts a configuration packet and keeps it off until the packet is applied
+(see Result ports and req_ready), and the model now does the same.
+
 It found one fault in the plan. With independent response and snoop queues,
 a snoop can leave before the response of an earlier request to the same line. A
 core that was snooped for read-unique before its own read-shared response
