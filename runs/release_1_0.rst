@@ -2,8 +2,10 @@ Release 1.0
 ===========
 
 Release 1.0 is the design, constraints and flow of commit aab81bc: slice run
-R10 and top run T10 (``runs/slice_r10.rst``, ``runs/top_t10.rst``). The
-commits after it change only records and documents.
+R10 and top run T10 (``runs/slice_r10.rst``, ``runs/top_t10.rst``), rebuilt
+from an empty build folder at c54cad3 as R11 and T11 (below). The commits after
+aab81bc change no input of the build or of sign-off but the order of the
+make's last checks (c54cad3).
 
 It was built by one ``make signoff`` at aab81bc in a clean checkout, whose build
 folder was a copy of the earlier closing runs' (see the README), and both level
@@ -28,6 +30,24 @@ Flat timing, the floorplan checks, the test checks on the final netlists
 (``runs/test_final.rst``) and the hand-off views (``make handoff`` inside the
 same make, notes in ``doc/handoff``) come from the same databases.
 
+Rebuilt from an empty build folder
+----------------------------------
+
+Commit c54cad3 keeps the design, constraints and flow of aab81bc and only runs
+the make's last checks side by side. One ``make signoff`` at c54cad3 in a clean
+checkout with an empty build folder (runs R11 and T11, ``runs/closing_t11.rst``)
+built every stage from the RTL and wrote the same netlists, DEF and SPEF as R10
+and T10 at both levels. Both sign-offs inside it passed with the same items, and
+the release bars were run again on its databases, three threads each:
+
+::
+
+    signoff run signoff/sf_slice.toml -j 3 --release --out build/release/sf_slice
+    SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/sf_cluster.toml -j 3 --release --out build/release/sf_cluster
+    SIGNOFF PASS sf_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
 What the release leaves open is listed in the README: three surviving mutants
-within the bars, the top's placement without regions, and a make from an empty
-build folder that was not run for this commit.
+within the bars, the top's regional placement tried and not adopted (trial X7),
+the 1.2 ps port-skew margin and the ECO code's review items.

@@ -437,6 +437,28 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 48,443 (6,444)
      - top_t10
+   * - R11
+     - c54cad3, empty build folder
+     - sf_slice
+     - every stage from the RTL, GDS and sign-off (SIGNOFF PASS, release bars pass); R10's databases again
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +13.3 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 32,499 (4,394)
+     - closing_t11
+   * - T11
+     - c54cad3, empty build folder
+     - sf_cluster
+     - every stage from the RTL, GDS and sign-off on the slice of R11 (SIGNOFF PASS, release bars pass); T10's databases again
+     - +5.8 internal, +42.3 at scan_out[12] (sign-off)
+     - 0 (sign-off)
+     - +3.8 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 48,443 (6,444)
+     - closing_t11
    * - X7
      - c54cad3 with ``runs/trials/x7_place.patch`` and ``x7_place_regions.tcl``, on T9's scan database
      - sf_cluster

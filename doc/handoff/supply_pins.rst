@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T10, /var/cache/waccamaw/relbuild4/sf_cluster/final.odb, sha256 679868479220
+.. Source: run T11, /var/cache/waccamaw/build11/sf_cluster/final.odb, sha256 d8c85537edab
 .. Source: signoff/sf_cluster.bumps.toml
 
 .. list-table:: Supply pins

@@ -8,47 +8,47 @@ memory BIST controller. There are 32 SRAM macros.
 
 ![Routed top](runs/sf_cluster_routed.png)
 
-Both levels are **signed off**: `SIGNOFF PASS sf_slice` (slice run R10) and `SIGNOFF PASS sf_cluster` (top run
-T10), and both pass the release bars (`signoff run --release`). This is **release 1.0**: the design, constraints and
-flow of commit aab81bc (`runs/release_1_0.rst`).
+Both levels are **signed off**: `SIGNOFF PASS sf_slice` (slice run R11) and `SIGNOFF PASS sf_cluster` (top run
+T11), from one `make signoff` at commit c54cad3 in a clean checkout with an empty build folder, and both pass the
+release bars (`signoff run --release`) on that make's databases. This is **release 1.0**: the design, constraints and
+flow of aab81bc, which c54cad3 keeps (it only runs the make's last checks side by side); see
+`runs/release_1_0.rst` and `runs/closing_t11.rst`.
 
-The figures below come from one `make signoff` at commit aab81bc, the flow of HEAD, run in a clean checkout whose
-build folder was a copy of earlier runs': the slice's stages up to fill were built from an empty folder at e4b6cc3
-(`runs/slice_r7.rst`), and the top's in run T9 at 3093ea8 (`runs/top_t9.rst`), the top's first run with the RTL
-change of that commit. Make redid, by content hash, what changed: the slice's ECO stage, which wrote the same
-database as R10, so nothing after it was redone, and the top from its ECO stage (T10). The same make ran both
-sign-offs, flat timing, the floorplan and test checks on the final databases and the hand-off (`doc/handoff`). Later
-commits change only records and documents.
+The figures below come from that make. It built every stage from the RTL in 4 hours 40 minutes and wrote the same
+databases as runs R10 and T10 (the same netlists, DEF and SPEF at both levels), so the figures of those runs'
+records stand; the run column below names the rebuilt runs, R11 and T11 of c54cad3. The same make ran both sign-offs, flat timing, the floorplan and test
+checks on the final databases and the hand-off (`doc/handoff`). Later commits change only records, documents, the
+message model and the trial X7 files, none of which the build or the sign-off reads.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup at SS, every mode, extracted | WNS >= 0 | +5.5 ps (tag macro 0 into pipeline stage 5) | R10, sign-off |
-| slice hold at FF | WNS >= 0 | +13.3 ps | R10, sign-off |
-| slice slew, clock slew at TT | 320 ps, 60 ps | none over; 40.4 ps | R10, sign-off |
-| slice routing, DRC, LVS, parasitics, gate-level bench, clocks | clean | pass | R10, sign-off |
-| slice IR drop at the MBIST load | 0.4% per rail | 0.168% | R10, sign-off |
-| slice outline, utilization | 1.5:1 at 52% within 2 points, die 24,600 to 25,900 um2 | 194.4 x 129.6 um (25,194 um2), 52.2% routed | R10 |
-| top setup at SS, extracted, on the slice's views | WNS >= 0 | +5.8 ps internal (table way 3's vector macro into the assembly register); output +42.3 ps at scan_out[12] | T10, sign-off |
-| top hold | WNS >= 0 | +3.8 ps at FF | T10, sign-off |
-| top slew, clock slew at TT, port skew | 320 ps, 60 ps, 55.6 ps | none over; 49.6 ps; 54.3 ps | T10, sign-off |
-| top routing, DRC, LVS, crossings, equiv, gate-level bench | clean | pass | T10, sign-off |
-| top IR drop at the MBIST load, 20 um bumps on a 50 um checkerboard | 2.0% per rail | 1.77% | T10, sign-off |
-| top outline | at most 140,000 um2, channels at most 12 um | 401.33 x 340.2 um (136,532 um2), channels 11.66 um | T10 |
-| flat timing, both levels' netlists, one stitched SPEF | WNS >= 0 | met in func, shift, capture and mbist at SS and FF | T10 with R10, `make signoff` |
+| slice setup at SS, every mode, extracted | WNS >= 0 | +5.5 ps (tag macro 0 into pipeline stage 5) | R11, sign-off |
+| slice hold at FF | WNS >= 0 | +13.3 ps | R11, sign-off |
+| slice slew, clock slew at TT | 320 ps, 60 ps | none over; 40.4 ps | R11, sign-off |
+| slice routing, DRC, LVS, parasitics, gate-level bench, clocks | clean | pass | R11, sign-off |
+| slice IR drop at the MBIST load | 0.4% per rail | 0.168% | R11, sign-off |
+| slice outline, utilization | 1.5:1 at 52% within 2 points, die 24,600 to 25,900 um2 | 194.4 x 129.6 um (25,194 um2), 52.2% routed | R11 |
+| top setup at SS, extracted, on the slice's views | WNS >= 0 | +5.8 ps internal (table way 3's vector macro into the assembly register); output +42.3 ps at scan_out[12] | T11, sign-off |
+| top hold | WNS >= 0 | +3.8 ps at FF | T11, sign-off |
+| top slew, clock slew at TT, port skew | 320 ps, 60 ps, 55.6 ps | none over; 49.6 ps; 54.3 ps | T11, sign-off |
+| top routing, DRC, LVS, crossings, equiv, gate-level bench | clean | pass | T11, sign-off |
+| top IR drop at the MBIST load, 20 um bumps on a 50 um checkerboard | 2.0% per rail | 1.77% | T11, sign-off |
+| top outline | at most 140,000 um2, channels at most 12 um | 401.33 x 340.2 um (136,532 um2), channels 11.66 um | T11 |
+| flat timing, both levels' netlists, one stitched SPEF | WNS >= 0 | met in func, shift, capture, mbist and tap at SS and FF | T11 with R11, `make signoff` |
 | lookup latency | at most 9 cycles | 8 cycles | bench workload |
-| throughput, one update in four | at least 0.98 requests a cycle | 0.991 (workload); 0.996 in the worst window of the few-patterns run | sign-off T10 |
-| placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,499 + 48,443 = 178,439 | R10, T10 |
-| SLVT share | at most 32% per level | slice 23.6%, top 19.9% | R10, T10, `make test` on the final netlists |
-| M7 tracks kept free | one third | 33.3% (33 stripes) | T10 |
-| scan chains | lengths within 2% | slice 930 to 931, top 1,339 to 1,341 (the longest 1,341), lockup latches as described | R10, T10 |
-| coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 100.0% / 99.1% | R10, T10 sign-off |
-| mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 28 / 30, 19 / 20 | R10, T10 sign-off |
-| scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R10, T10, `runs/test_final.rst` |
-| four-state reset on final netlists | no control output unknown | passes | R10, T10 |
-| BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T10, `runs/test_final.rst` |
-| release bars (`signoff run --release`) | nothing open | slice PASS (29 passed); top PASS (30 passed) | R10, T10 |
+| throughput, one update in four | at least 0.98 requests a cycle | 0.991 (workload); 0.996 in the worst window of the few-patterns run | sign-off T11 |
+| placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,499 + 48,443 = 178,439 | R11, T11 |
+| SLVT share | at most 32% per level | slice 23.6%, top 19.9% | R11, T11, `make test` on the final netlists |
+| M7 tracks kept free | one third | 33.3% (33 stripes) | T11 |
+| scan chains | lengths within 2% | slice 930 to 931, top 1,339 to 1,341 (the longest 1,341), lockup latches as described | R11, T11 |
+| coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 100.0% / 99.1% | R11, T11 sign-off |
+| mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 28 / 30, 19 / 20 | R11, T11 sign-off |
+| scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R11, T11, `runs/test_final.rst` |
+| four-state reset on final netlists | no control output unknown | passes | R11, T11 |
+| BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T11, `runs/test_final.rst` |
+| release bars (`signoff run --release`) | nothing open | slice PASS (29 passed); top PASS (30 passed) | R11, T11 |
 
 ## What is closed and what is open
 
@@ -74,9 +74,12 @@ Open, with the reasons:
   their own) was tried in trial X7 and not adopted: the placer's region mode fenced the other logic out, diverged in
   all three attempts (global placement at -85.2 ps against the flow's -26.1 ps, 18.7% more wirelength) and the
   resizer crashed on its database; the congestion of the spine's middle was not relieved (`runs/top_x7_regions.rst`).
-- The closing `make signoff` ran in a clean checkout but not in an empty build folder: the slice's stages up to fill
-  come from an empty-folder build at e4b6cc3 and the top's from run T9 at 3093ea8, each with the same stage inputs,
-  and a make from an empty folder takes about 5.5 hours.
+- The ECO's port-skew step (`flow/common/eco_skew.tcl`) repeats the slew step's walk to the top net of a register's
+  tree and its candidate loop, walks a register's chain twice, has an off switch that nothing sets, and applies a
+  folder name to every edit kind where only tap and delay edits need it; earlier review items on the same file (a
+  dead branch of the cone check, the slew step walking every instance) stand too. None changes a result, and each
+  mend would change the ECO stage's inputs and so the signed-off databases; they are left for the next change of
+  the flow.
 - Port skew at the top passes by 1.2 ps, on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound.
 
