@@ -36,8 +36,8 @@ Rebuilt from an empty build folder
 Commit c54cad3 keeps the design, constraints and flow of aab81bc and only runs
 the make's last checks side by side. One ``make signoff`` at c54cad3 in a clean
 checkout with an empty build folder (runs R11 and T11, ``runs/closing_t11.rst``)
-built every stage from the RTL and wrote the same netlists, DEF and SPEF as R10
-and T10 at both levels. Both sign-offs inside it passed with the same items, and
+built every stage from the RTL and wrote the same netlists and DEF as R10 and
+T10 at both levels, and the same SPEF but for its date line. Both sign-offs inside it passed with the same items, and
 the release bars were run again on its databases, three threads each:
 
 ::

@@ -15,7 +15,7 @@ flow of aab81bc, which c54cad3 keeps (it only runs the make's last checks side b
 `runs/release_1_0.rst` and `runs/closing_t11.rst`.
 
 The figures below come from that make. It built every stage from the RTL in 4 hours 40 minutes and wrote the same
-databases as runs R10 and T10 (the same netlists, DEF and SPEF at both levels), so the figures of those runs'
+databases as runs R10 and T10 (the same netlists and DEF at both levels, and the same SPEF but for its date line), so the figures of those runs'
 records stand; the run column below names the rebuilt runs, R11 and T11 of c54cad3. The same make ran both sign-offs, flat timing, the floorplan and test
 checks on the final databases and the hand-off (`doc/handoff`). Later commits change only records, documents, the
 message model and the trial X7 files, none of which the build or the sign-off reads.
