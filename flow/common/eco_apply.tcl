@@ -131,25 +131,24 @@ foreach entry $inserts {
 # missed output setup by 11.0 ps at sign-off; trial X4 repeated them and that miss was gone in the ECO's
 # timing. Run T7 spaced them on the straight line, which crossed the slice: the legalizer put the two
 # repeaters of scan_out[12] at the slice's edges 41 and 170 um apart, and that port missed by 15.6 ps.
+# The length of a horizontal or vertical segment that runs over the hard macros and slices, whose outlines
+# (macro_boxes: {xMin yMin xMax yMax} each) are collected once
 proc macro_overlap {x1 y1 x2 y2} {
     set length 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        set box [$inst getBBox]
+    foreach box $::macro_boxes {
+        lassign $box box_x1 box_y1 box_x2 box_y2
         if {$y1 == $y2} {
-            if {$y1 <= [$box yMin] || $y1 >= [$box yMax]} {
+            if {$y1 <= $box_y1 || $y1 >= $box_y2} {
                 continue
             }
-            set low [expr {max(min($x1, $x2), [$box xMin])}]
-            set high [expr {min(max($x1, $x2), [$box xMax])}]
+            set low [expr {max(min($x1, $x2), $box_x1)}]
+            set high [expr {min(max($x1, $x2), $box_x2)}]
         } else {
-            if {$x1 <= [$box xMin] || $x1 >= [$box xMax]} {
+            if {$x1 <= $box_x1 || $x1 >= $box_x2} {
                 continue
             }
-            set low [expr {max(min($y1, $y2), [$box yMin])}]
-            set high [expr {min(max($y1, $y2), [$box yMax])}]
+            set low [expr {max(min($y1, $y2), $box_y1)}]
+            set high [expr {min(max($y1, $y2), $box_y2)}]
         }
         if {$high > $low} {
             set length [expr {$length + $high - $low}]
@@ -172,6 +171,13 @@ proc path_point {corners distance} {
 set span [optional_setting ECO_REPEATER_SPAN 0]
 set repeated_ports 0
 if {$physical && $span > 0} {
+    set macro_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {

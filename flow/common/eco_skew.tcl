@@ -6,7 +6,9 @@
 #   - a launching register is clocked earlier, by taking the tree's delay buffers (delaybuf*) out of its
 #     branch, or else by connecting its clock pin alone to a net higher up in its own gated branch;
 #   - a capturing register is clocked later, by delay buffers ahead of its clock pin;
-#   - a register whose clock pin's slew is over a bound joins a nearer buffer of its own gate's tree.
+#   - a register whose clock pin's slew is over a bound joins a nearer buffer of its own gate's tree;
+#   - a register on a port path far from the mean clock arrival of all such registers joins a buffer of its
+#     own gate's tree whose arrival lies nearer that mean.
 # A move shifts every register, clock gate and macro below the changed pin (its cone). It is made only
 # where each of them keeps, on its data inputs and outputs, the setup guard and the hold target plus a
 # margin after the shift, with clock arrivals read at SS (setup) and FF (hold) from this session. A pin
@@ -43,6 +45,14 @@ proc skew_clock_input {inst} {
         }
     }
     return ""
+}
+proc skew_flop {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match DFF* $master] || [string match SDF* $master] || [string match ASYNC_DFF* $master]}
+}
+proc skew_passes {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[string match BUF* $master] || [string match INV* $master]}
 }
 proc skew_driver {net} {
     foreach iterm [$net getITerms] {
@@ -244,15 +254,25 @@ proc skew_hold_repairs {cone direction shift shift_fast {failing_pin ""}} {
     return [list 1 $repairs ""]
 }
 
-# Can a cone move by shift ps (SS) and shift_fast ps (FF)? Direction earlier or later. Earlier: inputs
-# keep setup, outputs keep hold; later: inputs keep hold, outputs keep setup.
-proc skew_cone_fits {cone direction shift shift_fast} {
-    lassign [skew_cone_slacks $cone] setup_in hold_in setup_out hold_out
-    set hold_limit [expr {$::hold_target + $::skew_hold_margin}]
-    if {$direction eq "earlier"} {
-        return [expr {$setup_in - $shift >= $::guard}]
+# Can a cone be clocked earlier by shift ps at SS and shift_fast ps at FF? Its inputs must keep the setup
+# guard, and the pins that its outputs reach sooner take hold buffers: {1 repairs ""} or {0 {} reason}, as
+# skew_hold_repairs gives them.
+proc skew_earlier_fits {cone shift shift_fast} {
+    set setup_in [lindex [skew_cone_slacks $cone] 0]
+    if {$setup_in - $shift < $::guard} {
+        return [list 0 {} [format "its inputs' setup %.1f ps" $setup_in]]
     }
-    return [expr {$hold_in - $shift_fast >= $hold_limit && $setup_out - $shift >= $::guard}]
+    return [skew_hold_repairs $cone earlier $shift $shift_fast]
+}
+
+# Can a cone be clocked later? Its outputs must keep the setup guard, and its own data inputs take hold
+# buffers; the failing pin itself must keep its hold.
+proc skew_later_fits {cone shift shift_fast failing_pin} {
+    set setup_out [lindex [skew_cone_slacks $cone] 2]
+    if {$setup_out - $shift < $::guard} {
+        return [list 0 {} [format "its outputs' setup %.1f ps" $setup_out]]
+    }
+    return [skew_hold_repairs $cone later $shift $shift_fast $failing_pin]
 }
 
 # Is an instance inside a cone?
@@ -275,10 +295,8 @@ set skew_delay [optional_setting ECO_SKEW_DELAY_SS 24]
 set skew_delay_fast [optional_setting ECO_SKEW_DELAY_FF 15]
 set skew_levels [optional_setting ECO_SKEW_LEVELS 2]
 set skew_reach [optional_setting ECO_SKEW_REACH 40]
-if {![info exists hold_buffer]} {
-    set hold_buffer [optional_setting ECO_HOLD_BUFFER BUFx2_ASAP7_75t_R]
-    set hold_delay [optional_setting ECO_HOLD_BUFFER_DELAY 10]
-}
+set clock_slew_bound [optional_setting ECO_CLOCK_SLEW_SS 62]
+set clock_slew_room [optional_setting ECO_CLOCK_SLEW_ROOM 10]
 
 # The failing setup paths, read before any query: the worst path to each endpoint
 set skew_paths {}
@@ -306,7 +324,9 @@ proc skew_add_gain {name shift} {
 # buffers of its branch come out first, since they move its neighbours on that branch too, and then the
 # register alone may join a net higher up its branch. A move whose cone holds an endpoint of the start
 # point's failing paths gains those paths nothing.
+# The same walk reads each register's clock pin slew at SS for the slew step below.
 set launches [dict create]
+set slow_clocks {}
 foreach inst [$skew_block getInsts] {
     if {[skew_gate $inst] || [skew_buffer $inst]} {
         continue
@@ -317,6 +337,15 @@ foreach inst [$skew_block getInsts] {
     }
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
         continue
+    }
+    if {![[$inst getMaster] isBlock] && [[$clock getMTerm] getName] eq "CLK"} {
+        set pin [skew_pin $clock]
+        if {$pin ne ""} {
+            set slew [get_property $pin slew_max]
+            if {$slew ne "" && ![string match *INF* $slew] && $slew > $clock_slew_bound} {
+                lappend slow_clocks [list $inst $slew]
+            }
+        }
     }
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
@@ -418,15 +447,10 @@ foreach name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
             set part_top [lindex $part end]
             set shift [expr {[skew_arrival [skew_output $bottom] max] - [skew_arrival [skew_clock_input $part_top] max]}]
             set shift_fast [expr {[skew_arrival [skew_output $bottom] min] - [skew_arrival [skew_clock_input $part_top] min]}]
-            if {![skew_cone_fits $cone earlier $shift $shift_fast]} {
-                puts [format "eco skew: %s keeps %s, its cone (%d cells) lacks the setup for %.1f ps" $name \
-                    [lmap cell $part {$cell getName}] [llength $cone] $shift]
-                break
-            }
-            lassign [skew_hold_repairs $cone earlier $shift $shift_fast] repairable repairs reason
-            if {!$repairable} {
-                puts [format "eco skew: %s keeps %s, hold after %.1f ps at FF cannot be repaired: %s" $name \
-                    [lmap cell $part {$cell getName}] $shift_fast $reason]
+            lassign [skew_earlier_fits $cone $shift $shift_fast] fits repairs reason
+            if {!$fits} {
+                puts [format "eco skew: %s keeps %s, its cone (%d cells) cannot be clocked %.1f ps earlier at SS (%.1f at FF): %s" \
+                    $name [lmap cell $part {$cell getName}] [llength $cone] $shift $shift_fast $reason]
                 break
             }
             set chosen [list $part $shift $shift_fast $repairs]
@@ -476,12 +500,10 @@ foreach name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
             set shift [expr {[skew_arrival $clock max] - [skew_arrival $best max]}]
             set shift_fast [expr {[skew_arrival $clock min] - [skew_arrival $best min]}]
             set cone [list [list $inst [[$clock getMTerm] getName] sink]]
-            lassign [skew_hold_repairs $cone earlier $shift $shift_fast] repairable repairs reason
-            if {![skew_cone_fits $cone earlier $shift $shift_fast]} {
-                puts [format "eco skew: %s stays on its branch, its inputs lack the setup for %.1f ps" $name $shift]
-            } elseif {!$repairable} {
-                puts [format "eco skew: %s stays on its branch, hold after %.1f ps at FF cannot be repaired: %s" $name \
-                    $shift_fast $reason]
+            lassign [skew_earlier_fits $cone $shift $shift_fast] fits repairs reason
+            if {!$fits} {
+                puts [format "eco skew: %s stays on its branch, it cannot be clocked %.1f ps earlier at SS (%.1f at FF): %s" \
+                    $name $shift $shift_fast $reason]
             } else {
                 lappend skew_edits [list tap [[$clock getInst] getName]/[[$clock getMTerm] getName] [[$best getNet] getName]]
                 foreach repair $repairs {
@@ -500,15 +522,7 @@ foreach name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
 # An endpoint whose path still misses after the launch moves gets delay buffers ahead of its clock pin,
 # one for each ECO_SKEW_DELAY_SS ps of the deficit, as many as its cone's slacks allow, unless its
 # failing path starts in that cone. Another data input of the cone that would then miss hold gets hold
-# buffers where its setup slack allows; the failing pin itself must keep its hold.
-proc skew_later_fits {cone shift shift_fast failing_pin} {
-    lassign [skew_cone_slacks $cone] setup_in hold_in setup_out hold_out
-    if {$setup_out - $shift < $::guard} {
-        return [list 0 {} [format "its outputs' setup %.1f ps" $setup_out]]
-    }
-    return [skew_hold_repairs $cone later $shift $shift_fast $failing_pin]
-}
-
+# buffers where its setup slack allows; the failing pin itself must keep its hold (skew_later_fits).
 set delayed [dict create]
 foreach entry $skew_paths {
     lassign $entry path_start path_end slack
@@ -571,16 +585,7 @@ foreach entry $skew_paths {
 # a capture move, with their hold repairs; the smallest change of arrival is taken. Run T7's top left
 # u_table/u_update/_13688_ 34 um from its leaf buffer, 61.2 ps at TT against the limit of 60 (68.2 ps at
 # SS, where its leaf buffer's output had 24.5), so the bound at SS is 62 ps.
-set clock_slew_bound [optional_setting ECO_CLOCK_SLEW_SS 62]
-set clock_slew_room [optional_setting ECO_CLOCK_SLEW_ROOM 10]
-proc skew_first_gate {chain} {
-    foreach cell $chain {
-        if {[skew_gate $cell]} {
-            return [$cell getName]
-        }
-    }
-    return ""
-}
+# The worst input slew at SS on a net's loads, ps
 proc skew_net_slew {net} {
     set worst 0
     foreach iterm [$net getITerms] {
@@ -598,13 +603,18 @@ proc skew_net_slew {net} {
     }
     return $worst
 }
-# The buffers of a tree below a net, down to the next clock gates
+# The buffers of a tree below a net, down to the next clock gates; each tree is walked once
+set skew_trees [dict create]
 proc skew_tree_buffers {net} {
+    set key [$net getName]
+    if {[dict exists $::skew_trees $key]} {
+        return [dict get $::skew_trees $key]
+    }
     set buffers {}
     set queue [list $net]
     while {[llength $queue] > 0} {
-        set queue [lassign $queue net]
-        foreach iterm [$net getITerms] {
+        set queue [lassign $queue next]
+        foreach iterm [$next getITerms] {
             if {![$iterm isInputSignal]} {
                 continue
             }
@@ -618,57 +628,37 @@ proc skew_tree_buffers {net} {
             }
         }
     }
+    dict set ::skew_trees $key $buffers
     return $buffers
 }
-set slew_moves 0
-set slew_left 0
-set dbu [$skew_block getDbUnitsPerMicron]
-foreach inst [$skew_block getInsts] {
-    if {[skew_gate $inst] || [skew_buffer $inst] || [[$inst getMaster] isBlock]} {
-        continue
-    }
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
-        continue
-    }
-    set pin [skew_pin $clock]
-    if {$pin eq ""} {
-        continue
-    }
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || [string match *INF* $slew] || $slew <= $clock_slew_bound} {
-        continue
-    }
-    set name [$inst getName]
-    if {[skew_gain $name] != 0 || [dict exists $delayed $name]} {
-        puts [format "eco skew: %s clock slew %.1f ps at SS left, its clock was moved for setup" $name $slew]
-        incr slew_left
-        continue
-    }
-    # The top of the register's tree: the output net of its clock gate, or the net at the top of its chain
-    set chain [skew_chain $clock]
-    set top_net ""
+# The top of a register's tree, from its clock chain: the output net of its clock gate, or the net at the
+# top of the chain (the root's net for an ungated register)
+proc skew_tree_top {clock chain} {
     foreach cell $chain {
         if {[skew_gate $cell]} {
-            set top_net [[skew_output $cell] getNet]
-            break
+            return [[skew_output $cell] getNet]
         }
         set input [skew_clock_input $cell]
         if {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
             set top_net [$input getNet]
         }
     }
-    if {$top_net eq ""} {
-        set top_net [$clock getNet]
+    if {[info exists top_net]} {
+        return $top_net
     }
+    return [$clock getNet]
+}
+# The net of the tree below top_net that a register's clock pin would best join: {net shift distance repairs}
+# or "". A buffer's output net qualifies within ECO_SKEW_REACH um of the register and nearer than before_um,
+# with its loads' slew ECO_CLOCK_SLEW_ROOM ps under the slew bound, with an arrival at SS within bound ps of
+# mean where a mean is given, and where the register's cone takes the change of arrival: earlier as a launch
+# move, later as a capture move, each with its hold repairs. The smallest change of arrival at SS is taken.
+proc skew_best_tap {inst clock top_net before_um {mean ""} {bound 0}} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign [$inst getLocation] x y
-    set current [skew_driver [$clock getNet]]
-    set current_distance 1e9
-    if {$current ne ""} {
-        lassign [[$current getInst] getLocation] cx cy
-        set current_distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    }
-    set cone [list [list $inst CLK sink]]
+    set cone [list [list $inst [[$clock getMTerm] getName] sink]]
+    set arrival [skew_arrival $clock max]
+    set arrival_fast [skew_arrival $clock min]
     set best ""
     foreach buffer [skew_tree_buffers $top_net] {
         set output [skew_output $buffer]
@@ -677,22 +667,19 @@ foreach inst [$skew_block getInsts] {
         }
         lassign [$buffer getLocation] bx by
         set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-        if {$distance > $skew_reach || $distance >= $current_distance
-                || [skew_net_slew [$output getNet]] > $clock_slew_bound - $clock_slew_room} {
+        if {$distance > $::skew_reach || $distance >= $before_um
+                || [skew_net_slew [$output getNet]] > $::clock_slew_bound - $::clock_slew_room} {
             continue
         }
-        set arrival [skew_arrival $output max]
-        set arrival_fast [skew_arrival $output min]
-        if {$arrival eq "" || $arrival_fast eq ""} {
+        set target [skew_arrival $output max]
+        set target_fast [skew_arrival $output min]
+        if {$target eq "" || $target_fast eq "" || ($mean ne "" && abs($target - $mean) > $bound)} {
             continue
         }
-        set shift [expr {[skew_arrival $clock max] - $arrival}]
-        set shift_fast [expr {[skew_arrival $clock min] - $arrival_fast}]
+        set shift [expr {$arrival - $target}]
+        set shift_fast [expr {$arrival_fast - $target_fast}]
         if {$shift >= 0} {
-            set fits [skew_cone_fits $cone earlier $shift [expr {max($shift_fast, 0)}]]
-            if {$fits} {
-                lassign [skew_hold_repairs $cone earlier $shift [expr {max($shift_fast, 0)}]] fits repairs reason
-            }
+            lassign [skew_earlier_fits $cone $shift [expr {max($shift_fast, 0)}]] fits repairs reason
         } else {
             lassign [skew_later_fits $cone [expr {-$shift}] [expr {max(-$shift_fast, 0)}] ""] fits repairs reason
         }
@@ -700,6 +687,29 @@ foreach inst [$skew_block getInsts] {
             set best [list [$output getNet] $shift $distance $repairs]
         }
     }
+    return $best
+}
+
+set slew_moves 0
+set slew_left 0
+set dbu [$skew_block getDbUnitsPerMicron]
+foreach entry $slow_clocks {
+    lassign $entry inst slew
+    set clock [$inst findITerm CLK]
+    set name [$inst getName]
+    if {[skew_gain $name] != 0 || [dict exists $delayed $name]} {
+        puts [format "eco skew: %s clock slew %.1f ps at SS left, its clock was moved for setup" $name $slew]
+        incr slew_left
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set current [skew_driver [$clock getNet]]
+    set current_distance 1e9
+    if {$current ne ""} {
+        lassign [[$current getInst] getLocation] cx cy
+        set current_distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    }
+    set best [skew_best_tap $inst $clock [skew_tree_top $clock [skew_chain $clock]] $current_distance]
     if {$best eq ""} {
         puts [format "eco skew: %s clock slew %.1f ps at SS left, no nearer buffer of its tree takes it" $name $slew]
         incr slew_left
@@ -728,172 +738,121 @@ puts [format "eco skew: %d clock pins over %.0f ps at SS moved, %d left" $slew_m
 # is stricter than sign-off's.
 set port_skew_bound [optional_setting ECO_PORT_SKEW_SS 45]
 set port_depth [optional_setting ECO_PORT_DEPTH 4]
-if {$port_skew_bound > 0} {
-    proc skew_flop {inst} {
-        set master [[$inst getMaster] getName]
-        expr {[string match DFF* $master] || [string match SDF* $master] || [string match ASYNC_DFF* $master]}
-    }
-    proc skew_passes {inst} {
-        set master [[$inst getMaster] getName]
-        expr {[string match BUF* $master] || [string match INV* $master]}
-    }
 
-    # Find the registers of clk on port paths
-    # Paths are followed from each data port through buffers and inverters and at most ECO_PORT_DEPTH other
-    # cells; clk, tck, the resets, scan_en and the TAP's ports have no budget against clk in the func mode.
-    set clock_net [[$skew_block findBTerm clk] getNet]
-    set port_registers [dict create]
-    foreach bterm [$skew_block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [regexp {^(clk|tck|rst_n|trst_n|scan_en|tap_.*)$} [$bterm getName]]} {
+# Find the registers of clk on port paths
+# Paths are followed from each data port through buffers and inverters and at most ECO_PORT_DEPTH other
+# cells; clk, tck, the resets, scan_en and the TAP's ports have no budget against clk in the func mode.
+set clock_net [[$skew_block findBTerm clk] getNet]
+set port_registers [dict create]
+foreach bterm [$skew_block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [regexp {^(clk|tck|rst_n|trst_n|scan_en|tap_.*)$} [$bterm getName]]} {
+        continue
+    }
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [list $net 0]]
+    set seen [dict create]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue item]
+        lassign $item net depth
+        if {[dict exists $seen [$net getName]]} {
             continue
         }
-        set forward [expr {[$bterm getIoType] eq "INPUT"}]
-        set queue [list [list $net 0]]
-        set seen [dict create]
-        while {[llength $queue] > 0} {
-            set queue [lassign $queue item]
-            lassign $item net depth
-            if {[dict exists $seen [$net getName]]} {
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
                 continue
             }
-            dict set seen [$net getName] 1
-            foreach iterm [$net getITerms] {
-                if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-                    continue
+            set inst [$iterm getInst]
+            if {[skew_flop $inst]} {
+                if {[$iterm getMTerm] ne [[$inst findITerm CLK] getMTerm]} {
+                    dict set port_registers [$inst getName] $inst
                 }
-                set inst [$iterm getInst]
-                if {[skew_flop $inst]} {
-                    if {[$iterm getMTerm] ne [[$inst findITerm CLK] getMTerm]} {
-                        dict set port_registers [$inst getName] $inst
-                    }
-                    continue
-                }
-                if {[[$inst getMaster] isBlock] || [skew_gate $inst] || [$inst findITerm CLK] ne "NULL"} {
-                    continue
-                }
-                set next_depth [expr {[skew_passes $inst] ? $depth : $depth + 1}]
-                if {$next_depth > $port_depth} {
-                    continue
-                }
-                foreach other [$inst getITerms] {
-                    if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-                        lappend queue [list [$other getNet] $next_depth]
-                    }
+                continue
+            }
+            if {[[$inst getMaster] isBlock] || [skew_gate $inst] || [$inst findITerm CLK] ne "NULL"} {
+                continue
+            }
+            set next_depth [expr {[skew_passes $inst] ? $depth : $depth + 1}]
+            if {$next_depth > $port_depth} {
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {($forward ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+                    lappend queue [list [$other getNet] $next_depth]
                 }
             }
         }
     }
-    set port_arrivals [dict create]
-    dict for {name inst} $port_registers {
-        set clock [$inst findITerm CLK]
-        set chain [skew_chain $clock]
-        set root_net [$clock getNet]
-        if {[llength $chain] > 0} {
-            set root_input [skew_clock_input [lindex $chain end]]
-            if {$root_input ne "" && $root_input ne "NULL"} {
-                set root_net [$root_input getNet]
-            }
-        }
-        set arrival [skew_arrival $clock max]
-        if {$root_net eq $clock_net && $arrival ne ""} {
-            dict set port_arrivals $name $arrival
+}
+# Their arrivals at SS, for those on clk's own tree, and the top net of each one's tree
+set port_arrivals [dict create]
+set port_tops [dict create]
+dict for {name inst} $port_registers {
+    set clock [$inst findITerm CLK]
+    set chain [skew_chain $clock]
+    set root_net [$clock getNet]
+    if {[llength $chain] > 0} {
+        set root_input [skew_clock_input [lindex $chain end]]
+        if {$root_input ne "" && $root_input ne "NULL"} {
+            set root_net [$root_input getNet]
         }
     }
-    set port_mean 0.0
-    dict for {name arrival} $port_arrivals {
-        set port_mean [expr {$port_mean + $arrival}]
+    set arrival [skew_arrival $clock max]
+    if {$root_net eq $clock_net && $arrival ne ""} {
+        dict set port_arrivals $name $arrival
+        dict set port_tops $name [skew_tree_top $clock $chain]
     }
-    set port_count [dict size $port_arrivals]
-    if {$port_count > 0} {
-        set port_mean [expr {$port_mean / $port_count}]
-    }
-    puts [format "eco skew: %d port registers of clk, mean arrival %.1f ps at SS" $port_count $port_mean]
+}
+set port_mean 0.0
+dict for {name arrival} $port_arrivals {
+    set port_mean [expr {$port_mean + $arrival}]
+}
+set port_count [dict size $port_arrivals]
+if {$port_count > 0} {
+    set port_mean [expr {$port_mean / $port_count}]
+}
+puts [format "eco skew: %d port registers of clk, mean arrival %.1f ps at SS" $port_count $port_mean]
 
-    # Move the outliers
-    set port_moves 0
-    set port_left 0
-    set tapped [dict create]
-    foreach edit $skew_edits {
+# Move the outliers; a register whose clock pin an earlier edit moved keeps it
+set port_moves 0
+set port_left 0
+set tapped [dict create]
+foreach edit $skew_edits {
+    if {[lindex $edit 0] in {tap delay}} {
         dict set tapped [file dirname [lindex $edit 1]] 1
     }
-    dict for {name arrival} $port_arrivals {
-        set deviation [expr {$arrival - $port_mean}]
-        if {abs($deviation) <= $port_skew_bound} {
-            continue
-        }
-        if {[skew_gain $name] != 0 || [dict exists $delayed $name] || [dict exists $tapped $name]} {
-            puts [format "eco skew: %s %.1f ps from the port mean left, its clock was moved already" $name $deviation]
-            incr port_left
-            continue
-        }
-        set inst [dict get $port_registers $name]
-        set clock [$inst findITerm CLK]
-        set chain [skew_chain $clock]
-        set top_net ""
-        foreach cell $chain {
-            if {[skew_gate $cell]} {
-                set top_net [[skew_output $cell] getNet]
-                break
-            }
-            set input [skew_clock_input $cell]
-            if {$input ne "" && $input ne "NULL" && [$input getNet] ne "NULL"} {
-                set top_net [$input getNet]
-            }
-        }
-        if {$top_net eq ""} {
-            set top_net [$clock getNet]
-        }
-        lassign [$inst getLocation] x y
-        set cone [list [list $inst CLK sink]]
-        set best ""
-        foreach buffer [skew_tree_buffers $top_net] {
-            set output [skew_output $buffer]
-            if {$output eq "" || [$output getNet] eq "NULL" || [$output getNet] eq [$clock getNet]} {
-                continue
-            }
-            lassign [$buffer getLocation] bx by
-            set distance [expr {(abs($bx - $x) + abs($by - $y)) / double($dbu)}]
-            if {$distance > $skew_reach || [skew_net_slew [$output getNet]] > $clock_slew_bound - $clock_slew_room} {
-                continue
-            }
-            set target [skew_arrival $output max]
-            set target_fast [skew_arrival $output min]
-            if {$target eq "" || $target_fast eq "" || abs($target - $port_mean) > $port_skew_bound} {
-                continue
-            }
-            set shift [expr {$arrival - $target}]
-            set shift_fast [expr {[skew_arrival $clock min] - $target_fast}]
-            if {$shift >= 0} {
-                set fits [skew_cone_fits $cone earlier $shift [expr {max($shift_fast, 0)}]]
-                if {$fits} {
-                    lassign [skew_hold_repairs $cone earlier $shift [expr {max($shift_fast, 0)}]] fits repairs reason
-                }
-            } else {
-                lassign [skew_later_fits $cone [expr {-$shift}] [expr {max(-$shift_fast, 0)}] ""] fits repairs reason
-            }
-            if {$fits && ($best eq "" || abs($shift) < abs([lindex $best 1]))} {
-                set best [list [$output getNet] $shift $distance $repairs]
-            }
-        }
-        if {$best eq ""} {
-            puts [format "eco skew: %s %.1f ps from the port mean left, no buffer of its tree within reach takes it" \
-                $name $deviation]
-            incr port_left
-            continue
-        }
-        lassign $best net shift distance repairs
-        lappend skew_edits [list tap $name/[[$clock getMTerm] getName] [$net getName]]
-        foreach repair $repairs {
-            lappend skew_hold_inserts $repair
-        }
-        incr port_moves
-        puts [format "eco skew: %s %.1f ps from the port mean at SS: joins net %s, %.1f um away, %.1f ps %s, %d hold repairs" \
-            $name $deviation [$net getName] $distance [expr {abs($shift)}] [expr {$shift >= 0 ? "earlier" : "later"}] \
-            [llength $repairs]]
-    }
-    puts [format "eco skew: %d port registers over %.0f ps from the mean moved, %d left" $port_moves \
-        $port_skew_bound $port_left]
 }
+dict for {name arrival} $port_arrivals {
+    set deviation [expr {$arrival - $port_mean}]
+    if {abs($deviation) <= $port_skew_bound} {
+        continue
+    }
+    if {[skew_gain $name] != 0 || [dict exists $delayed $name] || [dict exists $tapped $name]} {
+        puts [format "eco skew: %s %.1f ps from the port mean left, its clock was moved already" $name $deviation]
+        incr port_left
+        continue
+    }
+    set inst [dict get $port_registers $name]
+    set clock [$inst findITerm CLK]
+    set best [skew_best_tap $inst $clock [dict get $port_tops $name] 1e9 $port_mean $port_skew_bound]
+    if {$best eq ""} {
+        puts [format "eco skew: %s %.1f ps from the port mean left, no buffer of its tree within reach takes it" \
+            $name $deviation]
+        incr port_left
+        continue
+    }
+    lassign $best net shift distance repairs
+    lappend skew_edits [list tap $name/[[$clock getMTerm] getName] [$net getName]]
+    foreach repair $repairs {
+        lappend skew_hold_inserts $repair
+    }
+    incr port_moves
+    puts [format "eco skew: %s %.1f ps from the port mean at SS: joins net %s, %.1f um away, %.1f ps %s, %d hold repairs" \
+        $name $deviation [$net getName] $distance [expr {abs($shift)}] [expr {$shift >= 0 ? "earlier" : "later"}] \
+        [llength $repairs]]
+}
+puts [format "eco skew: %d port registers over %.0f ps from the mean moved, %d left" $port_moves \
+    $port_skew_bound $port_left]
 puts [format "eco skew: %d clock edits, %d hold endpoints to repair with them" [llength $skew_edits] \
     [llength $skew_hold_inserts]]
