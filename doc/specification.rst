@@ -1245,13 +1245,17 @@ and the bench follow the same rules.
 Model results
 ~~~~~~~~~~~~~
 
-``make model`` was run with one thread (``MODEL_THREADS``, default 1), at the
-commit that brought the message model to the pin registers of 3093ea8. Each run
+``make model`` was run with one thread (``MODEL_THREADS``, default 1), with the
+message model's result pin register held as one word and a full flag. Each run
 builds the verifier, explores every reachable state and reports the first error
-it meets. The whole target, 3 runs and 8 variants, took 14 minutes 24 seconds,
+it meets. The whole target, 3 runs and 8 variants, took 15 minutes 7 seconds,
 most of it in building the 11 verifiers. ``make model-long`` ran the message
 model with 3 outstanding transactions (``SLOT_COUNT=3``): 35,723,187 states, no
-error, liveness included, in 1,743 seconds with one thread.
+error, liveness included, in 1,757 seconds with one thread. The register was
+first modeled as a short queue with a count. As one word with a flag it gives
+the same state and rule counts and the same counterexamples in the two message
+variants, and a state takes 142 bits instead of 200 (172 instead of 230 with 3
+outstanding transactions).
 
 .. list-table::
    :header-rows: 1
@@ -1265,17 +1269,17 @@ error, liveness included, in 1,743 seconds with one thread.
    * - sf_messages
      - nothing, 2 outstanding transactions
      - 1,421,801
-     - 50
+     - 44
      - no error
    * - sf_pipeline
      - nothing
      - 1,403,280
-     - 57
+     - 56
      - no error
    * - sf_pipeline_one_way
      - nothing, one table way
      - 1,302,980
-     - 46
+     - 45
      - no error
    * - split_queues
      - one register for a result's response and snoop (a response queue)
@@ -1290,7 +1294,7 @@ error, liveness included, in 1,743 seconds with one thread.
    * - no_victim_recheck
      - second victim compare in cycle 4
      - 18,481
-     - 1
+     - 0
      - vector as found wrong (L1)
    * - no_last_vector_write
      - vector write into the last-vector register
@@ -1305,7 +1309,7 @@ error, liveness included, in 1,743 seconds with one thread.
    * - no_busy_ahead
      - engine port announced from the vector stage
      - 288,668
-     - 11
+     - 12
      - lookup reads the engine's port (M3)
    * - no_write_forward
      - forwarding from the write register

@@ -50,17 +50,24 @@ $(RUMUR) $$flags --output $(MODEL_BUILD)/$$name.c $(MODEL_BUILD)/$$name.m >/dev/
 gcc $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.c
 endef
 
+# Build and time one verifier: the time limit and a progress line, with the
+# run or variant in entry
+define model_time
+name=$$(echo $$entry | cut -d: -f1); \
+model=$$(echo $$entry | cut -d: -f2); \
+settings=$$(echo $$entry | cut -d: -f3 | tr , ' '); \
+expect=$$(echo $$entry | cut -d: -f4); \
+echo "model: $(2)"; \
+$(model_build); \
+start=$$(date +%s); \
+timeout $(1) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || true; \
+seconds=$$(( $$(date +%s) - start ))
+endef
+
 # Check runs that must pass: the runs and the time limit of each
 define model_runs
-for run in $(1); do \
-  name=$$(echo $$run | cut -d: -f1); \
-  model=$$(echo $$run | cut -d: -f2); \
-  settings=$$(echo $$run | cut -d: -f3 | tr , ' '); \
-  echo "model: checking $$name $$settings"; \
-  $(model_build); \
-  start=$$(date +%s); \
-  timeout $(2) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || true; \
-  seconds=$$(( $$(date +%s) - start )); \
+for entry in $(1); do \
+  $(call model_time,$(2),checking $$name $$settings); \
   if grep -q "No error found" $(MODEL_BUILD)/$$name.log; then \
     echo "model: $$name passed in $$seconds s, $$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$name.log)"; \
   else \
@@ -81,17 +88,9 @@ model: model-tools
 	@set -e; \
 	mkdir -p $(MODEL_BUILD); \
 	$(call model_runs,$(MODEL_RUNS),$(MODEL_TIME_LIMIT)); \
-	for variant in $(MODEL_VARIANTS); do \
-	  name=$$(echo $$variant | cut -d: -f1); \
-	  model=$$(echo $$variant | cut -d: -f2); \
-	  settings=$$(echo $$variant | cut -d: -f3 | tr , ' '); \
-	  expect=$$(echo $$variant | cut -d: -f4); \
-	  echo "model: variant $$name ($$settings) must fail"; \
-	  $(model_build); \
-	  start=$$(date +%s); \
-	  timeout $(MODEL_TIME_LIMIT) $(MODEL_BUILD)/$$name > $(MODEL_BUILD)/$$name.log 2>&1 || true; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if grep -q "error(s) found" $(MODEL_BUILD)/$$name.log && grep -i "failed\|deadlock" $(MODEL_BUILD)/$$name.log | grep -q "$$expect"; then \
+	for entry in $(MODEL_VARIANTS); do \
+	  $(call model_time,$(MODEL_TIME_LIMIT),variant $$name ($$settings) must fail); \
+	  if [ -n "$$expect" ] && grep -q "error(s) found" $(MODEL_BUILD)/$$name.log && grep -i "failed\|deadlock" $(MODEL_BUILD)/$$name.log | grep -q "$$expect"; then \
 	    echo "model: $$name failed as expected in $$seconds s, $$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_BUILD)/$$name.log): $$(grep -m 1 -i 'failed\|deadlock' $(MODEL_BUILD)/$$name.log | sed 's/^[[:space:]]*//')"; \
 	  else \
 	    echo "model: $$name did NOT fail as expected, see $(MODEL_BUILD)/$$name.log"; \

@@ -81,13 +81,15 @@ var
   lines: array [line_t] of line_state_t;
   way_mask: mask_t;
 
-  -- result pin registers: one word of both ports unless SPLIT_QUEUES
-  outputs: array [output_count_t] of output_t;
-  output_count: output_count_t;
+  -- result pin register: one word of both ports unless SPLIT_QUEUES
+  output_full: boolean;
+  output: output_t;
+
+  -- variant SPLIT_QUEUES: response queue and snoop pin register
   responses: array [output_count_t] of response_t;
   response_count: output_count_t;
-  snoops: array [output_count_t] of snoop_t;
-  snoop_count: output_count_t;
+  snoop_full: boolean;
+  snoop_register: snoop_t;
 
 function mask_of(code: mask_code_t): mask_t;
 var result: mask_t;
@@ -134,9 +136,9 @@ end;
 function result_room(): boolean;
 begin
   if SPLIT_QUEUES then
-    return snoop_count = 0 & response_count < OUTPUT_DEPTH;
+    return !snoop_full & response_count < OUTPUT_DEPTH;
   else
-    return output_count = 0;
+    return !output_full;
   endif;
 end;
 
@@ -193,21 +195,21 @@ begin
       response_count := response_count + 1;
     endif;
     if has_snoop then
-      assert snoop_count = 0 "snoop pin register overwritten";
-      snoops[snoop_count] := snoop;
-      snoop_count := snoop_count + 1;
+      assert !snoop_full "snoop pin register overwritten";
+      snoop_full := true;
+      snoop_register := snoop;
     endif;
   else
-    assert output_count = 0 "result pin register overwritten";
-    outputs[output_count].has_response := has_response;
-    outputs[output_count].has_snoop := has_snoop;
+    assert !output_full "result pin register overwritten";
+    output_full := true;
+    output.has_response := has_response;
+    output.has_snoop := has_snoop;
     if has_response then
-      outputs[output_count].response := response;
+      output.response := response;
     endif;
     if has_snoop then
-      outputs[output_count].snoop := snoop;
+      output.snoop := snoop;
     endif;
-    output_count := output_count + 1;
   endif;
 end;
 
@@ -453,14 +455,9 @@ end;
 procedure pop_output();
 var head: output_t;
 begin
-  head := outputs[0];
-  for i: output_count_t do
-    if i + 1 < output_count then
-      outputs[i] := outputs[i + 1];
-    endif;
-  end;
-  output_count := output_count - 1;
-  undefine outputs[output_count];
+  head := output;
+  output_full := false;
+  undefine output;
   if head.has_response then
     receive_response(head.response);
   endif;
@@ -486,49 +483,35 @@ end;
 procedure pop_snoop();
 var head: snoop_t;
 begin
-  head := snoops[0];
-  for i: output_count_t do
-    if i + 1 < snoop_count then
-      snoops[i] := snoops[i + 1];
-    endif;
-  end;
-  snoop_count := snoop_count - 1;
-  undefine snoops[snoop_count];
+  head := snoop_register;
+  snoop_full := false;
+  undefine snoop_register;
   receive_snoop(head);
 end;
 
--- A queued snoop that will still take the line from this core
-function invalidation_queued(core: core_t; line: line_t): boolean;
-var result: boolean;
+-- A snoop in a pin register that will still take the line from this core
+function takes_line(s: snoop_t; core: core_t; line: line_t): boolean;
 begin
-  result := false;
-  for i: output_count_t do
-    if SPLIT_QUEUES then
-      if i < snoop_count then
-        alias s: snoops[i] do
-          if s.line = line & s.sharers[core] & (s.kind = VICTIM_SNOOP | (s.kind = UNIQUE_SNOOP & s.requester != core)) then
-            result := true;
-          endif;
-        end;
-      endif;
-    else
-      if i < output_count then
-        if outputs[i].has_snoop then
-          alias s: outputs[i].snoop do
-            if s.line = line & s.sharers[core] & (s.kind = VICTIM_SNOOP | (s.kind = UNIQUE_SNOOP & s.requester != core)) then
-              result := true;
-            endif;
-          end;
-        endif;
-      endif;
+  return s.line = line & s.sharers[core] & (s.kind = VICTIM_SNOOP | (s.kind = UNIQUE_SNOOP & s.requester != core));
+end;
+
+function invalidation_queued(core: core_t; line: line_t): boolean;
+begin
+  if SPLIT_QUEUES then
+    if snoop_full then
+      return takes_line(snoop_register, core, line);
     endif;
-  end;
-  return result;
+  elsif output_full then
+    if output.has_snoop then
+      return takes_line(output.snoop, core, line);
+    endif;
+  endif;
+  return false;
 end;
 
 function system_empty(): boolean;
 begin
-  return accepted_count = 0 & output_count = 0 & response_count = 0 & snoop_count = 0 & issue_count = 0;
+  return accepted_count = 0 & !output_full & response_count = 0 & !snoop_full & issue_count = 0;
 end;
 
 startstate "reset"
@@ -536,17 +519,17 @@ begin
   undefine slot_request;
   undefine issue_order;
   undefine accepted;
-  undefine outputs;
+  undefine output;
   undefine responses;
-  undefine snoops;
+  undefine snoop_register;
   for s: slot_t do
     slot_busy[s] := false;
   end;
   issue_count := 0;
   accepted_count := 0;
-  output_count := 0;
+  output_full := false;
   response_count := 0;
-  snoop_count := 0;
+  snoop_full := false;
   clear holds;
   for l: line_t do
     lines[l].valid := false;
@@ -608,7 +591,7 @@ end;
 
 -- Result pins, no back-pressure: the mesh stop and the home agent take every word
 rule "combined output"
-  !SPLIT_QUEUES & output_count > 0
+  !SPLIT_QUEUES & output_full
 ==>
 begin
   pop_output();
@@ -622,7 +605,7 @@ begin
 end;
 
 rule "snoop output"
-  SPLIT_QUEUES & snoop_count > 0
+  SPLIT_QUEUES & snoop_full
 ==>
 begin
   pop_snoop();
