@@ -417,15 +417,48 @@ requires each of them to fail.
        not a proof, and the sign-off's mutant check still counts 109 as a
        survivor. A one-cycle rst, which only a rst_n pulse shorter than the minimum can
        give, lets req_ready rise in its third cycle on the mutant. Mutants 2
-       and 8 stay survivors. The answer queue held at most 4 answers with mutant 2 in the workload and one_slice runs
-       and in bursts of 2 to 8 updates followed by 4 to 20 unchanged re-reads
-       into slice 0 (at most 2 without it in every run), so no answer was
-       lost, and lookups of slice 0 only left the crossbar earlier, which moves responses between lines in time, where
-       the order is free. A slice claims an entry only when no row write
-       waits, so the entries in use at a claim belong to lookups between the
-       slice and the table's answer, which the 4 table credits and the 8
-       engine slots bound. No run and no burst of updates and re-reads claimed
-       an entry above 12, so entries 13 to 15 are never used.
+       and 8 were taken to proofs, which ``make proofs`` runs outside CI with
+       SymbiYosys on the RTL in functional mode (scan_en and test_mode low,
+       rst_n low for at least 4 cycles from power-up and in every pulse), with
+       the macro outputs and the TAP free. Mutant 2 changes the outputs. Proven
+       for the table alone with every slice port free, by k-induction at depth
+       4 in 4 s: an answer queue and the direct answers of its slice in the
+       access, lookup and assembly registers never hold more than 4. The same
+       proof fails with ready[0] held high, and on the cluster with its real
+       slices the mutant's queue of slice 0 reaches 5 answers 29 cycles after
+       power-up (BMC, with each initialization sweep allowed to end early).
+       There five updates of slice 0 whose finds share one table set and
+       signature are answered by the engine in five cycles in a row, while five
+       direct answers of slice 0 leave the assembly register in the same
+       cycles. The fifth direct answer is never stored and the queue delivers
+       the fourth again in its place, so the fifth lookup's tracker entry is
+       never released and a later request to its line is held for good. The
+       engine issues finds in back-to-back cycles only when each one's table
+       set is that of the find two cycles ahead. A third run finds ready[0] low
+       outside reset while slice 0's head is otherwise eligible (25 cycles), so
+       the mutant also moves grants where no queue overflows. These traces take
+       any macro read data and have not been replayed in the bench, and mutant
+       2 stays a survivor until a bench part sends that burst. Mutant 8 stays
+       unproven. The tracker has 17 entries, and an entry's line register is
+       read only through its valid, pending and started bits, so the mutant is
+       harmless if no slice ever sets those bits for entries 13 to 16. The
+       proof is split in three parts, each run for one slice with the other
+       slices' outputs free and every result that rests on data (tag, set and
+       signature compares, hits, victims, vector changes, engine hazards) free.
+       The first part is proven for each slice by k-induction at depth 8 in
+       15 to 17 s: the slice's credit count, table request register, crossbar
+       queue, credit register and credit return always add up to 4, the
+       engine's slots with the tracked lookups in the access and lookup
+       registers and the arriving update never exceed 8, each busy engine slot
+       has exactly one operation in flight, the crossbar queue pointers stay
+       one fill apart, the answer queue bound above holds, and every rst pulse
+       lasts at least two cycles. The second part (every waiting entry is named
+       in exactly one place between cycle 4 and the slice's response register)
+       and the third (a claim sees at most 12 valid entries, and entries 13 to
+       16 stay free) did not close with abc pdr or with k-induction at depths 2
+       to 20, and ``make proofs`` reports both as failed after 600 s. When the
+       tracker may take any free entry, the third part fails 14 cycles after
+       power-up.
      - Bench run set_conflict, part "row writes that alternate between two
        full sets", where every line of both sets is read back (catches mutant 4,
        also with the change in slice 0 alone), and part "a miss behind a
