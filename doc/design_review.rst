@@ -379,7 +379,7 @@ requires each of them to fail.
        a miss in another set that took the same way, or asked for a victim
        while the deepest tracker entry of a burst held its miss.
      - serious
-     - None in the RTL. Three bench parts were added. Mutant 97 changes no
+     - None in the RTL. Four bench parts were added. Mutant 97 changes no
        output. The gate of mutant 97 still opens on a lookup and
        while either valid bit is set, so a valid bit that is set at reset is
        still cleared and a clear one stays clear, and only the data registers
@@ -437,8 +437,16 @@ requires each of them to fail.
        set is that of the find two cycles ahead. A third run finds ready[0] low
        outside reset while slice 0's head is otherwise eligible (25 cycles), so
        the mutant also moves grants where no queue overflows. These traces take
-       any macro read data and have not been replayed in the bench, and mutant
-       2 stays a survivor until a bench part sends that burst. Mutant 8 stays
+       any macro read data, so the burst is also sent on the real design, by
+       bench run table. Five read-shared misses of core 5 into slice 0 increment the
+       pattern {5}, and after 0 to 3 idle cycles eight unchanged re-reads by
+       core 6 of its own lines in slice 0 follow, whose pattern starts at
+       another table way. With no gap and with a gap of one cycle the engine
+       answers slice 0 in five cycles in a row and re-read answers arrive in
+       four of them, so the queue holds 4 answers, as a probe build outside
+       the bench showed. On the mutant the crossbar goes on granting slice 0,
+       the queue reaches 5, the answers of the last three re-reads are lost,
+       and queries to their lines are never answered. Mutant 8 stays
        unproven. The tracker has 17 entries, and an entry's line register is
        read only through its valid, pending and started bits, so the mutant is
        harmless if no slice ever sets those bits for entries 13 to 16. The
@@ -471,6 +479,12 @@ requires each of them to fail.
        Mutants at sf_cluster: 27 of 30 and 16 of 20 caught before, 28 of 30
        and 18 of 20 after. The parts add 748 simulated cycles to the runs
        (606 to set_conflict, 142 to one_slice).
+       Bench run table, part "engine answers of slice 0 back to back while
+       direct answers arrive", which then queries every line of each burst and
+       requires every answer within 200 cycles (catches mutant 2, and fails
+       with tests/cases/bench/answer_ready_stuck.patch). It adds 266 simulated
+       cycles to the run. Mutants at sf_cluster: 28 of 30 and 19 of 20 caught
+       before it, 29 of 30 and 19 of 20 after.
    * - V12
      - After the RTL change of 3093ea8 the mutant draw at sf_cluster changed,
        and mutant 9 survived the top's bench: entry 1 of slice 0's hold queue

@@ -740,6 +740,67 @@
     if (broadcasts != 16'(model.broadcast_count)) begin
       fail($sformatf("STATS broadcast count %0d, model %0d", broadcasts, model.broadcast_count));
     end
+    answer_queue_burst();
+  endtask
+
+  // Engine answers of slice 0 back to back while direct answers arrive
+  // Five misses of core 5 increment one pattern, so the engine answers them in five cycles in a row, and the
+  // unchanged re-reads by core 6 behind them are answered without the engine in the same cycles. Those
+  // answers wait in slice 0's answer queue, and the crossbar must hold slice 0 back until it is empty. The
+  // two patterns start at different table ways, so the engine's confirm reads leave the re-reads' vector
+  // port free. A lost answer leaves its tracker entry held, which the queries to every line then find.
+  task automatic answer_queue_burst();
+    localparam int FOLLOW_LIMIT = 200;
+    bit [39:0] pattern_line;
+    bit [39:0] reread_lines[$];
+    bit [39:0] burst_lines[$];
+    longint start;
+
+    // Put both patterns in the table
+    $display("[%0d] engine answers of slice 0 back to back while direct answers arrive", cycle);
+    pattern_line = line_address(30'd1400, 8'd140, 2'd1);
+    serial_op(OP_READ_SHARED, 6'd5, pattern_line);
+    for (int index = 0; index < 8; index++) begin
+      reread_lines.push_back(line_address(30'd1401, 8'(110 + index), 2'd0));
+      send_op(OP_READ_SHARED, 6'd6, reread_lines[index]);
+    end
+    drain("re-read lines");
+    if (model.is_broadcast(pattern_line) || model.is_broadcast(reread_lines[0])) begin
+      fail("a pattern of the answer queue burst is broadcast, so its lookups do not reach the table");
+    end
+
+    for (int gap = 0; gap < 4; gap++) begin
+      // Send five misses, the gap and eight re-reads
+      burst_lines = reread_lines;
+      for (int index = 0; index < 5; index++) begin
+        burst_lines.push_back(line_address(30'(1410 + gap), 8'(100 + index), 2'd0));
+        send_spaced(OP_READ_SHARED, 6'd5, burst_lines[8 + index], (index == 4) ? gap : 0);
+      end
+      foreach (reread_lines[index]) begin
+        send_op(OP_READ_SHARED, 6'd6, reread_lines[index]);
+      end
+      drain("answer queue burst");
+
+      // Query every line of the burst
+      foreach (burst_lines[index]) begin
+        send_op(OP_QUERY, 6'd0, burst_lines[index]);
+      end
+      start = cycle;
+      while (!bench_idle() && cycle - start < FOLLOW_LIMIT) begin
+        @(negedge clk);
+      end
+      if (!bench_idle()) begin
+        foreach (outstanding[txid]) begin
+          fail($sformatf("answer queue burst with gap %0d: query txid %0d of line %010h not answered within %0d cycles, so a tracker entry of its line was never released",
+                         gap, txid, outstanding[txid].address, FOLLOW_LIMIT));
+        end
+      end
+      else begin
+        $display("[%0d] burst with gap %0d: %0d queries answered within %0d cycles", cycle, gap, burst_lines.size(),
+                 cycle - start);
+      end
+      drain("queries after the answer queue burst");
+    end
   endtask
 
   // Configuration packets in traffic
