@@ -48,6 +48,29 @@ the release bars were run again on its databases, three threads each:
     signoff run signoff/sf_cluster.toml -j 3 --release --out build/release/sf_cluster
     SIGNOFF PASS sf_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-What the release leaves open is listed in the README: three surviving mutants
-within the bars, the top's regional placement tried and not adopted (trial X7),
-the 1.2 ps port-skew margin and the ECO code's review items.
+Rebuilt with the reworked ECO code
+----------------------------------
+
+Commit bc5d581 reworks the ECO stage's code (shared procedures of the
+clock-slew and port-skew steps, no dead branch or off switch, one walk of the
+registers) and changes no other input of the build. One ``make signoff`` at
+bc5d581 in a clean checkout with an empty build folder (runs R12 and T12,
+``runs/closing_t12.rst``) made the same ECO edits as R11 and T11 and wrote the
+same netlists, DEF, LEF and Liberty at both levels, and the same SPEF but for
+its date line. Both sign-offs inside it passed with the same items. The slice's
+release bars were run on its databases at bc5d581, and the top's at 6ed0139,
+whose bench run table has a new part that catches mutant 2 (design review V11):
+
+::
+
+    signoff run signoff/sf_slice.toml -j 3 --release --out build/release/sf_slice
+    SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+    signoff run signoff/sf_cluster.toml -j 4 --release --out build/release-6ed0139/sf_cluster
+    SIGNOFF PASS sf_cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is therefore the design and constraints of aab81bc, built by the
+flow of bc5d581 and judged with the bench of 6ed0139. What it leaves open is
+listed in the README: two surviving mutants within the bars (8, whose tracker
+bound is not proven, and 98 in control), the top's regional placement tried and
+not adopted (trial X7) and the 1.2 ps port-skew margin.

@@ -470,3 +470,25 @@ rest on the typical-only SRAM views are estimates.
      - not run
      - 
      - top_x7_regions
+   * - R12
+     - bc5d581, empty build folder
+     - sf_slice
+     - every stage from the RTL with the reworked ECO code, GDS and sign-off (SIGNOFF PASS, release bars pass); R11's edits and databases again
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +13.3 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 32,499 (4,394)
+     - closing_t12
+   * - T12
+     - bc5d581, empty build folder; release bars at 6ed0139
+     - sf_cluster
+     - every stage from the RTL with the reworked ECO code, GDS and sign-off on the slice of R12 (SIGNOFF PASS, release bars pass with the new bench part); T11's edits and databases again
+     - +5.8 internal, +42.3 at scan_out[12] (sign-off)
+     - 0 (sign-off)
+     - +3.8 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 48,443 (6,444)
+     - closing_t12

@@ -1,6 +1,6 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: /var/cache/waccamaw/build11/signoff/sf_slice/report.json
-.. Source: /var/cache/waccamaw/build11/signoff/sf_cluster/report.json
+.. Source: /var/cache/waccamaw/build12/signoff/sf_slice/report.json
+.. Source: /var/cache/waccamaw/build12/signoff/sf_cluster/report.json
 
 .. list-table:: Static IR drop from sign-off
    :header-rows: 1

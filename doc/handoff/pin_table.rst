@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T11, /var/cache/waccamaw/build11/sf_cluster/final.odb, sha256 d8c85537edab
+.. Source: run T12, /var/cache/waccamaw/build12/sf_cluster/final.odb, sha256 c1de982b71ec
 
 .. list-table:: Pin positions, centre of each pin shape
    :header-rows: 1

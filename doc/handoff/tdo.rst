@@ -1,8 +1,8 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T11, /var/cache/waccamaw/build11/sf_cluster/final.odb, sha256 d8c85537edab
-.. Source: /var/cache/waccamaw/build11/handoff.work/clock.SS.figures
-.. Source: /var/cache/waccamaw/build11/handoff.work/clock.TT.figures
-.. Source: /var/cache/waccamaw/build11/handoff.work/clock.FF.figures
+.. Source: run T12, /var/cache/waccamaw/build12/sf_cluster/final.odb, sha256 c1de982b71ec
+.. Source: /var/cache/waccamaw/build12/handoff.work/clock.SS.figures
+.. Source: /var/cache/waccamaw/build12/handoff.work/clock.TT.figures
+.. Source: /var/cache/waccamaw/build12/handoff.work/clock.FF.figures
 
 .. list-table:: TDO clock to pin
    :header-rows: 1

@@ -8,47 +8,48 @@ memory BIST controller. There are 32 SRAM macros.
 
 ![Routed top](runs/sf_cluster_routed.png)
 
-Both levels are **signed off**: `SIGNOFF PASS sf_slice` (slice run R11) and `SIGNOFF PASS sf_cluster` (top run
-T11), from one `make signoff` at commit c54cad3 in a clean checkout with an empty build folder, and both pass the
-release bars (`signoff run --release`) on that make's databases. This is **release 1.0**: the design, constraints and
-flow of aab81bc, which c54cad3 keeps (it only runs the make's last checks side by side); see
-`runs/release_1_0.rst` and `runs/closing_t11.rst`.
+Both levels are **signed off**: `SIGNOFF PASS sf_slice` (slice run R12) and `SIGNOFF PASS sf_cluster` (top run
+T12), from one `make signoff` at commit bc5d581 in a clean checkout with an empty build folder. The top's bench gained
+a part after that make (6ed0139, which catches mutant 2), so the top's release bars (`signoff run --release`) were run
+at 6ed0139 on T12's databases, and the slice's at bc5d581 on R12's; both pass. This is **release 1.0**: the design and
+constraints of aab81bc, built by the flow of bc5d581; see `runs/release_1_0.rst` and `runs/closing_t12.rst`.
 
-The figures below come from that make. It built every stage from the RTL in 4 hours 40 minutes and wrote the same
-databases as runs R10 and T10 (the same netlists and DEF at both levels, and the same SPEF but for its date line), so the figures of those runs'
-records stand; the run column below names the rebuilt runs, R11 and T11 of c54cad3. The same make ran both sign-offs, flat timing, the floorplan and test
-checks on the final databases and the hand-off (`doc/handoff`). Later commits change only records, documents, the
-message model and the trial X7 files, none of which the build or the sign-off reads.
+The figures below come from that make. It built every stage from the RTL in 4 hours 57 minutes and wrote the same netlists,
+DEF, LEF and Liberty at both levels as runs R11 and T11 of c54cad3 (and R10 and T10 before them), and the same SPEF
+but for its date line, so the ECO code's rework changed no edit. The same make ran both sign-offs, flat timing, the
+floorplan and test checks on the final databases and the hand-off (`doc/handoff`). The top's mutant and coverage
+figures come from the release run at 6ed0139. Later commits change only the top's bench (6ed0139), records,
+documents, the message model and the proofs; the bench is read by the sign-off and by no stage of the build.
 
 ## Targets and measured results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| slice setup at SS, every mode, extracted | WNS >= 0 | +5.5 ps (tag macro 0 into pipeline stage 5) | R11, sign-off |
-| slice hold at FF | WNS >= 0 | +13.3 ps | R11, sign-off |
-| slice slew, clock slew at TT | 320 ps, 60 ps | none over; 40.4 ps | R11, sign-off |
-| slice routing, DRC, LVS, parasitics, gate-level bench, clocks | clean | pass | R11, sign-off |
-| slice IR drop at the MBIST load | 0.4% per rail | 0.168% | R11, sign-off |
-| slice outline, utilization | 1.5:1 at 52% within 2 points, die 24,600 to 25,900 um2 | 194.4 x 129.6 um (25,194 um2), 52.2% routed | R11 |
-| top setup at SS, extracted, on the slice's views | WNS >= 0 | +5.8 ps internal (table way 3's vector macro into the assembly register); output +42.3 ps at scan_out[12] | T11, sign-off |
-| top hold | WNS >= 0 | +3.8 ps at FF | T11, sign-off |
-| top slew, clock slew at TT, port skew | 320 ps, 60 ps, 55.6 ps | none over; 49.6 ps; 54.3 ps | T11, sign-off |
-| top routing, DRC, LVS, crossings, equiv, gate-level bench | clean | pass | T11, sign-off |
-| top IR drop at the MBIST load, 20 um bumps on a 50 um checkerboard | 2.0% per rail | 1.77% | T11, sign-off |
-| top outline | at most 140,000 um2, channels at most 12 um | 401.33 x 340.2 um (136,532 um2), channels 11.66 um | T11 |
-| flat timing, both levels' netlists, one stitched SPEF | WNS >= 0 | met in func, shift, capture, mbist and tap at SS and FF | T11 with R11, `make signoff` |
+| slice setup at SS, every mode, extracted | WNS >= 0 | +5.5 ps (tag macro 0 into pipeline stage 5) | R12, sign-off |
+| slice hold at FF | WNS >= 0 | +13.3 ps | R12, sign-off |
+| slice slew, clock slew at TT | 320 ps, 60 ps | none over; 40.4 ps | R12, sign-off |
+| slice routing, DRC, LVS, parasitics, gate-level bench, clocks | clean | pass | R12, sign-off |
+| slice IR drop at the MBIST load | 0.4% per rail | 0.168% | R12, sign-off |
+| slice outline, utilization | 1.5:1 at 52% within 2 points, die 24,600 to 25,900 um2 | 194.4 x 129.6 um (25,194 um2), 52.2% routed | R12 |
+| top setup at SS, extracted, on the slice's views | WNS >= 0 | +5.8 ps internal (table way 3's vector macro into the assembly register); output +42.3 ps at scan_out[12] | T12, sign-off |
+| top hold | WNS >= 0 | +3.8 ps at FF | T12, sign-off |
+| top slew, clock slew at TT, port skew | 320 ps, 60 ps, 55.6 ps | none over; 49.6 ps; 54.3 ps | T12, sign-off |
+| top routing, DRC, LVS, crossings, equiv, gate-level bench | clean | pass | T12, sign-off |
+| top IR drop at the MBIST load, 20 um bumps on a 50 um checkerboard | 2.0% per rail | 1.77% | T12, sign-off |
+| top outline | at most 140,000 um2, channels at most 12 um | 401.33 x 340.2 um (136,532 um2), channels 11.66 um | T12 |
+| flat timing, both levels' netlists, one stitched SPEF | WNS >= 0 | met in func, shift, capture, mbist and tap at SS and FF | T12 with R12, `make signoff` |
 | lookup latency | at most 9 cycles | 8 cycles | bench workload |
-| throughput, one update in four | at least 0.98 requests a cycle | 0.991 (workload); 0.996 in the worst window of the few-patterns run | sign-off T11 |
-| placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,499 + 48,443 = 178,439 | R11, T11 |
-| SLVT share | at most 32% per level | slice 23.6%, top 19.9% | R11, T11, `make test` on the final netlists |
-| M7 tracks kept free | one third | 33.3% (33 stripes) | T11 |
-| scan chains | lengths within 2% | slice 930 to 931, top 1,339 to 1,341 (the longest 1,341), lockup latches as described | R11, T11 |
-| coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 100.0% / 99.1% | R11, T11 sign-off |
-| mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 28 / 30, 19 / 20 | R11, T11 sign-off |
-| scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R11, T11, `runs/test_final.rst` |
-| four-state reset on final netlists | no control output unknown | passes | R11, T11 |
-| BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T11, `runs/test_final.rst` |
-| release bars (`signoff run --release`) | nothing open | slice PASS (29 passed); top PASS (30 passed) | R11, T11 |
+| throughput, one update in four | at least 0.98 requests a cycle | 0.991 (workload); 0.996 in the worst window of the few-patterns run | sign-off T12 |
+| placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,499 + 48,443 = 178,439 | R12, T12 |
+| SLVT share | at most 32% per level | slice 23.6%, top 19.9% | R12, T12, `make test` on the final netlists |
+| M7 tracks kept free | one third | 33.3% (33 stripes) | T12 |
+| scan chains | lengths within 2% | slice 930 to 931, top 1,339 to 1,341 (the longest 1,341), lockup latches as described | R12, T12 |
+| coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 100.0% / 99.1% | R12 sign-off, T12 release run at 6ed0139 |
+| mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 29 / 30, 19 / 20 | R12 sign-off, T12 release run at 6ed0139 |
+| scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R12, T12, `runs/test_final.rst` |
+| four-state reset on final netlists | no control output unknown | passes | R12, T12 |
+| BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T12, `runs/test_final.rst` |
+| release bars (`signoff run --release`) | nothing open | slice PASS (29 passed); top PASS (30 passed) | R12 at bc5d581, T12 at 6ed0139 |
 
 ## What is closed and what is open
 
@@ -66,20 +67,16 @@ from 0.880 to 0.996 requests a cycle, and removed the output queues' storage, wh
 (specification, RTL freeze). The RTL is frozen again at that commit.
 
 Open, with the reasons:
-- Mutants 2 and 8 of the top's draw (the answer queue of slice 0 always ready, tracker entry 13 of slice 1 reloading
-  its line) and 98 in control (the former 97, the assembly's update gate without its reset term) survive within the
-  bars. The design review (V11) argues that 98 changes no output and records what was run on 2 and 8, which are
-  neither caught nor proven.
+- Mutant 8 of the top's draw (tracker entry 13 of slice 1 reloading its line) and 98 in control (the former 97, the
+  assembly's update gate without its reset term) survive within the bars. The design review (V11) argues that 98
+  changes no output. For 8, `make proofs` proves each slice's credit and engine-slot invariants, but the two proofs
+  that would keep tracker entries 13 to 16 free did not close (abc pdr and k-induction up to depth 20), so the target
+  reports them as failed after 600 s each and exits non-zero. Mutant 2 (slice 0's answer queue always ready) is caught
+  since 6ed0139 by a part of bench run table, after a proof showed that it overflows that queue.
 - The top's units are placed by the placer alone. A regional placement (request port and test logic in regions of
   their own) was tried in trial X7 and not adopted: the placer's region mode fenced the other logic out, diverged in
   all three attempts (global placement at -85.2 ps against the flow's -26.1 ps, 18.7% more wirelength) and the
   resizer crashed on its database; the congestion of the spine's middle was not relieved (`runs/top_x7_regions.rst`).
-- The ECO's port-skew step (`flow/common/eco_skew.tcl`) repeats the slew step's walk to the top net of a register's
-  tree and its candidate loop, walks a register's chain twice, has an off switch that nothing sets, and applies a
-  folder name to every edit kind where only tap and delay edits need it; earlier review items on the same file (a
-  dead branch of the cone check, the slew step walking every instance) stand too. None changes a result, and each
-  mend would change the ECO stage's inputs and so the signed-off databases; they are left for the next change of
-  the flow.
 - Port skew at the top passes by 1.2 ps, on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound.
 
@@ -87,7 +84,7 @@ Open, with the reasons:
 
 The project needs the machine's sign-off command `signoff`, and Yosys, OpenROAD, Verilator, Icarus Verilog, KLayout
 and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`). `make model` and `make model-long` need
-Debian's `rumur`.
+Debian's `rumur`, and `make proofs` needs SymbiYosys (`sby`) with Yices.
 
 ## Use
 
@@ -100,6 +97,7 @@ Debian's `rumur`.
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDCs, chain descriptions and the BIST sequence in `build/handoff` |
 | `make model` | the Murphi models (outside CI, about 15 minutes) |
 | `make model-long` | the message model with three outstanding transactions (outside CI, about 30 minutes) |
+| `make proofs` | SymbiYosys proofs of the answer queue bound and the tracker invariants, with their failing cases (outside CI, about 25 minutes; two tracker proofs do not close) |
 | `make test` | the project's own test checks (chains, shift, reset X, BIST faults, SLVT) |
 
 Build results go to `build/`, which may be a link to a cache folder.
