@@ -886,7 +886,11 @@ Test
 ----
 
 Every flop is on full scan, stitched after placement by the project's own
-scripts and ordered by location. The slice has 4 chains. The top has 16 chains,
+scripts and ordered by location. Once the clock tree is built, each stretch of
+a chain between its ports, lockup latches and blocks is ordered again, one leaf
+of the tree after another, keeping its first and last flop, so that most
+neighbours share a clock leaf and their shift paths need no hold buffer. The
+slice has 4 chains. The top has 16 chains,
 and chain k is the top's own segment k followed by chain k mod 4 of slice
 k div 4. A DLLx1 lockup latch, clocked from the launching flop's branch, sits at
 each crossing between the top's tree and a slice's tree. Chain lengths match

@@ -35,7 +35,8 @@ sf_slice_PLACE := $(SLICE_DIR)/scan.odb $(FLOW_FLOORPLAN) flow/sf_slice/config.m
 sf_slice_STITCH := $(SLICE_DIR)/placed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/scan_stitch.tcl
 sf_slice_ABSTRACT := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(FLOW_OPENROAD) flow/sf_slice/config.mk \
   flow/common/abstract.tcl constraints/sf_slice.func.sdc
-sf_slice_CTS := $(SLICE_DIR)/stitched.odb $(FLOW_FLOORPLAN) flow/sf_slice/config.mk flow/common/cts.tcl \
+sf_slice_CTS := $(SLICE_DIR)/stitched.odb $(SLICE_DIR)/sf_slice.stitched.chains $(FLOW_FLOORPLAN) flow/sf_slice/config.mk \
+  flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/hold_census.tcl \
   constraints/sf_slice.func.sdc $(SLICE_HOOKS)
 sf_slice_GROUTE := $(SLICE_DIR)/cts.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/global_route.tcl \
   constraints/sf_slice.func.sdc $(SLICE_HOOKS)
@@ -56,8 +57,9 @@ sf_cluster_PLACE := $(CLUSTER_DIR)/scan.odb $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flo
   flow/common/place.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_STITCH := $(CLUSTER_DIR)/placed.odb $(SLICE_DIR)/sf_slice.chains $(SLICE_VIEWS) $(FLOW_OPENROAD) \
   flow/sf_cluster/config.mk flow/common/scan_stitch.tcl
-sf_cluster_CTS := $(CLUSTER_DIR)/stitched.odb $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flow/sf_cluster/config.mk \
-  flow/common/cts.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
+sf_cluster_CTS := $(CLUSTER_DIR)/stitched.odb $(CLUSTER_DIR)/sf_cluster.stitched.chains $(SLICE_VIEWS) $(FLOW_FLOORPLAN) \
+  flow/sf_cluster/config.mk flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/hold_census.tcl \
+  constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_GROUTE := $(CLUSTER_DIR)/cts.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/global_route.tcl flow/sf_cluster/global_route.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_ROUTE := $(CLUSTER_DIR)/groute.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
@@ -89,7 +91,7 @@ endef
 
 # Summary lines of the stage logs, a + standing for a space
 FLOW_STEPS := synth floorplan pdn scan placed abstract timing global+placement repair_design repair_timing \
-  detailed+placement cts clock+tree cts+repair global+route global+route+repair_design \
+  detailed+placement cts scan+order census clock+tree cts+repair global+route global+route+repair_design \
   global+route+repair_timing+1 global+route+repair_timing+2 global+route+final+repair_design route fill final gds \
   eco eco+before eco+after eco+slew eco+after+slew
 empty :=
@@ -118,14 +120,15 @@ $(FLOW_BUILD)/$(1)/scan.odb: $(FLOW_BUILD)/$(1)/scan.hash
 $(FLOW_BUILD)/$(1)/placed.odb: $(FLOW_BUILD)/$(1)/place.hash
 	$$(call flow_run,$(1),place,$(OPENROAD_RUN) flow/common/place.tcl)
 
-$(FLOW_BUILD)/$(1)/stitched.odb $(FLOW_BUILD)/$(1)/$(1).chains &: $(FLOW_BUILD)/$(1)/stitch.hash
+$(FLOW_BUILD)/$(1)/stitched.odb $(FLOW_BUILD)/$(1)/$(1).stitched.chains &: $(FLOW_BUILD)/$(1)/stitch.hash
 	$$(call flow_run,$(1),stitch,$(OPENROAD_RUN) flow/common/scan_stitch.tcl)
 endef
 
 # Routing stages of one level
-# The tree and global routing repair setup at SS and hold at FF in one session with both corners.
+# The tree and global routing repair setup at SS and hold at FF in one session with both corners. The tree
+# stage orders the chains again by clock leaf and writes the level's chain description.
 define flow_route_level
-$(FLOW_BUILD)/$(1)/cts.odb: $(FLOW_BUILD)/$(1)/cts.hash
+$(FLOW_BUILD)/$(1)/cts.odb $(FLOW_BUILD)/$(1)/$(1).chains &: $(FLOW_BUILD)/$(1)/cts.hash
 	$$(call flow_run,$(1),cts,env CORNERS="SS FF" $(OPENROAD_RUN) flow/common/cts.tcl)
 
 $(FLOW_BUILD)/$(1)/groute.odb: $(FLOW_BUILD)/$(1)/groute.hash
@@ -154,7 +157,7 @@ $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/fin
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/gds.hash
 	$$(call flow_run,$(1),gds,tclsh flow/common/gds.tcl)
 
-$(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/stitched.odb
+$(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/stitched.odb $(FLOW_BUILD)/$(1)/$(1).stitched.chains
 $(FLOW_BUILD)/$(1)/groute.hash: $(FLOW_BUILD)/$(1)/cts.odb
 $(FLOW_BUILD)/$(1)/route.hash: $(FLOW_BUILD)/$(1)/groute.odb
 $(FLOW_BUILD)/$(1)/fill.hash: $(FLOW_BUILD)/$(1)/routed.odb

@@ -13,6 +13,8 @@ SLICE_SCAN_DB := $(FLOW_BUILD)/sf_slice/$(SCAN_STAGE).odb
 CLUSTER_SCAN_DB := $(FLOW_BUILD)/sf_cluster/$(SCAN_STAGE).odb
 SLICE_SCAN_NETLIST := $(TEST_BUILD)/sf_slice/$(SCAN_STAGE).v
 CLUSTER_SCAN_NETLIST := $(TEST_BUILD)/sf_cluster/$(SCAN_STAGE).v
+# Chain descriptions of that database: the stitched order, or the order by clock leaf from the tree on
+SCAN_CHAINS = $(FLOW_BUILD)/$(1)/$(1)$(if $(filter stitched,$(SCAN_STAGE)),.stitched).chains
 
 # Synthesized netlists for the reset check
 SLICE_SYNTH := $(FLOW_BUILD)/sf_slice/synth.v
@@ -37,14 +39,14 @@ $(TEST_BUILD)/%/$(SCAN_STAGE).v: $(FLOW_BUILD)/%/$(SCAN_STAGE).odb
 
 # Chains against their description
 chain-check: $(SLICE_SCAN_DB) $(CLUSTER_SCAN_DB)
-	scripts/check_chains $(FLOW_BUILD)/sf_slice/sf_slice.chains $(SLICE_SCAN_DB)
-	scripts/check_chains $(FLOW_BUILD)/sf_cluster/sf_cluster.chains $(CLUSTER_SCAN_DB) --block-dir $(FLOW_BUILD)
+	scripts/check_chains $(call SCAN_CHAINS,sf_slice) $(SLICE_SCAN_DB)
+	scripts/check_chains $(call SCAN_CHAINS,sf_cluster) $(CLUSTER_SCAN_DB) --block-dir $(FLOW_BUILD)
 
 # Shift through every chain
 shift-sim: $(SLICE_SCAN_NETLIST) $(CLUSTER_SCAN_NETLIST)
-	$(call TEST_LOG,scripts/shift_sim --chains $(FLOW_BUILD)/sf_slice/sf_slice.chains \
+	$(call TEST_LOG,scripts/shift_sim --chains $(call SCAN_CHAINS,sf_slice) \
 	  --netlist $(SLICE_SCAN_NETLIST) --build $(TEST_BUILD)/shift_slice,shift_slice)
-	$(call TEST_LOG,scripts/shift_sim --chains $(FLOW_BUILD)/sf_cluster/sf_cluster.chains \
+	$(call TEST_LOG,scripts/shift_sim --chains $(call SCAN_CHAINS,sf_cluster) \
 	  --netlist $(CLUSTER_SCAN_NETLIST) --netlist $(SLICE_SCAN_NETLIST) --build $(TEST_BUILD)/shift_cluster,shift_cluster)
 
 # Control outputs known after reset

@@ -284,13 +284,20 @@ foreach round {1 2 3} {
 }
 detailed_placement
 
+# Order the chains by clock leaf
+source flow/common/scan_reorder.tcl
+reorder_chains $out/$top.stitched.chains $out/$top.chains
+
 # Time with the built tree
-# The constraints are read again, so the port delays count from the registers' mean clock arrival.
+# The constraints are read again, so the port delays count from the registers' mean clock arrival. The
+# census gives the hold slack of each endpoint class before repair, the worst of both corners.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_slack "clock tree"
 report_clock_skew -digits 1
+source flow/common/hold_census.tcl
+hold_census $out/cts_hold.census
 
 # Repair setup, then hold, at every loaded corner
 stage_hook cts_repair

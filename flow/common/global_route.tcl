@@ -25,12 +25,12 @@ if {[setting CLOCK_NDR] == 0} {
 }
 
 # Route
-# The clock gates whose enable is tied high are timed with that pin freed, so their tie nets are routed
-# with the pin in place and the pin is freed again for repair.
-restore_tied_gates
+# The clock gates whose enable is tied high are timed with that pin freed. Their tie nets were once routed
+# here with the pin in place and the pin freed again, but OpenSTA then kept the tie's constant on the
+# enable: a census of run R12's slice after that found the 1,367 endpoints behind the three always-on
+# gates untimed, so repair here never saw them. The tie nets are routed with their pins at the end.
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $out/groute_congestion.rpt -verbose
-release_tied_gates
 estimate_parasitics -global_routing
 report_slack "global route"
 

@@ -545,7 +545,9 @@ proc read_chains {path} {
 }
 
 # Write the chain description
-set path $out/$top.chains
+# This is the stitched order; the clock tree stage orders each chain again by clock leaf and writes the
+# level's description, $top.chains, from it (scan_reorder.tcl).
+set path $out/$top.stitched.chains
 set handle [open $path.tmp w]
 puts $handle "# Scan chains of $top"
 puts $handle "design $top"

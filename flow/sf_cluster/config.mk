@@ -76,7 +76,10 @@ MACRO_CLOCK_OFFSET_OTHER = 0
 # Run T2 missed setup by 24 ps at four clock gate enables of the update engine and hold by 8 ps at FF on
 # scan paths of the request port, with margins of 25 and 10 ps.
 CTS_SETUP_MARGIN = 35
-CTS_HOLD_MARGIN = 20
+# Hold repair kept 20 ps until release 1.0. On run T12, endpoints within 30 ps of a miss read 4.4 ps (95th
+# percentile) and 14.7 ps (99th) more hold slack on the global-route estimate than on the extracted routed
+# top at FF, and the ECO stage repairs what remains on that extraction.
+CTS_HOLD_MARGIN = 5
 
 # Timing ECO
 # Targets and the other check's guard in ps, on the extracted routed database.

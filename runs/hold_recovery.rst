@@ -1,0 +1,260 @@
+Hold and repair buffer recovery
+===============================
+
+Release 1.0 (runs R12 and T12) places 5,378 hold buffers in each slice and 12,173
+at the top, of which 4,115 and 11,087 end on scan inputs. This record measures
+why, on R12's and T12's own databases, and follows the runs that recover them.
+
+Measurements on release 1.0
+---------------------------
+
+Method
+~~~~~~
+
+``scripts/hold_census.tcl`` loads a database with one corner, reads the flow's
+constraints with the test controls free (as the flow's repair sees them), and
+writes the census of ``flow/common/hold_census.tcl``: each endpoint's hold slack
+by class (``scan``: a flop's SI pin or a lockup latch's D pin; ``data``: a
+flop's D and SE pins; ``gate``: clock gate enables; ``macro``: SRAM and block
+inputs; ``port``: output ports) in 5 ps bins, and for each scan hop the flop or
+latch that launches it, traced back through buffers, the difference of the two
+clock pins' arrivals and whether both hang on the same leaf net of the tree.
+``scripts/hold_compare.py`` compares two censuses of one netlist endpoint by
+endpoint.
+
+The tree before hold repair was rebuilt from R12's and T12's stitched databases
+with the flow of release 1.0 (``flow/common/cts.tcl``, both corners loaded, 4
+and 7 threads), stopped at the point where repair begins and written out; the
+census then read it with placement parasitics, once at FF and once at SS.
+
+Hold slack before repair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Endpoints below each slack in ps, with propagated clocks and placement
+parasitics, after the tree and before any hold repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - class
+     - endpoints
+     - worst (ps)
+     - < 0
+     - < 5
+     - < 10
+     - < 20
+   * - slice, FF
+     - scan
+     - 3,722
+     - -24.2
+     - 321
+     - 831
+     - 1,177
+     - 2,635
+   * - slice, FF
+     - data
+     - 7,444
+     - -22.2
+     - 110
+     - 163
+     - 239
+     - 721
+   * - slice, FF
+     - macro
+     - 828
+     - -24.6
+     - 46
+     - 89
+     - 149
+     - 229
+   * - slice, SS
+     - scan
+     - 3,722
+     - -34.4
+     - 80
+     - 141
+     - 215
+     - 658
+   * - slice, SS
+     - data
+     - 7,444
+     - -31.0
+     - 109
+     - 111
+     - 113
+     - 120
+   * - top, FF
+     - scan
+     - 6,562
+     - -79.0
+     - 1,215
+     - 2,187
+     - 3,108
+     - 5,534
+   * - top, FF
+     - data
+     - 13,016
+     - -34.2
+     - 185
+     - 227
+     - 323
+     - 609
+   * - top, FF
+     - macro
+     - 968
+     - -27.1
+     - 86
+     - 108
+     - 134
+     - 160
+   * - top, SS
+     - scan
+     - 6,562
+     - -128.6
+     - 958
+     - 1,051
+     - 1,109
+     - 1,780
+   * - top, SS
+     - data
+     - 13,016
+     - -52.6
+     - 135
+     - 170
+     - 184
+     - 234
+
+Clock gate enables and output ports have more than 20 ps at both corners, and
+the macros more than 20 ps at SS but for 21 at the top. A repair margin of
+20 ps thus sends 2,635 of the slice's 3,722 scan hops and 5,534 of the top's
+6,562 to hold repair at FF alone, which is what release 1.0 shows.
+
+Scan hops and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    slice FF: hops 3718 traced, 0 through buffers, 1244 on a shared leaf net
+    slice FF: hop skew ps (capture less launch): min -32.5 median -0.0 max 31.5
+    top FF:   hops 6548 traced, 0 through buffers, 1535 on a shared leaf net
+    top FF:   hop skew ps (capture less launch): min -58.7 median -0.0 max 75.8
+    top SS:   hop skew ps (capture less launch): min -117.0 median -0.0 max 136.9
+
+The stitch stage orders each chain by location before the tree exists, so only
+33% of the slice's hops and 23% of the top's have both flops on one leaf net.
+Every hop on a shared leaf had at least 10 ps of hold slack at FF on both
+levels; all 321 failing hops of the slice and all 1,215 of the top sat on two
+leaves. Most shared-leaf hops read 10 to 25 ps at FF (slice: 1,403 of 3,153
+between 10 and 20 ps after the new order below), so a 20 ps margin buffers
+them too, and a margin of a few ps does not.
+
+Global-route estimate against extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R12's and T12's databases after global routing (routed again globally in the
+census session, with global-route parasitics) were compared with their filled
+databases, the same netlist, with the parasitics that the ECO stage extracted
+from them (``eco_physical.spef``). Differences are the estimate's slack less
+the extracted slack, in ps, at FF; a positive difference is an optimistic
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, endpoints
+     - class
+     - count
+     - p50
+     - p95
+     - p99
+     - max
+   * - slice, all
+     - scan
+     - 3,722
+     - 0.4
+     - 4.2
+     - 11.4
+     - 23.7
+   * - slice, all
+     - data
+     - 7,444
+     - 5.5
+     - 19.6
+     - 35.5
+     - 97.0
+   * - slice, estimate < 30 ps
+     - all
+     - 2,334
+     - 0.2
+     - 2.7
+     - 4.8
+     - 11.9
+   * - top, all
+     - scan
+     - 6,562
+     - 0.6
+     - 14.3
+     - 29.4
+     - 83.8
+   * - top, all
+     - data
+     - 13,016
+     - 20.8
+     - 61.0
+     - 69.1
+     - 120.1
+   * - top, estimate < 30 ps
+     - all
+     - 5,151
+     - -0.4
+     - 4.4
+     - 14.7
+     - 28.4
+
+Where it matters, near a miss, the estimate reads within 5 ps of extraction for
+99% of the slice's endpoints and 95% of the top's. The large optimism of the
+functional data pins lies on endpoints with ample slack. At the top, 4
+endpoints at FF read 20 ps or more on the estimate and missed on extraction
+(worst -7.9 ps at ``u_table/u_xbar/_4923_/SI``); T12's ECO stage mended them with
+4 buffers.
+
+The same comparison showed a fault of the global-route stage: it routed the tie
+nets of the always-on clock gates with their enable pins in place and freed the
+pins again afterwards, and OpenSTA then kept the tie's constant, so the 1,367
+endpoints behind the slice's three always-on gates were untimed during the
+stage's repair (the census of R12's global-route database done that way counted
+them as unconstrained; done without the round trip, none were).
+
+Setup
+~~~~~
+
+R12's ECO stage read WNS -73.1 ps (TNS -17.58 ns) at SS on the extracted routed
+slice, in the functional mode, against a 35 ps margin at global route, and
+closed it with flavour swaps. The estimate does not yet track sign-off setup
+within the margins' size, so PLACE_SETUP_MARGIN (20 ps) and CTS_SETUP_MARGIN
+(35 ps) stay.
+
+Changes
+-------
+
+- Chain order by clock leaf (``flow/common/scan_reorder.tcl``, called by the
+  tree stage once the tree is built): each run of flops of one clock source and
+  edge between the chain's ports, lockup latches and blocks keeps its first and
+  last flop and is walked one leaf net after another. Chain membership, lengths,
+  lockup latches and the chain ends stay as the stitch stage left them. The
+  stitch stage's description is now ``LEVEL.stitched.chains``; the tree stage
+  writes ``LEVEL.chains``. On R12's and T12's trees the new order puts 3,153 of
+  the slice's 3,718 hops (85%) and 5,214 of the top's 6,548 (80%) on a shared
+  leaf, and cuts the failing hops at FF from 321 to 79 and from 1,215 to 264,
+  for 24% (slice) and 37% (top) more scan wire (9,360 against 7,532 um, 21,122
+  against 15,472 um).
+- Hold margin (``CTS_HOLD_MARGIN``) from 20 to 5 ps at the tree and global-route
+  stages, from the comparison above; the ECO stage repairs what remains to its
+  3 ps target on the extracted database. Hold repair stays at both corners: the
+  slice's tree had 80 failing scan hops at SS (worst -34.4 ps) and the top's 958.
+- The global-route stage routes the tie nets with their pins only at its end,
+  so its repair times the endpoints behind the always-on clock gates.
+- The tree stage writes its census before repair (``cts_hold.census``).
+- Not changed: the setup margins (see Setup), the hold buffer cell (BUFx2 at the
+  tree and global-route repair, BUFx2 RVT in the ECO stage).

@@ -18,8 +18,14 @@ The figures below come from that make. It built every stage from the RTL in 4 ho
 DEF, LEF and Liberty at both levels as runs R11 and T11 of c54cad3 (and R10 and T10 before them), and the same SPEF
 but for its date line, so the ECO code's rework changed no edit. The same make ran both sign-offs, flat timing, the
 floorplan and test checks on the final databases and the hand-off (`doc/handoff`). The top's mutant and coverage
-figures come from the release run at 6ed0139. Later commits change only the top's bench (6ed0139), records,
-documents, the message model and the proofs; the bench is read by the sign-off and by no stage of the build.
+figures come from the release run at 6ed0139. Commits up to bf4b96b change only the top's bench (6ed0139), records,
+documents, the message model and the proofs; the bench is read by the sign-off and by no stage of the build. Release
+1.0 is rebuilt by `make signoff` at bf4b96b.
+
+**Release 1.1 is in progress** and not yet signed off: later commits change the flow to recover the hold buffers
+(chain order by clock leaf at the tree stage, a 5 ps hold margin instead of 20 ps, and the global-route stage timing
+the always-on clock gates' registers); the measurements and the trial runs are in `runs/hold_recovery.rst`. Until its
+own `make signoff`, every figure in this README is release 1.0's.
 
 ## Targets and measured results
 
