@@ -69,8 +69,18 @@ foreach edit $clock_edits {
             set top_inst [$block findInst [lindex $args end]]
             set input [[$top_inst findITerm A] getNet]
             set input_name [$input getName]
-            # remove_buffers with no name strips every buffer: the names were checked above.
-            remove_buffers {*}$args
+            # remove_buffers with no name strips every buffer, and it looks its arguments up as one list, which
+            # escapes a name's brackets twice (run T13 stopped here on g_queue\[0\]): it gets each buffer as
+            # the instance that its own name finds, and that must be exactly one.
+            set cells {}
+            foreach name $args {
+                set cell [get_cells -quiet $name]
+                if {[llength $cell] != 1} {
+                    error "eco: the timer finds [llength $cell] instances for $name"
+                }
+                lappend cells $cell
+            }
+            remove_buffers {*}$cells
             set net [$block findNet $input_name]
             if {$net eq "NULL"} {
                 set net [[[$block findInst [lindex $args 0]] findITerm A] getNet]
