@@ -258,3 +258,87 @@ Changes
 - The tree stage writes its census before repair (``cts_hold.census``).
 - Not changed: the setup margins (see Setup), the hold buffer cell (BUFx2 at the
   tree and global-route repair, BUFx2 RVT in the ECO stage).
+
+Trial runs
+----------
+
+Two trials took the changes through the flow before any release make. Both ran
+outside ``make signoff``: the slice as trial R13, a ``make`` in a build folder
+of its own from synthesis (4 threads to routing, 8 for the ECO stage); the top
+as trial T13, from T12's stitched database and on R12's slice views, stage by
+stage with the flow's scripts (7 threads). Their figures are not release
+figures, since the thread count and the slice views differ from a release make.
+
+Top, T13
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T12 (release 1.0)
+     - T13
+   * - tree: standard cells
+     - 46,895
+     - 37,411
+   * - tree repair: WNS / TNS
+     - -99.6 ps / -0.21 ns
+     - -99.4 ps / -0.21 ns
+   * - global route: standard cells
+     - 48,403
+     - 38,438
+   * - global route, end: WNS / TNS
+     - -125.1 ps / -0.59 ns
+     - -94.0 ps / -0.85 ns
+   * - global route: overflow, run time
+     - none, 1,385 s
+     - none, 997 s
+   * - detailed route: DRC, run time
+     - 0, 1,567 s
+     - 0, 1,441 s
+   * - ECO, extracted, before: WNS / hold WNS
+     - 0.0 / -9.1 ps
+     - -24.4 / -36.8 ps
+   * - ECO hold buffers
+     - 4
+     - 94 (func mode), then 105 (test controls free)
+   * - final: standard cells
+     - 48,443
+     - 38,594
+
+The tree's own repair and global route read the same worst setup path as T12
+(the update engine's start point that the ECO's skew step moves earlier), and
+global route met the repair rounds with 10,000 fewer cells.
+
+The ECO stage's first run stopped in ``eco_apply.tcl``: the skew step had
+chosen to remove a delay buffer of the crossbar queue's gated clock
+(``u_table/u_xbar/g_queue\[0\].u_queue/delaybuf_17_clk``), an edit that R12 and
+T12 never made, and ``remove_buffers`` looks up its arguments as one list, which
+escapes a name's brackets a second time, so it found no instance. The stage now
+hands it the instances that each name finds, and fails unless each finds one.
+
+The sign-off of T13's first ECO (``signoff run``, 7 threads, in a checkout
+whose build folder held T13 and R12's slice) passed every check but three:
+
+::
+
+    FAIL  slack        103 of 105 items passed, 393 s
+            fail hold/mbist/FF: -0.007726 ns (at least 0), u_bist_ctrl/_1967_/QN to u_table/u_way0/u_vector/u_sram.g_256x64.u_macro/addr_in[5]; 5 of 14387 endpoints miss, by 0.01962 ns in all
+            fail hold/tap/FF: -0.008125 ns (at least 0), u_bist_ctrl/_1967_/QN to u_table/u_way0/u_vector/u_sram.g_256x64.u_macro/addr_in[5]; 5 of 14442 endpoints miss, by 0.02122 ns in all
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail sf_slice: no run of its own has judged this GDS; see 'signoff help levels'
+    FAIL  record       19 of 21 items passed, 0 s
+
+``levels`` and ``record`` fail by the trial's set-up: its build folder holds no
+sign-off run of the slice, and its figures differ from release 1.0's recorded
+ones (cell area 5,735 against 6,444 um2, ``power_mw`` 37.96 against 157.17). The
+hold misses are real: the ECO stage read hold in the functional mode, whose case
+analysis holds the BIST's address mux, and the 5 ps margin at global route left
+these macro pins to it (the census of T13's filled database with extraction
+read -7.7 ps there, where the global-route estimate read +1.1 ps). The ECO's
+hold buffer step now reads hold with the test controls free, as the other
+stages repair it, and sets them again after.
+
+``repair_timing -recover_power`` on T13's closed ECO database stopped with
+signal 11 in the global router's net callback (``addDirtyNet``), the crash that
+the top's global-route stage already avoids; power recovery was not pursued.

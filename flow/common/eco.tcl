@@ -24,7 +24,16 @@ name_nets_apart eco
 # scan enable path that sign-off holds constant.
 release_tied_gates
 set ::env(SF_TEST_FREE) 0
+# The test controls that the constraints hold are recorded, so that the hold buffer step can free them.
+set held_controls {}
+rename set_case_analysis set_case_analysis_recorded
+proc set_case_analysis {value pins} {
+    lappend ::held_controls [list $value $pins]
+    set_case_analysis_recorded $value $pins
+}
 read_sdc $::env(SDC)
+rename set_case_analysis ""
+rename set_case_analysis_recorded set_case_analysis
 apply_dont_use
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -254,8 +263,14 @@ if {$physical} {
     source flow/common/eco_skew.tcl
 }
 if {$hold_buffer ne "" && $physical} {
-    # The paths are read out before any pin is queried, since a query may invalidate them. Times are in
-    # the SDC's unit, ps.
+    # Hold is read with the test controls free, as the other stages repair it: sign-off checks hold in the
+    # test modes too, and trial T13 left five address pins of table way 0's vector macro at -8.1 ps at FF
+    # in the mbist and tap modes, on paths from the BIST controller that the functional mode's case
+    # analysis hides. The paths are read out before any pin is queried, since a query may invalidate them.
+    # Times are in the SDC's unit, ps.
+    foreach control $held_controls {
+        unset_case_analysis [lindex $control 1]
+    }
     set ends {}
     foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
             -slack_max $hold_target] {
@@ -277,8 +292,11 @@ if {$hold_buffer ne "" && $physical} {
     foreach repair $skew_hold_inserts {
         lappend hold_inserts [list {*}$repair $hold_buffer]
     }
-    puts [format "eco hold: %d endpoints get %d buffers, %d kept for their setup slack" \
+    puts [format "eco hold: %d endpoints get %d buffers, %d kept for their setup slack, test controls free" \
         [llength $hold_inserts] [tcl::mathop::+ 0 {*}[lmap entry $hold_inserts {lindex $entry 1}]] $hold_skipped]
+    foreach control $held_controls {
+        set_case_analysis {*}$control
+    }
 }
 
 # Report
