@@ -301,7 +301,7 @@ Top, T13
      - -24.4 / -36.8 ps
    * - ECO hold buffers
      - 4
-     - 94 (func mode), then 105 (test controls free)
+     - 94 (functional mode), then 105 (test controls free)
    * - final: standard cells
      - 48,443
      - 38,594
@@ -342,3 +342,154 @@ stages repair it, and sets them again after.
 ``repair_timing -recover_power`` on T13's closed ECO database stopped with
 signal 11 in the global router's net callback (``addDirtyNet``), the crash that
 the top's global-route stage already avoids; power recovery was not pursued.
+
+With that change, the ECO stage ran again on T13's filled database (105 hold
+buffers before 94 endpoints, 409 nets routed again, 0 DRC violations), and the
+sign-off of the result passed every check but the two that the trial's set-up
+fails:
+
+::
+
+    PASS  slack        105 of 105 items passed, 370 s
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  record       19 of 21 items passed, 0 s
+    SIGNOFF FAIL sf_cluster (not signed off): 28 passed; failed: levels, record; not applicable: frozen, antenna, rebuilt, faults
+    setup_slack_ns=0.007329 hold_slack_ns=0.000583 power_mw=37.965 cell_area_um2=5736.1
+
+Setup is +7.3 ps (T12: +5.8 ps at sign-off), at a clock gate enable of the
+update engine. Hold is +0.6 ps at FF (T12: +3.8 ps), on the scan hop
+``u_table/u_update/_14625_`` to ``u_table/u_xbar/_4925_/SI``, which the ECO
+stage had left at or above its 3 ps target; the top's ECO hold target is
+therefore 5 ps from here on (``ECO_HOLD_TARGET``). The mutants (29 of 30, the
+same survivors 8 and 98), coverage, gate-level bench, equivalence, DRC, LVS, IR
+drop and every other item pass as in T12.
+
+Instances of T13's final database by class (``scripts/count_instances.tcl``),
+against T12's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - T12
+     - T13
+   * - logic, flops, clock gates and ties
+     - 30,231
+     - 30,247
+   * - clock tree
+     - 2,023
+     - 2,022
+   * - hold buffers
+     - 12,173
+     - 2,320
+   * - of which ending on scan inputs
+     - 11,087
+     - 971
+   * - scan enable tree
+     - 562
+     - 562
+   * - other repair buffers
+     - 3,454
+     - 3,443
+   * - placed, together
+     - 48,443
+     - 38,594
+
+The scan-input hold buffers fall by 91% (target: at most 2,200) and all hold
+buffers by 81%. The sign-off power figure (``power_mw``, the MBIST load at SS
+with the sign-off's own activity) falls from 157.17 to 37.97 mW with the same
+slice views; the cells that went are nearly all hold buffers, so the difference
+is theirs in that estimate (the power check's own breakdown was not read).
+
+Slice, R13
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R12 (release 1.0)
+     - R13
+   * - tree: standard cells
+     - 31,324
+     - 27,317
+   * - tree repair: WNS / TNS
+     - -2.7 ps / -0.003 ns
+     - -7.4 ps / -0.007 ns
+   * - global route: standard cells
+     - 32,498
+     - 28,087
+   * - global route, end: WNS / TNS
+     - -86.4 ps / -50.7 ns
+     - -50.3 ps / -15.7 ns
+   * - detailed route: DRC, run time
+     - 0, 3,777 s (8 threads)
+     - 0, 5,144 s (4 threads)
+   * - ECO, extracted, before: WNS / hold WNS
+     - -73.1 / 0.0 ps
+     - -0.1 / 0.0 ps
+   * - ECO hold buffers
+     - 1
+     - 5
+   * - final: standard cells
+     - 32,499
+     - 28,092
+
+With fewer hold buffers in its paths, the slice reaches global route 36 ps and
+35 ns of TNS closer to setup than R12, and its ECO stage starts 0.1 ps short
+instead of 73 ps.
+
+The ECO stage's route stopped with ``[ERROR DRT-1231] Pin u_pipeline/_5921_/SE
+does not have access point``, on a net that the ECO had not touched (the nearest of its 5 hold buffers
+lies about 7 um away). A retry in the same
+session, after the signal nets within a micron of that cell lost their wires,
+got past the pin but left 168 spacing violations (167 metal spacing, 1 short)
+between VSS and gated clock leaves of the input queue on M1 and M2, about 90 um
+away, where R13's own route had none. The retry was taken out again; the ECO
+route of the release flow stops on that error. R13 therefore has final views,
+GDS and timing views but no sign-off.
+
+Instances of R13's final database by class, against R12's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - R12
+     - R13
+   * - logic, flops, clock gates and ties
+     - 22,626
+     - 22,625
+   * - clock tree
+     - 982
+     - 983
+   * - hold buffers
+     - 5,378
+     - 880
+   * - of which ending on scan inputs
+     - 4,115
+     - 245
+   * - scan enable tree
+     - 272
+     - 272
+   * - other repair buffers
+     - 3,241
+     - 3,332
+   * - placed, together
+     - 32,499
+     - 28,092
+
+The scan-input hold buffers fall by 94% (target: at most 820) and all hold
+buffers by 84%. With T13, the cluster would hold 4 x 28,092 + 38,594 = 150,962
+placed instances (target: at most 152,500); these are trial figures, and the
+release's come from its own make.
+
+Open before release 1.1
+-----------------------
+
+- The ECO route's DRT-1231 on R13: find what blocks the pin's access points
+  after legalization, and either keep the legalizer off that cell or route the
+  ECO again in a new session; then the release make.
+- Setup margins stay as they are (see Setup); power recovery crashed (see T13).
+- The release make itself: one ``make signoff`` at the commit whose figures the
+  README will show, with the size table, hand-off and pictures from it.

@@ -492,3 +492,25 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 48,443 (6,444)
      - closing_t12
+   * - T13
+     - 85912f4 and the ECO fixes of 2e656d7 and 268b454, from T12's stitched database, on R12's slice views (trial)
+     - sf_cluster
+     - chains ordered by clock leaf, 5 ps hold margin; tree to GDS and sign-off (the first ECO's sign-off failed hold at 5 macro pins in mbist and tap at FF; with hold read with the test controls free, slack passes, levels and record fail by the trial's set-up)
+     - +7.3 (sign-off)
+     - 0 (sign-off)
+     - +0.6 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 38,594 (5,736)
+     - hold_recovery
+   * - R13
+     - 85912f4 and the ECO fixes of 2e656d7 and 268b454, empty build folder (trial, 4 threads to routing)
+     - sf_slice
+     - chains ordered by clock leaf, 5 ps hold margin; synthesis to final views and GDS; the ECO route stopped with DRT-1231 and its retry left 168 spacing violations; no sign-off
+     - 0.0 (ECO, extracted)
+     - 0 (ECO, extracted)
+     - 0.0 (ECO, extracted)
+     - 0 after the first route
+     - 0 (router); 168 after the ECO's retry
+     - 28,092 (4,074)
+     - hold_recovery

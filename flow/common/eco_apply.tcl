@@ -288,55 +288,15 @@ if {[llength $new_cells] > 0 || [llength $clock_dirty] > 0} {
         }
     }
     puts [format "eco: %d cells moved by legalization" [expr {[llength $changed] - [llength $new_cells]}]]
-    # Route, and route again past a pin left without access
-    # The detailed router can stop on a pin without an access point on a net that the ECO did not touch
-    # (run R13: u_pipeline/_5921_/SE, beside a legalized hold buffer). The signal nets of that pin's cell
-    # and of the cells within a micron of it then lose their wires too, and the route runs again, at most
-    # three times. Clock nets keep theirs: rerouted there with their double spacing, R13's gated clock
-    # leaves of the input queue left 167 spacing violations to the rails on M1 and M2.
-    for {set attempt 1} {1} {incr attempt} {
-        set_global_routing_layers
-        global_route -allow_congestion
-        set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
-            -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {$attempt > 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin_name]} {
-            error $message
-        }
-        regexp {^(.*)/[^/]+$} $pin_name -> inst_name
-        set stuck [$block findInst $inst_name]
-        if {$stuck eq "NULL"} {
-            error "eco: no cell $inst_name for the pin without access $pin_name"
-        }
-        set box [$stuck getBBox]
-        set reach $dbu
-        set cleared 0
-        foreach inst [$block getInsts] {
-            set other [$inst getBBox]
-            if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach
-                || [$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} {
-                continue
-            }
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$net getNonDefaultRule] ne "NULL"} {
-                    continue
-                }
-                set wire [$net getWire]
-                if {$wire ne "NULL"} {
-                    odb::dbWire_destroy $wire
-                    incr cleared
-                }
-                dict set dirty [$net getName] $net
-            }
-        }
-        puts "eco: $pin_name has no access point; $cleared nets around $inst_name lose their wires, route attempt [expr {$attempt + 1}]"
-    }
+    # Trial R13 stopped here with DRT-1231 (u_pipeline/_5921_/SE without an access point, on a net that the
+    # ECO did not touch). A second detailed route in the same session, after the signal nets around that
+    # cell lost their wires, got past it but left 168 spacing violations between the rails and gated clock
+    # leaves of the input queue, about 90 um away, so no such retry is made here.
+    set_global_routing_layers
+    global_route -allow_congestion
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+        -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
     set violations [count_route_violations $out/eco_drc.rpt]
     fill_rows
     check_placement

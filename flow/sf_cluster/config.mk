@@ -84,7 +84,9 @@ CTS_HOLD_MARGIN = 5
 # Timing ECO
 # Targets and the other check's guard in ps, on the extracted routed database.
 ECO_SETUP_TARGET = 5
-ECO_HOLD_TARGET = 3
+# Trial T13 signed off hold at +0.6 ps at FF on a scan hop of the update engine (u_table/u_update/_14625_
+# to u_table/u_xbar/_4925_/SI) with a 3 ps target here, so the top keeps 5 ps.
+ECO_HOLD_TARGET = 5
 ECO_GUARD = 15
 # Slew target of the driver swaps in ps, under the specification's 320 ps limit.
 ECO_SLEW_TARGET = 300

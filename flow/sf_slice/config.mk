@@ -59,7 +59,7 @@ MACRO_CLOCK_OFFSET_OTHER = 30
 # Run R3 lost 14 ps of setup between global route and the routed, extracted slice, against a 25 ps margin.
 CTS_SETUP_MARGIN = 35
 # Hold repair kept 20 ps over the uncertainty until release 1.0, which gave nearly every scan hop a buffer
-# or two. On run R12, endpoints within 30 ps of a miss read 2.4 ps (95th percentile) and 4.3 ps (99th)
+# or two. On run R12, endpoints within 30 ps of a miss read 2.7 ps (95th percentile) and 4.8 ps (99th)
 # more hold slack on the global-route estimate than on the extracted routed slice at FF, and the ECO
 # stage repairs what remains on that extraction.
 CTS_HOLD_MARGIN = 5

@@ -23,9 +23,13 @@ documents, the message model and the proofs; the bench is read by the sign-off a
 1.0 is rebuilt by `make signoff` at bf4b96b.
 
 **Release 1.1 is in progress** and not yet signed off: later commits change the flow to recover the hold buffers
-(chain order by clock leaf at the tree stage, a 5 ps hold margin instead of 20 ps, and the global-route stage timing
-the always-on clock gates' registers); the measurements and the trial runs are in `runs/hold_recovery.rst`. Until its
-own `make signoff`, every figure in this README is release 1.0's.
+(chain order by clock leaf at the tree stage, a 5 ps hold margin instead of 20 ps, the global-route stage timing the
+always-on clock gates' registers, and the ECO stage reading hold with the test controls free); the measurements and the
+trial runs are in `runs/hold_recovery.rst`. In trial T13 (on R12's slice views) the top's sign-off passed every check
+but the two that a trial's folder fails (levels, record), with 38,594 placed instances against 48,443 and 971 hold
+buffers on scan inputs against 11,087; slice trial R13 has 28,092 against 32,499 and 245 against 4,115, but its ECO
+route stopped on a pin without access (DRT-1231), so it has no sign-off. Until release 1.1's own `make signoff`, every
+figure in this README is release 1.0's.
 
 ## Targets and measured results
 
@@ -83,6 +87,8 @@ Open, with the reasons:
   their own) was tried in trial X7 and not adopted: the placer's region mode fenced the other logic out, diverged in
   all three attempts (global placement at -85.2 ps against the flow's -26.1 ps, 18.7% more wirelength) and the
   resizer crashed on its database; the congestion of the spine's middle was not relieved (`runs/top_x7_regions.rst`).
+- Release 1.1 (hold and repair buffer recovery) is not finished: the ECO route's DRT-1231 on trial R13 is not
+  mended, and no release make has run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps, on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound.
 
@@ -105,6 +111,7 @@ Debian's `rumur`, and `make proofs` needs SymbiYosys (`sby`) with Yices.
 | `make model-long` | the message model with three outstanding transactions (outside CI, about 30 minutes) |
 | `make proofs` | SymbiYosys proofs of the answer queue bound and the tracker invariants, with their failing cases (outside CI, about 25 minutes; two tracker proofs do not close) |
 | `make test` | the project's own test checks (chains, shift, reset X, BIST faults, SLVT) |
+| `make power-functional` | functional power at TT of both levels' final netlists from the bench's sustained workload (outside CI, about 35 minutes; `POWER_DIR` keeps a release build read-only) |
 
 Build results go to `build/`, which may be a link to a cache folder.
 
