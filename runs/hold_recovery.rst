@@ -445,9 +445,15 @@ lies about 7 um away). A retry in the same
 session, after the signal nets within a micron of that cell lost their wires,
 got past the pin but left 168 spacing violations (167 metal spacing, 1 short)
 between VSS and gated clock leaves of the input queue on M1 and M2, about 90 um
-away, where R13's own route had none. The retry was taken out again; the ECO
-route of the release flow stops on that error. R13 therefore has final views,
-GDS and timing views but no sign-off.
+away, where R13's own route had none. The retry was taken out again. A second
+form was tried on R13's filled database (8 threads): the ECO wrote its database
+before routing and, on that error, routed again from it in a new session after
+the 5 nets of ``u_pipeline/_5921_`` lost their wires. The pin then had access,
+but the detailed router read 554 violations after its first pass and 488 and
+486 after the next two, so the run was stopped as not converging, and that
+form was not kept either. The ECO route of the flow stops on that error. R13
+therefore has final views, GDS and timing views (from the same-session retry)
+but no sign-off.
 
 Instances of R13's final database by class, against R12's:
 
@@ -484,12 +490,55 @@ buffers by 84%. With T13, the cluster would hold 4 x 28,092 + 38,594 = 150,962
 placed instances (target: at most 152,500); these are trial figures, and the
 release's come from its own make.
 
+Functional power
+~~~~~~~~~~~~~~~~
+
+``make power-functional`` (the bench's sustained workload on the final
+netlists, 3,000 cycles, extracted SPEF, TT) on T13 with R12's slices, against
+release 1.0 (T12 with R12's slices), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0
+     - T13
+   * - top's own cells (48,451 and 38,602 cells)
+     - 31.727 (leakage 1.195)
+     - 31.665 (leakage 1.198)
+   * - cluster
+     - 117.221
+     - 117.161
+
+The top's own functional power falls by 0.06 mW (0.2%): a scan-path hold buffer
+switches only when its launching flop changes, and it is the smallest buffer of
+the kit, so the 9,853 that went drew little in this workload. The top's leakage
+reads 0.003 mW higher; the two ECOs' flavour swaps differ, and the leakage was
+not broken down by cell. The
+SRAM macros' share (70%) rests on their typical-only views, so these figures
+are estimates. The sign-off's own figure (``power_mw``, MBIST at SS) fell from
+157.17 to 37.97 mW, since its activity toggles every net. The slice's
+functional power after recovery was not measured (R13 has no clean ECO
+database).
+
+Chains of the trials
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_chains`` passed on both trials' final databases against the
+descriptions that the tree stage wrote (slice: 4 chains of 930 and 931, every
+flop on a chain; top: 16 chains of 1,339 to 1,341, 6,548 of 6,574 flops, the
+26 off-chain flops being the TAP registers as before), and ``scripts/shift_sim``
+shifted every chain of R13's final slice netlist and of T13's final top
+netlist with R12's slices (16 chains, each lockup latch carrying the chain's
+data) as described.
+
 Open before release 1.1
 -----------------------
 
-- The ECO route's DRT-1231 on R13: find what blocks the pin's access points
-  after legalization, and either keep the legalizer off that cell or route the
-  ECO again in a new session; then the release make.
+- The ECO route's DRT-1231 on R13: neither retry routed clean, so the cause is
+  still to be found (what the legalized ECO cells or the router's second pass
+  change near that pin, and where the new violations come from); a release make
+  whose slice meets it stops in the ECO stage. Then the release make.
 - Setup margins stay as they are (see Setup); power recovery crashed (see T13).
 - The release make itself: one ``make signoff`` at the commit whose figures the
   README will show, with the size table, hand-off and pictures from it.
