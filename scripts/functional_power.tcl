@@ -23,13 +23,7 @@ suppress_message STA 1212
 
 # Read the kit at TT
 # The macros have only a typical view, which stands for TT.
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-foreach library [concat [cell_libraries TT] $macro_libraries] {
-    read_liberty $library
-}
+read_kit TT
 
 # Link flat
 # Block instances are linked from their netlists, as in flat timing, so the stitched SPEF and the VCD

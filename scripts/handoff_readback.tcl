@@ -10,13 +10,7 @@ if {![info exists ::env(HANDOFF_DIR)]} {
 }
 set handoff $::env(HANDOFF_DIR)
 suppress_message STA 1212
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-foreach library [concat [cell_libraries TT] $macro_libraries] {
-    read_liberty $library
-}
+read_kit TT
 
 # Read the abstracts and timing models
 foreach level {sf_slice sf_cluster} {

@@ -85,5 +85,16 @@ foreach tag $vt_tags {
     lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 
+# Read the kit's LEFs and one corner's Liberty, cells and macros, in a session of the project's own scripts
+proc read_kit {corner} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] {
+        read_lef $lef
+    }
+    foreach library [concat [cell_libraries $corner] $::macro_libraries] {
+        read_liberty $library
+    }
+}
+
 # Cells kept out of synthesis and repair
 set dont_use [setting DONT_USE_CELLS]
