@@ -364,6 +364,11 @@ therefore 5 ps from here on (``ECO_HOLD_TARGET``). The mutants (29 of 30, the
 same survivors 8 and 98), coverage, gate-level bench, equivalence, DRC, LVS, IR
 drop and every other item pass as in T12.
 
+T13's routed top (``flow/common/picture.tcl`` on its final database, power grid
+and fill left out):
+
+.. image:: top_t13_routed.png
+
 Instances of T13's final database by class (``scripts/count_instances.tcl``),
 against T12's:
 
