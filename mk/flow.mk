@@ -93,7 +93,7 @@ endef
 FLOW_STEPS := synth floorplan pdn scan placed abstract timing global+placement repair_design repair_timing \
   detailed+placement cts scan+order census clock+tree cts+repair global+route global+route+repair_design \
   global+route+repair_timing+1 global+route+repair_timing+2 global+route+final+repair_design route fill final gds \
-  eco eco+before eco+after eco+slew eco+after+slew
+  eco eco+before eco+after eco+slew eco+after+slew eco+reroute
 empty :=
 space := $(empty) $(empty)
 FLOW_SUMMARY := ($(subst +,$(space),$(subst $(space),|,$(strip $(FLOW_STEPS)))))

@@ -331,4 +331,11 @@ close $handle
 set ::env(ECO_IN) $eco_in
 set ::env(ECO_OUT) $eco_out
 set ::env(ECO_PHYSICAL) $physical
+file delete -force $out/$eco_out.reroute
 exec openroad -threads $threads -no_init -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
+# A route that eco_apply.tcl could not finish incrementally is done again in full from its database
+# before routing, in a session of its own.
+if {[file exists $out/$eco_out.reroute]} {
+    set ::env(ECO_REROUTE) 1
+    exec openroad -threads $threads -no_init -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
+}

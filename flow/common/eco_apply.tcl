@@ -4,6 +4,46 @@ source flow/common/openroad.tcl
 set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set physical $::env(ECO_PHYSICAL)
+
+# Full route of a pass whose incremental route did not finish (ECO_REROUTE = 1)
+# The incremental route below writes ECO_OUT.preroute.odb (edits made, cells legalized, fillers out) and
+# ECO_OUT.reroute (why it stopped) and ends its session; eco.tcl then starts this one. Every signal and
+# clock net loses its wires and is routed as the route stage routes groute.odb: pin access, global route,
+# detailed route from the guides. Supply nets keep their special wiring.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+    set handle [open $out/$eco_out.reroute]
+    set reason [string trim [read $handle]]
+    close $handle
+    load_design $out/$eco_out.preroute.odb
+    set start [clock seconds]
+    set cleared 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "eco reroute: the incremental route $reason; $cleared nets lose their wires"
+    set_global_routing_layers
+    pin_access
+    global_route -congestion_iterations 50 -allow_congestion -verbose
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+        -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+    detailed_route -output_drc $out/eco_drc.rpt -drc_report_iter_step 10 -verbose 1
+    set violations [count_route_violations $out/eco_drc.rpt]
+    fill_rows
+    check_placement
+    puts [format "eco reroute: %d nets routed again, %d DRC violations, %d s" $cleared $violations \
+        [expr {[clock seconds] - $start}]]
+    save_stage $eco_out
+    file delete -force $out/$eco_out.preroute.odb $out/$eco_out.reroute
+    exit 0
+}
+
 load_design $out/$eco_in.odb
 set block [ord::get_db_block]
 source flow/common/net_names.tcl
@@ -288,16 +328,32 @@ if {[llength $new_cells] > 0 || [llength $clock_dirty] > 0} {
         }
     }
     puts [format "eco: %d cells moved by legalization" [expr {[llength $changed] - [llength $new_cells]}]]
-    # Trial R13 stopped here with DRT-1231 (u_pipeline/_5921_/SE without an access point, on a net that the
-    # ECO did not touch). A second detailed route in the same session, after the signal nets around that
-    # cell lost their wires, got past it but left 168 spacing violations between the rails and gated clock
-    # leaves of the input queue, about 90 um away, so no such retry is made here.
+    # The database before routing is kept for a full route in a new session (ECO_REROUTE above), which eco.tcl
+    # starts when this incremental route stops with an error or ends with violations. Trial R13's slice
+    # stopped here with DRT-1231 (u_pipeline/_5921_/SE without an access point inside a routing window, on
+    # a net that the ECO did not touch); a second detailed route in the same session got past it but left
+    # 168 spacing violations between the rails and gated clock nets that the ECO had not touched either.
+    file delete -force $out/$eco_out.reroute
+    write_db $out/$eco_out.preroute.odb
     set_global_routing_layers
     global_route -allow_congestion
     set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
         -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-    detailed_route -output_drc $out/eco_drc.rpt -verbose 1
-    set violations [count_route_violations $out/eco_drc.rpt]
+    if {[catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]} {
+        set reason "stopped: $message"
+    } else {
+        set violations [count_route_violations $out/eco_drc.rpt]
+        set reason [expr {$violations > 0 ? "ended with $violations DRC violations" : ""}]
+    }
+    if {$reason ne ""} {
+        set handle [open $out/$eco_out.reroute w]
+        puts $handle $reason
+        close $handle
+        puts [format "eco: the incremental route %s after %d s; every net is routed again in a new session" \
+            $reason [expr {[clock seconds] - $start}]]
+        exit 0
+    }
+    file delete -force $out/$eco_out.preroute.odb
     fill_rows
     check_placement
     puts [format "eco: %d nets routed again, %d DRC violations, %d s" [dict size $dirty] $violations \
