@@ -44,7 +44,9 @@ sf_slice_ROUTE := $(SLICE_DIR)/groute.odb $(FLOW_OPENROAD) flow/sf_slice/config.
 sf_slice_FILL := $(SLICE_DIR)/routed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/fill.tcl
 sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl \
   constraints/sf_slice.func.sdc
-sf_slice_FINAL := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/final.tcl flow/common/net_names.tcl
+sf_slice_ECO2 := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl \
+  constraints/sf_slice.func.sdc
+sf_slice_FINAL := $(SLICE_DIR)/eco2.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/final.tcl flow/common/net_names.tcl
 sf_slice_GDS := $(SLICE_DIR)/final.def $(FLOW_COMMON) flow/sf_slice/config.mk flow/common/gds.tcl flow/common/gds.py
 sf_cluster_SYNTH := $(SYNTH_INPUTS) flow/sf_cluster/config.mk constraints/sf_cluster.func.sdc $(CLUSTER_RTL)
 sf_cluster_FLOORPLAN := $(CLUSTER_DIR)/synth.v $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flow/sf_cluster/config.mk \
@@ -68,7 +70,9 @@ sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flo
   flow/common/fill.tcl
 sf_cluster_ECO := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
-sf_cluster_FINAL := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
+sf_cluster_ECO2 := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
+  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
+sf_cluster_FINAL := $(CLUSTER_DIR)/eco2.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/final.tcl flow/common/net_names.tcl
 sf_cluster_GDS := $(CLUSTER_DIR)/final.def $(SLICE_VIEWS) $(SLICE_DIR)/final.gds $(FLOW_COMMON) \
   flow/sf_cluster/config.mk flow/common/gds.tcl flow/common/gds.py
@@ -150,6 +154,17 @@ $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.hash
 
 $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/filled.odb
 
+# A second ECO round repairs what the first round's route changed. When the first round's incremental route
+# stops, every net is routed again, which moves clock arrivals by tens of ps on a few scan hops (run R14's
+# slice: three hops at FF missed hold by up to 4.8 ps), and the first round's second pass swaps flavours only.
+$(FLOW_BUILD)/$(1)/eco2.odb: $(FLOW_BUILD)/$(1)/eco2.hash
+	$$(call flow_run,$(1),eco2,env CORNERS="SS FF" ECO_IN=eco ECO_OUT=eco2_physical ECO_PHYSICAL=1 \
+	  $(OPENROAD_RUN) flow/common/eco.tcl)
+	$$(call flow_run,$(1),eco2_swaps,env CORNERS="SS FF" ECO_IN=eco2_physical ECO_OUT=eco2 ECO_PHYSICAL=0 \
+	  $(OPENROAD_RUN) flow/common/eco.tcl)
+
+$(FLOW_BUILD)/$(1)/eco2.hash: $(FLOW_BUILD)/$(1)/eco.odb
+
 $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v \
   $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.hash
 	$$(call flow_run,$(1),final,$(OPENROAD_RUN) flow/common/final.tcl)
@@ -161,7 +176,7 @@ $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/stitched.odb $(FLOW_BUILD)/$(1)/
 $(FLOW_BUILD)/$(1)/groute.hash: $(FLOW_BUILD)/$(1)/cts.odb
 $(FLOW_BUILD)/$(1)/route.hash: $(FLOW_BUILD)/$(1)/groute.odb
 $(FLOW_BUILD)/$(1)/fill.hash: $(FLOW_BUILD)/$(1)/routed.odb
-$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/eco.odb
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/eco2.odb
 $(FLOW_BUILD)/$(1)/gds.hash: $(FLOW_BUILD)/$(1)/final.def
 endef
 
@@ -247,8 +262,8 @@ cluster-route: $(CLUSTER_DIR)/routed.odb
 cluster-fill: $(CLUSTER_DIR)/filled.odb
 cluster-final: $(CLUSTER_DIR)/final.odb
 cluster-gds: $(CLUSTER_DIR)/final.gds
-slice-eco: $(SLICE_DIR)/eco.odb
-cluster-eco: $(CLUSTER_DIR)/eco.odb
+slice-eco: $(SLICE_DIR)/eco2.odb
+cluster-eco: $(CLUSTER_DIR)/eco2.odb
 placed: slice cluster
 
 # Layout pictures for the README

@@ -1,7 +1,7 @@
 # Final views
 
 source flow/common/openroad.tcl
-load_design $out/eco.odb
+load_design $out/eco2.odb
 
 # Name nets apart from cells
 source flow/common/net_names.tcl
