@@ -45,7 +45,7 @@ sf_slice_FILL := $(SLICE_DIR)/routed.odb $(FLOW_OPENROAD) flow/sf_slice/config.m
 sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl \
   constraints/sf_slice.func.sdc
 sf_slice_ECO2 := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl \
-  constraints/sf_slice.func.sdc
+  flow/common/eco_rules.tcl constraints/sf_slice.func.sdc
 sf_slice_FINAL := $(SLICE_DIR)/eco2.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/final.tcl flow/common/net_names.tcl
 sf_slice_GDS := $(SLICE_DIR)/final.def $(FLOW_COMMON) flow/sf_slice/config.mk flow/common/gds.tcl flow/common/gds.py
 sf_cluster_SYNTH := $(SYNTH_INPUTS) flow/sf_cluster/config.mk constraints/sf_cluster.func.sdc $(CLUSTER_RTL)
@@ -71,7 +71,8 @@ sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flo
 sf_cluster_ECO := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
 sf_cluster_ECO2 := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
+  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl flow/common/eco_rules.tcl \
+  constraints/sf_cluster.func.sdc
 sf_cluster_FINAL := $(CLUSTER_DIR)/eco2.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/final.tcl flow/common/net_names.tcl
 sf_cluster_GDS := $(CLUSTER_DIR)/final.def $(SLICE_VIEWS) $(SLICE_DIR)/final.gds $(FLOW_COMMON) \
@@ -97,7 +98,7 @@ endef
 FLOW_STEPS := synth floorplan pdn scan placed abstract timing global+placement repair_design repair_timing \
   detailed+placement cts scan+order census clock+tree cts+repair global+route global+route+repair_design \
   global+route+repair_timing+1 global+route+repair_timing+2 global+route+final+repair_design route fill final gds \
-  eco eco+before eco+after eco+slew eco+after+slew eco+reroute
+  eco eco+before eco+after eco+slew eco+after+slew eco+reroute eco2+rules
 empty :=
 space := $(empty) $(empty)
 FLOW_SUMMARY := ($(subst +,$(space),$(subst $(space),|,$(strip $(FLOW_STEPS)))))
@@ -157,8 +158,10 @@ $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/filled.odb
 # A second ECO round repairs what the first round's route changed. When the first round's incremental route
 # stops, every net is routed again, which moves clock arrivals by tens of ps on a few scan hops (run R14's
 # slice: three hops at FF missed hold by up to 4.8 ps), and the first round's second pass swaps flavours only.
+# The round starts from a copy of eco.odb whose clock nets have the default rule (eco_rules.tcl).
 $(FLOW_BUILD)/$(1)/eco2.odb: $(FLOW_BUILD)/$(1)/eco2.hash
-	$$(call flow_run,$(1),eco2,env CORNERS="SS FF" ECO_IN=eco ECO_OUT=eco2_physical ECO_PHYSICAL=1 \
+	$$(call flow_run,$(1),eco2_rules,$(OPENROAD_RUN) flow/common/eco_rules.tcl)
+	$$(call flow_run,$(1),eco2,env CORNERS="SS FF" ECO_IN=eco2_in ECO_OUT=eco2_physical ECO_PHYSICAL=1 \
 	  $(OPENROAD_RUN) flow/common/eco.tcl)
 	$$(call flow_run,$(1),eco2_swaps,env CORNERS="SS FF" ECO_IN=eco2_physical ECO_OUT=eco2 ECO_PHYSICAL=0 \
 	  $(OPENROAD_RUN) flow/common/eco.tcl)
