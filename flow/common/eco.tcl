@@ -38,6 +38,19 @@ apply_dont_use
 set block [ord::get_db_block]
 set start [clock seconds]
 
+# The database instance of a name that OpenSTA reports
+# OpenSTA reports u_table/u_xbar/g_queue[0].u_queue/_2393_ where the database holds g_queue\[0\]: looked
+# up as reported, every cell under a generated block's name was missing, and run T14's top kept a scan hop
+# of the crossbar at -7.8 ps of hold that the hold step had counted as a port. A name that the database
+# holds as given is found first.
+proc eco_find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [string map [list "\[" "\\\[" "\]" "\\\]"] $name]]
+    }
+    return $inst
+}
+
 # Read extracted parasitics
 # The kit has one set of extraction rules, so both corners read the same SPEF.
 define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
@@ -134,7 +147,7 @@ proc swap_round {type map target other_guard} {
     }
     set swapped 0
     foreach inst_name [lsort -unique $names] {
-        set inst [[ord::get_db_block] findInst $inst_name]
+        set inst [eco_find_inst $inst_name]
         if {$inst eq "NULL" || ![swappable $inst] || ($type eq "min" && [info exists ::setup_swapped($inst_name)])} {
             continue
         }
@@ -278,7 +291,7 @@ if {$hold_buffer ne "" && $physical} {
     }
     foreach end $ends {
         lassign $end pin_name slack
-        set end_inst [$block findInst [regsub {/[^/]+$} $pin_name ""]]
+        set end_inst [eco_find_inst [regsub {/[^/]+$} $pin_name ""]]
         set deficit [expr {$hold_target - $slack}]
         set count [expr {int(ceil($deficit / $hold_delay))}]
         # A buffer's delay at SS is taken as twice its delay at FF.

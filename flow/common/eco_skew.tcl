@@ -241,7 +241,7 @@ proc skew_hold_repairs {cone direction shift shift_fast {failing_pin ""}} {
             set reason "its failing pin"
         } elseif {$::hold_buffer eq ""} {
             set reason "no hold buffer is set"
-        } elseif {[[ord::get_db_block] findInst [regsub {/[^/]+$} $pin_name ""]] eq "NULL"} {
+        } elseif {[eco_find_inst [regsub {/[^/]+$} $pin_name ""]] eq "NULL"} {
             set reason "no instance"
         } elseif {![string match *INF* $setup] && $setup < $::guard + 2 * $count * $::hold_delay} {
             set reason [format "setup %.1f ps" $setup]
@@ -430,7 +430,7 @@ foreach name [lmap entry [lsort -real -index 0 $order] {lindex $entry 1}] {
         set cone [skew_cone [[skew_output $bottom] getNet]]
         set inside 0
         foreach end_name $ends {
-            if {[skew_in_cone $cone [$skew_block findInst $end_name]]} {
+            if {[skew_in_cone $cone [eco_find_inst $end_name]]} {
                 set inside 1
                 break
             }
@@ -531,7 +531,7 @@ foreach entry $skew_paths {
     if {$expected >= $setup_target} {
         continue
     }
-    set inst [$skew_block findInst [regsub {/[^/]+$} $path_end ""]]
+    set inst [eco_find_inst [regsub {/[^/]+$} $path_end ""]]
     if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [skew_gain [$inst getName]] != 0
             || [dict exists $delayed [$inst getName]]} {
         puts [format "eco skew: %s left at %.1f ps expected" $path_end $expected]
@@ -546,7 +546,7 @@ foreach entry $skew_paths {
     } else {
         set cone [list [list $inst CLK sink]]
     }
-    if {[skew_in_cone $cone [$skew_block findInst $start_inst]]} {
+    if {[skew_in_cone $cone [eco_find_inst $start_inst]]} {
         puts [format "eco skew: %s left at %.1f ps expected, its path starts below its own clock pin" $path_end $expected]
         continue
     }
