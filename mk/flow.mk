@@ -42,9 +42,9 @@ sf_slice_GROUTE := $(SLICE_DIR)/cts.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk
   constraints/sf_slice.func.sdc $(SLICE_HOOKS)
 sf_slice_ROUTE := $(SLICE_DIR)/groute.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/route.tcl
 sf_slice_FILL := $(SLICE_DIR)/routed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/fill.tcl
-sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl \
+sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl \
   constraints/sf_slice.func.sdc
-sf_slice_ECO2 := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl \
+sf_slice_ECO2 := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl \
   flow/common/eco_rules.tcl constraints/sf_slice.func.sdc
 sf_slice_FINAL := $(SLICE_DIR)/eco2.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/final.tcl flow/common/net_names.tcl
 sf_slice_GDS := $(SLICE_DIR)/final.def $(FLOW_COMMON) flow/sf_slice/config.mk flow/common/gds.tcl flow/common/gds.py
@@ -69,9 +69,9 @@ sf_cluster_ROUTE := $(CLUSTER_DIR)/groute.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) fl
 sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/fill.tcl
 sf_cluster_ECO := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
+  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
 sf_cluster_ECO2 := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/net_names.tcl flow/common/eco_rules.tcl \
+  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl flow/common/eco_rules.tcl \
   constraints/sf_cluster.func.sdc
 sf_cluster_FINAL := $(CLUSTER_DIR)/eco2.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/final.tcl flow/common/net_names.tcl

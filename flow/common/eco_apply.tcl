@@ -47,6 +47,7 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
 load_design $out/$eco_in.odb
 set block [ord::get_db_block]
 source flow/common/net_names.tcl
+source flow/common/eco_names.tcl
 name_nets_apart eco
 
 # Swap each listed cell
@@ -131,7 +132,7 @@ foreach edit $clock_edits {
         tap {
             lassign $args pin_name net_name
             regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm_name
-            set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+            set iterm [[eco_find_inst $inst_name] findITerm $mterm_name]
             set old [$iterm getNet]
             set new [$block findNet $net_name]
             if {$new eq "NULL"} {
@@ -144,7 +145,7 @@ foreach edit $clock_edits {
         }
         delay {
             lassign $args pin_name count master_name
-            set inst [$block findInst [regsub {/[^/]+$} $pin_name ""]]
+            set inst [eco_find_inst [regsub {/[^/]+$} $pin_name ""]]
             lassign [$inst getLocation] x y
             for {set index 0} {$index < $count} {incr index} {
                 set name eco_clock_$buffer_count
@@ -163,7 +164,7 @@ foreach edit $clock_edits {
 foreach entry $inserts {
     lassign $entry pin_name buffers master_name
     set pin [get_pins $pin_name]
-    set inst [$block findInst [regsub {/[^/]+$} $pin_name ""]]
+    set inst [eco_find_inst [regsub {/[^/]+$} $pin_name ""]]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $buffers} {incr index} {
         set name eco_hold_$buffer_count
