@@ -99,63 +99,96 @@ on top of the synthesized count and are part of the budget.
 Measured size
 ~~~~~~~~~~~~~
 
-The routed databases of slice run R10 and top run T10 hold these placed
-instances, sorted by ``scripts/count_instances.tcl``. Taps and fill are left out.
-The counts of runs R6 and T4 in earlier copies of this table put the tree
-buffers of the gated clocks among the logic, since those buffers carry the
-gate's escaped path in their names; the script now cuts the hierarchy only at
-an unescaped divider.
+The routed databases of release 1.0 (slice run R12, top run T12, the same counts
+as R10 and T10) and of release 1.1 (runs R14 and T14, from the release make)
+hold these placed instances, sorted by ``scripts/count_instances.tcl``. Taps and
+fill are left out. The counts of runs R6 and T4 in earlier copies of this table
+put the tree buffers of the gated clocks among the logic, since those buffers
+carry the gate's escaped path in their names; the script now cuts the hierarchy
+only at an unescaped divider.
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Slice (R10)
-     - Top (T10)
+     - Slice (R12)
+     - Slice (R14)
+     - Top (T12)
+     - Top (T14)
    * - logic
      - 18,720
+     - 18,719
      - 23,229
+     - 23,230
    * - flops
      - 3,722
+     - 3,722
+     - 6,592
      - 6,592
    * - clock gates and ties
      - 184
+     - 184
+     - 410
      - 410
    * - function, together
      - 22,626
+     - 22,625
      - 30,231
+     - 30,232
    * - clock tree
      - 982
+     - 983
      - 2,023
+     - 2,000
    * - hold buffers
      - 5,378
+     - 884
      - 12,173
+     - 2,570
+   * - of which ending on scan inputs
+     - 4,115
+     - 241
+     - 11,087
+     - 788
    * - scan enable tree
      - 272
+     - 272
+     - 562
      - 562
    * - other repair buffers
      - 3,241
+     - 3,332
      - 3,454
+     - 3,442
    * - placed, together
      - 32,499
+     - 28,096
      - 48,443
+     - 38,806
 
-The cluster holds 4 x 32,499 + 48,443 = 178,439 placed instances against the
-planned 112,000. The slice's function comes within 6% of its planned 24,000.
-The top's function needs 30,231 instances, about twice the planned 16,000,
-because the four table ways with their collars, the update engine's eight slots
-with their 64-bit compares and the crossbar's sixteen queues are larger than the
-plan's estimate. The planned size of the top is therefore 33,000 instances of
-function, and that of the cluster 4 x 24,000 + 33,000 = 129,000. The RTL
-change of 3093ea8 removed 264 of the top's flops, the output queues' storage
-and pointers (see Result ports and req_ready).
+Release 1.1's cluster holds 4 x 28,096 + 38,806 = 151,190 placed instances
+(release 1.0: 4 x 32,499 + 48,443 = 178,439) against the planned 112,000. The
+slice's function comes within 6% of its planned 24,000. The top's function
+needs 30,232 instances, about twice the planned 16,000, because the four table
+ways with their collars, the update engine's eight slots with their 64-bit
+compares and the crossbar's sixteen queues are larger than the plan's estimate.
+The planned size of the top is therefore 33,000 instances of function, and that
+of the cluster 4 x 24,000 + 33,000 = 129,000. The RTL change of 3093ea8 removed
+264 of the top's flops, the output queues' storage and pointers (see Result
+ports and req_ready).
 
-Repair and the clock trees add 9,873 instances a slice and 18,212 at the top.
-Most are hold buffers, and most of those end on scan inputs (4,115 a slice and
-11,087 at the top), because a scan path from one flop to the next has almost no data delay and
-the flow repairs hold with a 20 ps margin on top of the 8 ps uncertainty, at SS
-and FF. The kit's delay cells cut the slice's hold buffers by a third at global
-route but left its setup 44 ps short (run X1), so they are not used.
+Repair and the clock trees add 5,471 instances a slice and 8,574 at the top in
+release 1.1 (9,873 and 18,212 in release 1.0). In release 1.0 most were hold
+buffers on scan inputs (4,115 a slice and 11,087 at the top): a scan path from
+one flop to the next has almost no data delay, the stitch stage ordered the
+chains by location before the clock tree existed, so most neighbours hung on
+two leaves of the tree, and the flow repaired hold with a 20 ps margin on top
+of the 8 ps uncertainty, at SS and FF. Release 1.1 orders each chain again by
+clock leaf once the tree is built and repairs hold with a 5 ps margin, which
+the global-route estimate supports (``runs/hold_recovery.rst``); the
+scan-input hold buffers fall by 94% in the slice and 93% at the top. The kit's
+delay cells cut the slice's hold buffers by a third at global route in release
+1.0's flow but left its setup 44 ps short (run X1), so they are not used.
 
 The tracker depth is the sizing parameter. It is set after the first synthesis,
 within 8 to 24, to the depth that comes nearest 24,000 placed instances a slice,

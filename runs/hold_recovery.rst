@@ -402,9 +402,14 @@ against T12's:
 
 The scan-input hold buffers fall by 91% (target: at most 2,200) and all hold
 buffers by 81%. The sign-off power figure (``power_mw``, the MBIST load at SS
-with the sign-off's own activity) falls from 157.17 to 37.97 mW with the same
-slice views; the cells that went are nearly all hold buffers, so the difference
-is theirs in that estimate (the power check's own breakdown was not read).
+with the sign-off's own activity) read 37.97 mW against T12's 157.17. An
+earlier copy of this record put that difference on the hold buffers without
+reading the power check's breakdown; read since, it lies in the macros' share
+(33.20 against 152.41 mW), while the top's own cells (the sequential,
+combinational and clock groups) read 4.76 mW in both. Why the
+trial's macros read less was not traced; T14, built in the release make on
+R14's views, reads 156.72 mW with a macros' share of 152.07 mW (below), so
+T13's figure is not taken as a saving.
 
 Slice, R13
 ~~~~~~~~~~
@@ -456,9 +461,34 @@ before routing and, on that error, routed again from it in a new session after
 the 5 nets of ``u_pipeline/_5921_`` lost their wires. The pin then had access,
 but the detailed router read 554 violations after its first pass and 488 and
 486 after the next two, so the run was stopped as not converging, and that
-form was not kept either. The ECO route of the flow stops on that error. R13
-therefore has final views, GDS and timing views (from the same-session retry)
-but no sign-off.
+form was not kept either. R13 therefore has final views, GDS and timing views
+(from the same-session retry) but no sign-off.
+
+As read in OpenROAD's public source (``FlexDR_init.cpp``,
+``initNet_term_helper``), the message comes from a routing window that takes a
+pin of one of its nets but holds none of that pin's access points; with the
+nets' wires in place, a window also takes the pins that those wires reach
+(``initNets_searchRepair``). The cause was not traced further inside the router,
+and the retries above changed the wiring only near the pin. A route of every net from new guides,
+with no wires in place, is what the route stage does, and it had routed this
+very placement clean. The ECO stage therefore keeps its incremental route and, when
+that stops with an error or ends with violations, writes down why, ends its
+session and routes every signal and clock net of the database it wrote before
+routing again in a new session: pin access, global route, detailed route
+(commit 5287b7e). Run on R13's filled database at that commit (7 threads, outside
+the make), the ECO made the same edits (20 swaps, 5 hold buffers, one clock
+pin moved), its incremental route stopped with DRT-1231 after 370 s, and the
+full route then ran:
+
+::
+
+    eco: the incremental route stopped: DRT-1231 after 370 s; every net is routed again in a new session
+    eco reroute: the incremental route stopped: DRT-1231; 28628 nets lose their wires
+    eco reroute: 28628 nets routed again, 0 DRC violations, 3088 s
+
+Its global route had no overflow on any layer (373,092 um), and the detailed
+router's passes read 11,812, 2,140, 1,528, 54, 7, 7 and 0 violations; R13's
+route stage had read 12,123, 2,124, 1,723, 53, 6, 6 and 0 on the same placement.
 
 Instances of R13's final database by class, against R12's:
 
@@ -521,10 +551,10 @@ the kit, so the 9,853 that went drew little in this workload. The top's leakage
 reads 0.003 mW higher; the two ECOs' flavour swaps differ, and the leakage was
 not broken down by cell. The
 SRAM macros' share (70%) rests on their typical-only views, so these figures
-are estimates. The sign-off's own figure (``power_mw``, MBIST at SS) fell from
-157.17 to 37.97 mW, since its activity toggles every net. The slice's
-functional power after recovery was not measured (R13 has no clean ECO
-database).
+are estimates. T13's sign-off figure (``power_mw``) is discussed above: its
+difference lies in the macros' share, not in the top's own cells. The slice's
+functional power after recovery was not measured on R13 (it has no clean ECO
+database); R14's is below.
 
 Chains of the trials
 ~~~~~~~~~~~~~~~~~~~~
@@ -537,13 +567,307 @@ shifted every chain of R13's final slice netlist and of T13's final top
 netlist with R12's slices (16 chains, each lockup latch carrying the chain's
 data) as described.
 
-Open before release 1.1
------------------------
+Release make (R14 and T14)
+--------------------------
 
-- The ECO route's DRT-1231 on R13: neither retry routed clean, so the cause is
-  still to be found (what the legalized ECO cells or the router's second pass
-  change near that pin, and where the new violations come from); a release make
-  whose slice meets it stops in the ECO stage. Then the release make.
+The release make is ``make signoff HANDOFF_RUNS="sf_slice=R14 sf_cluster=T14"``
+in a clean checkout with an empty build folder, 8 threads (``FLOW_THREADS``).
+It was started at 6ee4b4a and brought to 94289b2 on the way, each time before
+any stage that reads a changed file ran:
+
+- 5287b7e (the ECO stage's full route after a failed incremental route) was
+  pulled into the checkout at 02:05, while the slice's global-route stage ran.
+- The slice's first ECO round then stopped its incremental route with
+  DRT-1231 on ``u_pipeline/_5921_/SE``, as in R13 (the make's databases equal
+  R13's up to the tree stage byte for byte; R13 ran at 4 threads), and routed
+  every net again: 0 violations, 2,795 s. Its swap pass then read hold WNS
+  -4.8 ps at FF, which swaps do not mend: the new route had moved the clock
+  arrivals of three scan hops in ``u_row_merge`` (-4.8, -4.1 and -1.0 ps in a
+  census of that database with its extraction). The make was stopped at 04:13,
+  in the top's placement, and c01e957 added a second ECO round (stage
+  ``eco2``, the same scripts on ``eco.odb``) ahead of the final views.
+- The second round's incremental route read 535 and then 522 violations after
+  its first two passes, against the rails beside the clock nets' existing
+  wires, which keep the tree's double-spacing rule in the slice. The same four
+  hold buffers on a copy of the database without the rule (outside the make,
+  7 threads) read 13, then 2, then 0. The make was stopped at 04:35 and
+  94289b2 takes the clock nets to the default rule before the second round
+  (``flow/common/eco_rules.tcl``).
+
+The make was started again at 94289b2 in the same checkout and build folder.
+Each stage is redone when the content of its inputs changes: the slice's
+stages up to its first ECO round and the top's synthesis were kept, since
+their inputs are the same at 94289b2, and the top's floorplan onward ran
+again on the new slice views. The slice's second round then ran:
+
+::
+
+    eco: pass from eco2_in.odb to eco2_physical.odb, physical edits on
+    eco before: WNS 0.0 ps, TNS 0.0 ps, hold WNS -4.8 ps
+    eco: 4 new cells, hold buffers ahead of 4 endpoints
+    eco: 8 nets routed again, 0 DRC violations, 488 s
+    eco: pass from eco2_physical.odb to eco2.odb, physical edits off
+    eco before: WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+    final: 28096 standard cells (4074 um2), 63592 filler and tap cells, 6 macros
+
+and the slice's sign-off inside the make passed:
+
+::
+
+    figures: ... cell_area_um2=4074 wire_length_um=3.1635e+05 power_mw=29.718 period_ns=1.111 setup_slack_ns=0.009392 hold_slack_ns=0.004223 ...
+    SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The slice's release bars, run after that sign-off on the same databases from
+the same checkout (3 threads), passed:
+
+::
+
+    signoff run signoff/sf_slice.toml -j 3 --release --out build/release/sf_slice
+    SIGNOFF PASS sf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Against release 1.0 (R12), setup is +9.4 ps (+5.5), hold +4.2 ps at FF
+(+13.3), port skew 22.3 ps (21.6), clock slew 45.8 ps at TT (40.4), IR drop
+0.168% (0.168%), cell area 4,074 um2 (4,394) and routed utilization 50.9%
+(52.2%, within the 52% +- 2 points of the floorplan).
+
+Top, T14
+~~~~~~~~
+
+The top was built on R14's views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T12 (release 1.0)
+     - T13 (trial)
+     - T14
+   * - tree: standard cells
+     - 46,895
+     - 37,411
+     - 37,286
+   * - tree repair: WNS / TNS
+     - -99.6 ps / -0.21 ns
+     - -99.4 ps / -0.21 ns
+     - -94.9 ps / -0.48 ns
+   * - global route: standard cells
+     - 48,403
+     - 38,438
+     - 37,916
+   * - global route, end: WNS / TNS
+     - -125.1 ps / -0.59 ns
+     - -94.0 ps / -0.85 ns
+     - -185.4 ps / -1.03 ns
+   * - detailed route: DRC, run time
+     - 0, 1,567 s
+     - 0, 1,441 s
+     - 0, 1,332 s
+   * - ECO round 1, extracted, before: WNS / hold WNS
+     - 0.0 / -9.1 ps
+     - -24.4 / -36.8 ps
+     - -45.9 / -25.2 ps
+   * - ECO round 1: new cells, nets routed again, DRC
+     - 
+     - 
+     - 885, 1,619, 0
+   * - ECO round 2, before: WNS / hold WNS
+     - 
+     - 
+     - -10.1 / -7.8 ps
+   * - ECO round 2: new cells, nets routed again, DRC
+     - 
+     - 
+     - 7, 16, 0
+   * - final: standard cells
+     - 48,443
+     - 38,594
+     - 38,806
+
+The worst endpoint at global route is ``scan_out[4]``, whose wire the ECO
+stage's port repeaters take over later, as in T12 (``scan_out[0]``) and T13.
+Both ECO rounds routed incrementally. The top's sign-off inside the make then
+failed two checks:
+
+::
+
+    FAIL  slack        95 of 105 items passed, 337 s
+            fail hold/func/FF: -0.007753 ns (at least 0), u_req_port/_1306_/QN to u_table/u_xbar/g_queue[0].u_queue/_2393_/SI; 1 of 14429 endpoints miss, by 0.007753 ns in all
+            (the same endpoint at FF and at TT, -2.3 ps, in func, shift, capture and mbist)
+    FAIL  clocks       36 of 40 items passed, 614 s
+            fail port_skew/func/SS/clk: 0.055646 ns (at most 0.05555), u_req_port/_1362_/CLK at 0.4224, mean 0.4781; 1 of 212 port registers over
+            (the same in capture, mbist and tap)
+
+::
+
+    figures: ... cell_area_um2=5727.5 wire_length_um=4.0442e+05 power_mw=156.72 period_ns=1.111 setup_slack_ns=0.005889 hold_slack_ns=-0.007753 ...
+    SIGNOFF FAIL sf_cluster (not signed off): 27 passed; failed: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other item passed as in T12: routing, DRC, LVS, crossings, equivalence,
+the gate-level bench, IR drop (1.61%), mutants and coverage. Setup is +5.9 ps
+(T12: +5.8 ps) and clock slew 41.0 ps at TT (49.6 ps). The make's flat timing
+found the same hold miss at FF, and its test checks on the final netlists
+passed (16 chains shift as described, SLVT, four-state reset, BIST).
+
+The hold miss is a fault of the ECO stage. It looks cells up in the database
+by the names that OpenSTA reports, ``u_table/u_xbar/g_queue[0].u_queue/_2393_``,
+where the database holds ``g_queue\[0\]``; the lookup failed, and the hold
+step counted the endpoint as one without an instance (its "kept for their
+setup slack": 3 in round 1 and 4 in round 2). Every cell under a generated
+block's name (the crossbar's sixteen queues, the tracker entries, the free
+list's rows) was thus out of reach of the hold buffers, the swaps and the skew
+step, in every run since the ECO stage was written; release 1.0's runs
+happened to leave no miss there. Commits 8ab3ea2 and 025908e look such names up
+with their brackets escaped (``flow/common/eco_names.tcl``) in both ECO
+scripts and in the skew step.
+
+The port-skew miss is 0.1 ps over the bound on an early register of the request
+port. The ECO stage's port-skew step moves a port register that it reads more
+than 45 ps from the mean (``ECO_PORT_SKEW_SS``), and in round 2 it read none
+(mean 470.6 ps against sign-off's 478.1 ps); release 1.0 passed with 1.2 ps to
+spare on an early register of the same port. The step's reading and sign-off's
+differ by more than the 10 ps that the 45 ps bound leaves, here in the
+lenient direction; this is not mended yet.
+
+Instances of the release make's final databases by class, against release
+1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - R12
+     - R14
+     - T12
+     - T14
+   * - logic, flops, clock gates and ties
+     - 22,626
+     - 22,625
+     - 30,231
+     - 30,232
+   * - clock tree
+     - 982
+     - 983
+     - 2,023
+     - 2,000
+   * - hold buffers
+     - 5,378
+     - 884
+     - 12,173
+     - 2,570
+   * - of which ending on scan inputs
+     - 4,115
+     - 241
+     - 11,087
+     - 788
+   * - scan enable tree
+     - 272
+     - 272
+     - 562
+     - 562
+   * - other repair buffers
+     - 3,241
+     - 3,332
+     - 3,454
+     - 3,442
+   * - placed, together
+     - 32,499
+     - 28,096
+     - 48,443
+     - 38,806
+
+The scan-input hold buffers fall by 94% in the slice (target: at most 820)
+and by 93% at the top (at most 2,200); all hold buffers by 84% and 79%. The
+cluster would hold 4 x 28,096 + 38,806 = 151,190 placed instances (target: at
+most 152,500; release 1.0: 178,439). The other repair buffers stay where they
+were (3,332 and 3,442 against 3,241 and 3,454): the setup margins were not
+changed. The SLVT share rose to 28.1% in the slice (23.6%) and 23.9% at the top
+(19.9%), within the 32% limit.
+
+Power before and after, in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release make
+   * - slice sign-off ``power_mw`` (MBIST load at SS)
+     - 29.80 (R12)
+     - 29.72 (R14)
+   * - top sign-off ``power_mw`` (MBIST load at SS)
+     - 157.17 (T12)
+     - 156.72 (T14)
+   * - top's own cells in that figure (sequential, combinational and clock groups)
+     - 4.76
+     - 4.65
+   * - slice alone, functional at TT (``make power-functional``)
+     - 24.448 (R12)
+     - 24.114 (R14)
+
+The slice's functional power (its own bench's sustained workload at 0.67
+requests a cycle, 3,000 cycles, extracted SPEF, TT) falls by 1.4%: internal
+19.425, switching 3.789 and leakage 0.900 mW in R14. The sign-off figures move
+by 0.3% at most, since the MBIST load is mostly the macros' (152.07 of T14's
+156.72 mW). Both rest on the typical-only SRAM views and are estimates.
+
+Trial T15: the mended lookup on T14
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third ECO round at 025908e on T14's ``eco2.odb`` (outside the make, 4
+threads, in a folder of its own; the final stage run on its result) found
+the endpoints under the crossbar's queues that the first two rounds had
+missed:
+
+::
+
+    eco before: WNS 0.0 ps, TNS 0.0 ps, hold WNS -7.8 ps
+    eco hold: 4 endpoints get 5 buffers, 0 kept for their setup slack, test controls free
+    eco: 9 nets routed again, 0 DRC violations, 943 s
+    eco: pass from eco3_physical.odb to eco3.odb, physical edits off
+    eco before: WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+
+The trial's result holds 38,811 placed instances (786 hold buffers on scan
+inputs). Its sign-off, only the timing and clock checks (``signoff run
+signoff/sf_cluster.toml --only slack,clocks -j 4`` in a checkout whose build
+folder held T15 and R14), passed every slack item and failed port skew as T14
+did, since no port register moved:
+
+::
+
+    PASS  slack        105 of 105 items passed, 228 s
+    fail port_skew/func/SS/clk: 0.055645 ns (at most 0.05555), u_req_port/_1362_/CLK at 0.4224, mean 0.4781; 1 of 212 port registers over
+    figures: period_ns=1.111 setup_slack_ns=0.005889 hold_slack_ns=0.005001
+    SIGNOFF FAIL sf_cluster (not signed off): 1 passed; failed: clocks; not run: ...
+
+T15 is a trial: a third round on one database, not what a release make at
+025908e would build (whose first two rounds would already see these cells).
+
+The release make's routed databases (``flow/common/picture.tcl``, power grid
+and fill left out), slice R14 and top T14:
+
+.. image:: slice_r14_routed.png
+
+.. image:: top_t14_routed.png
+
+The make's own records (``runs/signoff.csv`` written by ``--record``, and
+``runs/test_final.rst``) were left in its checkout; the committed copies stay
+those of release 1.0, the signed-off release.
+
+Open items
+----------
+
+- Release 1.1 is not signed off: T14 misses hold at one crossbar scan hop
+  (mended in the ECO stage by 8ab3ea2 and 025908e, tried as T15 above) and
+  port skew by 0.1 ps (not mended: the ECO's port-skew reading and sign-off's
+  differ by more than its 45 ps bound allows for). The next step is a release
+  make at a commit that mends both. The fix of the lookup changes the ECO
+  stage's inputs at both levels, so that make redoes the slice's ECO rounds as
+  well.
+- The slice's first ECO round routes every net again in R14 (about 47 minutes
+  at 8 threads), since its incremental route stops with DRT-1231 there. The
+  second round shows that the incremental route runs clean once the clock nets
+  have the default rule; the first round keeps the rule, and whether taking it
+  off there too avoids DRT-1231 was not tried.
 - Setup margins stay as they are (see Setup); power recovery crashed (see T13).
-- The release make itself: one ``make signoff`` at the commit whose figures the
-  README will show, with the size table, hand-off and pictures from it.
+- The cluster's functional power after recovery (T14 with R14's slices) was not
+  measured; the slice's was (above).

@@ -514,3 +514,36 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router); 168 after the ECO's retry
      - 28,092 (4,074)
      - hold_recovery
+   * - R13, ECO again
+     - 5287b7e, on R13's filled database (trial, 7 threads)
+     - sf_slice
+     - the ECO stage's full route after its incremental route stopped with DRT-1231; no sign-off
+     - not read
+     - not read
+     - not read
+     - 0 after the first route
+     - 0 (router)
+     - 28,092
+     - hold_recovery
+   * - R14
+     - 6ee4b4a to 94289b2, empty build folder (release make, 8 threads)
+     - sf_slice
+     - every stage from the RTL: ECO round 1 routed every net again after DRT-1231, round 2 (clock nets on the default rule) added 4 hold buffers; GDS and sign-off (SIGNOFF PASS, release bars pass)
+     - +9.4 (sign-off)
+     - 0 (sign-off)
+     - +4.2 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 28,096 (4,074)
+     - hold_recovery
+   * - T14
+     - 6ee4b4a to 94289b2, empty build folder (release make, 8 threads)
+     - sf_cluster
+     - every stage on R14's views: two ECO rounds, both routed incrementally; GDS and sign-off (SIGNOFF FAIL: hold at one crossbar scan hop that the ECO could not look up, -7.8 ps at FF; port skew 55.65 against 55.55 ps)
+     - +5.9 (sign-off)
+     - 0 (sign-off)
+     - -7.8 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router)
+     - 38,806 (5,727)
+     - hold_recovery

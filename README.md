@@ -22,14 +22,21 @@ figures come from the release run at 6ed0139. Commits up to bf4b96b change only 
 documents, the message model and the proofs; the bench is read by the sign-off and by no stage of the build. Release
 1.0 is rebuilt by `make signoff` at bf4b96b.
 
-**Release 1.1 is in progress** and not yet signed off: later commits change the flow to recover the hold buffers
-(chain order by clock leaf at the tree stage, a 5 ps hold margin instead of 20 ps, the global-route stage timing the
-always-on clock gates' registers, and the ECO stage reading hold with the test controls free); the measurements and the
-trial runs are in `runs/hold_recovery.rst`. In trial T13 (on R12's slice views) the top's sign-off passed every check
-but the two that a trial's folder fails (levels, record), with 38,594 placed instances against 48,443 and 971 hold
-buffers on scan inputs against 11,087; slice trial R13 has 28,092 against 32,499 and 245 against 4,115, but its ECO
-route stopped on a pin without access (DRT-1231), so it has no sign-off. Until release 1.1's own `make signoff`, every
-figure in this README is release 1.0's.
+**Release 1.1 is not yet signed off.** Its flow recovers the hold buffers (chain order by clock leaf at the tree
+stage, a 5 ps hold margin instead of 20 ps, the global-route stage timing the always-on clock gates' registers, the
+ECO stage reading hold with the test controls free, a full route when the ECO's incremental route fails, and a second
+ECO round); the measurements and runs are in `runs/hold_recovery.rst`. Its release make (`make signoff` in a clean
+checkout with an empty build folder, started at 6ee4b4a and brought to 94289b2 on the way, runs R14 and T14) gave
+`SIGNOFF PASS sf_slice` with release bars passing (setup +9.4 ps, hold +4.2 ps) and 28,096 placed instances a slice
+against 32,499, but `SIGNOFF FAIL sf_cluster`: one scan hop into the crossbar's queue 0
+(`u_table/u_xbar/g_queue[0].u_queue/_2393_/SI`) misses hold by 7.8 ps at FF in every mode. The ECO stage looked up
+cells by OpenSTA's names, which do not escape the brackets of generated blocks, so it never repaired or swapped a cell
+under `g_queue[k]`; 8ab3ea2 and 025908e mend that, and a third ECO round with the mended code on T14's database
+(trial T15, outside the make) buffered that hop, after which sign-off's slack check passed with hold +5.0 ps. Port skew
+also misses by 0.1 ps (55.65 against 55.55 ps, on an early register of the request port), which is not mended.
+T14 holds 38,806 placed instances against 48,443, so the cluster would hold 4 x 28,096 + 38,806 = 151,190 against
+178,439, with 241 and 788 hold buffers on scan inputs against 4,115 and 11,087. A new release make at the mended
+commit is still to run. Every figure in the table below is release 1.0's unless its run is R14 or T14.
 
 ## Targets and measured results
 
@@ -60,14 +67,20 @@ figure in this README is release 1.0's.
 | four-state reset on final netlists | no control output unknown | passes | R12, T12 |
 | BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T12, `runs/test_final.rst` |
 | release bars (`signoff run --release`) | nothing open | slice PASS (29 passed); top PASS (30 passed) | R12 at bc5d581, T12 at 6ed0139 |
+| release 1.1: hold buffers ending on scan inputs | 80% fewer: slice at most 820, top at most 2,200 | slice 241 (4,115 in R12), top 788 (11,087 in T12) | R14, T14 (top not signed off) |
+| release 1.1: placed instances | at most 152,500 | 4 x 28,096 + 38,806 = 151,190 (178,439 in release 1.0) | R14, T14 (top not signed off) |
+| release 1.1: slice sign-off | SIGNOFF PASS, release bars | PASS, 29 passed; setup +9.4 ps, hold +4.2 ps at FF, port skew 22.3 ps | R14, sign-off in the release make |
+| release 1.1: top sign-off | SIGNOFF PASS | FAIL: hold -7.8 ps at FF at one crossbar scan hop; port skew 55.65 ps against 55.55 ps | T14, sign-off in the release make |
+| release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
+| release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
 ## What is closed and what is open
 
 Closed: the specification, interface and review documents, the two Murphi models (`make model`, brought to the built
 pipeline), the RTL of both levels, the top-level bench with its reference model and a slice bench that is the slice's
 own main bench, the constraints of every mode, and the flow from synthesis to GDS at both levels with scan swap and
-stitching, clock trees, global and detailed routing, fill, an ECO stage (flavour swaps and hold buffers, with the new
-cells legalized and routed; clock skew moves of failing registers, clock-slew and port-skew moves, and port repeaters),
+stitching, clock trees, global and detailed routing, fill, an ECO stage in two rounds (flavour swaps and hold buffers, with the new
+cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, clock-slew and port-skew moves, and port repeaters),
 the final views and the GDS. Both levels meet every sign-off check and goal, and flat timing is met. `make signoff`
 builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan and test checks
 on the final databases and writes the hand-off views. `signoff/pending` is empty and has been removed.
@@ -87,8 +100,9 @@ Open, with the reasons:
   their own) was tried in trial X7 and not adopted: the placer's region mode fenced the other logic out, diverged in
   all three attempts (global placement at -85.2 ps against the flow's -26.1 ps, 18.7% more wirelength) and the
   resizer crashed on its database; the congestion of the spine's middle was not relieved (`runs/top_x7_regions.rst`).
-- Release 1.1 (hold and repair buffer recovery) is not finished: the ECO route's DRT-1231 on trial R13 is not
-  mended, and no release make has run (`runs/hold_recovery.rst`, open items).
+- Release 1.1 (hold and repair buffer recovery) is not signed off: its release make's top (T14) misses hold at one
+  crossbar scan hop, which the ECO stage could not look up until 025908e, and port skew by 0.1 ps; a release make at
+  the mended commit is still to run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps, on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound.
 
