@@ -35,8 +35,8 @@ under `g_queue[k]`; 8ab3ea2 and 025908e mend that, and a third ECO round with th
 (trial T15, outside the make) buffered that hop, after which sign-off's slack check passed with hold +5.0 ps. Port skew
 also misses by 0.1 ps (55.65 against 55.55 ps, on an early register of the request port), which is not mended.
 T14 holds 38,806 placed instances against 48,443, so the cluster would hold 4 x 28,096 + 38,806 = 151,190 against
-178,439, with 241 and 788 hold buffers on scan inputs against 4,115 and 11,087. A new release make at the mended
-commit is still to run. Every figure in the table below is release 1.0's unless its run is R14 or T14.
+178,439, with 241 and 788 hold buffers on scan inputs against 4,115 and 11,087. A new release make, once port skew
+is mended too, is still to run. Every figure in the table below is release 1.0's unless its run is R14 or T14.
 
 ## Targets and measured results
 
@@ -101,9 +101,9 @@ Open, with the reasons:
   all three attempts (global placement at -85.2 ps against the flow's -26.1 ps, 18.7% more wirelength) and the
   resizer crashed on its database; the congestion of the spine's middle was not relieved (`runs/top_x7_regions.rst`).
 - Release 1.1 (hold and repair buffer recovery) is not signed off: its release make's top (T14) misses hold at one
-  crossbar scan hop, which the ECO stage could not look up until 025908e, and port skew by 0.1 ps; a release make at
-  the mended commit is still to run (`runs/hold_recovery.rst`, open items).
-- Port skew at the top passes by 1.2 ps, on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
+  crossbar scan hop, which the ECO stage could not look up until 025908e, and port skew by 0.1 ps, not yet mended; a
+  new release make is still to run (`runs/hold_recovery.rst`, open items).
+- Port skew at the top passes by 1.2 ps in release 1.0 (T14 misses by 0.1 ps), on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound.
 
 ## Tools
