@@ -464,8 +464,8 @@ but the detailed router read 554 violations after its first pass and 488 and
 form was not kept either. R13 therefore has final views, GDS and timing views
 (from the same-session retry) but no sign-off.
 
-As read in OpenROAD's public source (``FlexDR_init.cpp``,
-``initNet_term_helper``), the message comes from a routing window that takes a
+As read in OpenROAD's public source (``FlexDR_init.cpp``, where a routing
+window sets up the pins of its nets), the message comes from a window that takes a
 pin of one of its nets but holds none of that pin's access points; with the
 nets' wires in place, a window also takes the pins that those wires reach
 (``initNets_searchRepair``). The cause was not traced further inside the router,
@@ -858,7 +858,7 @@ Open items
 
 - Release 1.1 is not signed off: T14 misses hold at one crossbar scan hop
   (mended in the ECO stage by 8ab3ea2 and 025908e, tried as T15 above) and
-  port skew by 0.1 ps (not mended: the ECO's port-skew reading and sign-off's
+  port skew by 0.1 ps (a row in signoff/pending; not mended: the ECO's port-skew reading and sign-off's
   differ by more than its 45 ps bound allows for). The next step is a release
   make at a commit that mends both. The fix of the lookup changes the ECO
   stage's inputs at both levels, so that make redoes the slice's ECO rounds as

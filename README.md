@@ -83,7 +83,8 @@ stitching, clock trees, global and detailed routing, fill, an ECO stage in two r
 cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, clock-slew and port-skew moves, and port repeaters),
 the final views and the GDS. Both levels meet every sign-off check and goal, and flat timing is met. `make signoff`
 builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan and test checks
-on the final databases and writes the hand-off views. `signoff/pending` is empty and has been removed.
+on the final databases and writes the hand-off views. `signoff/pending` holds one row, the top's port skew in release
+1.1's make (55.65 against 55.55 ps, T14 and trial T15); release 1.0 fails nothing.
 
 The RTL change of 3093ea8 took the table-way rotation from every folded hash bit, which brought the few-patterns run
 from 0.880 to 0.996 requests a cycle, and removed the output queues' storage, which was proven never to be written
