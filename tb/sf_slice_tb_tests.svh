@@ -361,7 +361,8 @@
   endtask
 
   // Victim between two allowed ways
-  // Pseudo-LRU never chooses the line used last, so with two allowed ways a miss must displace the other one.
+  // Pseudo-LRU never chooses the line used last, by a hit or by a fill, so with two allowed ways a miss must
+  // displace the other one.
   task automatic two_way_rounds();
     bit [7:0] set_index;
     bit [37:0] pair[2];
@@ -396,6 +397,7 @@
           fail($sformatf("the miss of line %010h displaced %010h, the line used last", line, pair[recent]));
         end
         pair[1 - recent] = line;
+        recent = 1 - recent;
       end
     end
     wait_idle("two ways");

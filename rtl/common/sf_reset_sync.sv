@@ -2,12 +2,14 @@
 
 // The kit's scan flops have no asynchronous reset, so assertion passes
 // through the synchronizer as well. rst follows rst_n by three clk cycles in
-// both directions, and clk must run while rst_n is low.
+// both directions, and clk must run while rst_n is low. rst_ahead rises one
+// cycle before rst, so that a registered ready can fall before the reset acts.
 module sf_reset_sync (
   input  logic clk,
   input  logic scan_en,
   input  logic rst_n,
-  output logic rst
+  output logic rst,
+  output logic rst_ahead
 );
 
   logic gclk;
@@ -29,8 +31,10 @@ module sf_reset_sync (
   );
 
   // Register reset output
+  assign rst_ahead = ~rst_n_sync;
+
   always_ff @(posedge gclk) begin
-    rst <= ~rst_n_sync;
+    rst <= rst_ahead;
   end
 
 endmodule

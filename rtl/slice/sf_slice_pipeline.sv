@@ -229,13 +229,13 @@ module sf_slice_pipeline
     else if (writeback_slot) begin
       tag_ce[s5_way[3:2]] = 1'b1;
       tag_we[s5_way[3:2]] = 1'b1;
-      pointer_ce[s5_way[3]] = 1'b1;
-      pointer_we[s5_way[3]] = 1'b1;
+      pointer_ce = '1;
+      pointer_we = '1;
       addr = s5_set;
     end
     else if (rmw_slot) begin
       tag_ce[write_way[3:2]] = 1'b1;
-      pointer_ce[write_way[3]] = 1'b1;
+      pointer_ce = '1;
       addr = write_set;
     end
     else if (lookup_slot) begin

@@ -51,6 +51,7 @@ module sf_slice_row_merge
   logic [14:0]                  plru_base;
   logic [14:0]                  plru_next;
   logic [14:0]                  plru_rows;
+  logic                         plru_touch_row;
   logic [POINTER_BITS-1:0]      lower_merged;
   logic [POINTER_BITS-1:0]      upper_merged;
   logic [1:0][POINTER_BITS-1:0] pointer_merged;
@@ -96,14 +97,14 @@ module sf_slice_row_merge
   assign plru_next = plru_touch(plru_base, way);
   assign plru_rows = plru_pack(plru_next);
 
+  // A row write that leaves its way valid touches the tree as a hit does.
+  // The tree spans both pointer macros, so such a write reads and writes both.
+  assign plru_touch_row = lru_update || (state != STATE_INVALID);
+
   always_comb begin
     lower_merged = pointer_base[0];
     upper_merged = pointer_base[1];
-    if (lru_update) begin
-      lower_merged[87:80] = plru_rows[7:0];
-      upper_merged[86:80] = plru_rows[14:8];
-    end
-    else begin
+    if (!lru_update) begin
       for (int slot = 0; slot < 8; slot++) begin
         if (way[2:0] == 3'(slot)) begin
           if (way[3])
@@ -112,6 +113,10 @@ module sf_slice_row_merge
             lower_merged[10 * slot +: 10] = pointer;
         end
       end
+    end
+    if (plru_touch_row) begin
+      lower_merged[87:80] = plru_rows[7:0];
+      upper_merged[86:80] = plru_rows[14:8];
     end
   end
 

@@ -52,11 +52,14 @@ module sf_bist_ctrl #(
   localparam logic [2:0] SWEEP = 3'd7;
 
   // Waits in cycles
-  // HOLD covers the registered req_ready. DRAIN covers the output register,
+  // HOLD watches req_valid at the three edges at which the registered
+  // req_ready is low, the second to fourth after the edge that enters it, and
+  // decides at the fifth. DRAIN covers the output register,
   // the slice input register, the read, the compare, the slice output
   // register and the fail register here. SWEEP_START lets every unit lower
   // its init_done before the controller waits for it.
-  localparam logic [3:0] HOLD_CYCLES = 4'd3;
+  localparam logic [3:0] HOLD_CYCLES = 4'd5;
+  localparam logic [3:0] HOLD_WATCH_CYCLES = 4'd3;
   localparam logic [3:0] DRAIN_CYCLES = 4'd8;
   localparam logic [3:0] SWEEP_START_CYCLES = 4'd8;
 
@@ -199,7 +202,7 @@ module sf_bist_ctrl #(
       // Watch the request pin during the hold
       if (state == IDLE) begin
         valid_low <= 1'b1;
-      end else if (state == HOLD) begin
+      end else if (state == HOLD && wait_count < HOLD_WATCH_CYCLES) begin
         valid_low <= valid_low & ~req_valid_seen;
       end
 

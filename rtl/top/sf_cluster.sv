@@ -38,6 +38,7 @@ module sf_cluster (
   localparam int STATUS_WIDTH = 75;
 
   logic                     rst;
+  logic                     rst_ahead;
   logic                     test_mode;
 
   // Dispatch
@@ -129,14 +130,16 @@ module sf_cluster (
   sf_reset_sync u_reset_sync (
     .clk    (clk),
     .scan_en(scan_en),
-    .rst_n  (rst_n),
-    .rst    (rst)
+    .rst_n    (rst_n),
+    .rst      (rst),
+    .rst_ahead(rst_ahead)
   );
 
   // Request port
   sf_req_port u_req_port (
     .clk            (clk),
     .rst            (rst),
+    .rst_ahead      (rst_ahead),
     .scan_en        (scan_en),
     .req_valid      (req_valid),
     .req_data       (req_data),

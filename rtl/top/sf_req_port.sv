@@ -7,6 +7,7 @@ module sf_req_port
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_ahead,
   input  logic        scan_en,
 
   // Request pins
@@ -216,8 +217,9 @@ module sf_req_port
   assign held_next = (input_held & input_valid & ~apply) | accept_held;
   assign ready_next = init_done_all & ~(|slice_stop) & ~held_next & ~bist_hold;
 
+  // Drop ready one cycle before the reset reaches the input register
   always_ff @(posedge status_gclk) begin
-    req_ready <= ready_next & ~rst;
+    req_ready <= ready_next & ~rst & ~rst_ahead;
     req_valid_seen <= req_valid & ~rst;
   end
 
