@@ -35,8 +35,7 @@ proc mode_register {pin value} {
     }
 }
 
-# Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its paths to the scan-enable and clock-gate test pins are timed against its 5 ns.
 # Hold the TAP's test-mode register on during shift
 set_case_analysis {*}[mode_register [get_pins u_slice0/test_mode] 1]
 # Give the macro pins to the request pipeline

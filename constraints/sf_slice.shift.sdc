@@ -14,8 +14,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 
 # Test controls
-# Hold scan shift on
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so its paths to the scan-enable and clock-gate test pins are timed against its 5 ns.
 # Hold test mode on during shift
 set_case_analysis 1 [get_ports test_mode]
 # Give the macro pins to the request pipeline

@@ -94,5 +94,9 @@ ECO_SLEW_TARGET = 300
 # update engine's scan inputs took 11.4 to 13.0 ps each at FF.
 ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_R
 ECO_HOLD_BUFFER_DELAY = 10
+# Port registers further than this from their mean clock arrival at SS are moved, in ps. Run T14's step
+# read none over 45 ps with its mean at 470.6 ps, while sign-off read its mean at 478.1 ps and an early
+# register of the request port 55.65 ps from it against 55.55 ps, so the top keeps 7.5 ps more.
+ECO_PORT_SKEW_SS = 37.5
 # Repeaters on output port wires longer than this, in um (eco_apply.tcl).
 ECO_REPEATER_SPAN = 100
