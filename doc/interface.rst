@@ -421,8 +421,10 @@ Resets
      - Resets the clk domain: the request port, the slices, the table, the
        update engine, the output registers, the BIST controller and its settings
        (pause length to 16,384, log select 0, logs cleared), the way masks and
-       the hash seed. rsp_valid and snp_valid fall in the cycle after the
-       synchronized reset arrives. After rst_n rises, the 256-cycle sweep runs,
+       the hash seed. Counting from the first clk edge A that samples rst_n
+       low, every register is in reset at A + 3. req_ready falls at A + 2, so
+       it is low from A + 3 on, and rsp_valid and snp_valid fall at A + 3.
+       After rst_n rises, the 256-cycle sweep runs,
        and req_ready rises in the first cycle after the sweep is done in every
        slice and the table. The TAP is not affected.
    * - trst_n
@@ -583,10 +585,13 @@ next one shows a snapshot taken after the reset.
 BIST
 ~~~~
 
-A start command moves the controller to a hold of 3 cycles, in which the request
-port accepts nothing. The run starts only if req_valid stayed low through the
-hold and the cluster was empty at its end. Otherwise the start is refused, the
-refused bit is set and the filter is untouched. A run clears the logs, runs the
+A start command moves the controller to a hold of 5 cycles. Counting from the
+clk edge E0 that enters the hold, req_ready is low as E2, E3 and E4 sample it,
+and the controller watches req_valid at those three edges and decides at E5. The
+run starts only if req_valid was low at E2, E3 and E4 and the cluster was empty
+at E5. Otherwise the start is refused, the refused bit is set and the filter is
+untouched. After a refusal req_ready is also low at E5 and E6, and can be high
+again from E7. A run clears the logs, runs the
 march on all 32 macros in parallel, and ends with the 256-cycle sweep, after
 which done is set and req_ready can rise. It takes 3,072 + 2P cycles for pause
 length P, plus the hold, a few cycles of drain and the sweep: about 36,100

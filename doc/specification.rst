@@ -321,7 +321,10 @@ A row write takes the macro port in the cycle after the table's answer arrives,
 and a request due to read in cycle 3 waits one cycle. Tag and pointer rows of
 one update are written in the same cycle. Pseudo-LRU updates on hits are written
 in cycle 5 only if the pointer macro is idle in that cycle, and are dropped
-otherwise, because replacement state is a hint. Tag and pointer writes are never
+otherwise, because replacement state is a hint. A row write that leaves its way
+valid (an allocation, or the update of a hit) also points the tree away from
+that way. The tree spans both pointer macros, with its root in pointer macro 0,
+so such a write reads and writes both. Tag and pointer writes are never
 dropped.
 
 Tracker and hold queue
