@@ -44,10 +44,11 @@ set block [ord::get_db_block]
 
 # Free the clock gates held open
 # The kit's ICG times an open gate (ENA or SE at 1) by a falling arc alone, so OpenSTA passes no rising edge
-# through it and the registers behind it would stay untimed. Every mode holds scan_en constant, so the SE pins
-# are disconnected and lose no gating check, and so are enables tied high. This is done before the SDC, whose
-# port budgets measure the clock at the registers, and before the SPEF, because a disconnect drops a net's
-# parasitics.
+# through it and the registers behind it would stay untimed. Every mode but shift holds scan_en constant, so
+# there the SE pins are disconnected and lose no gating check. Shift leaves scan_en free and keeps them, so
+# that its paths to the gates are timed. Enables tied high are disconnected in every mode. This is done before
+# the SDC, whose port budgets measure the clock at the registers, and before the SPEF, because a disconnect
+# drops a net's parasitics.
 set released_scan 0
 set released_tied 0
 foreach inst [$block getInsts] {
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set scan_enable [$inst findITerm SE]
-    if {[$scan_enable getNet] ne "NULL"} {
+    if {$mode ne "shift" && [$scan_enable getNet] ne "NULL"} {
         $scan_enable disconnect
         incr released_scan
     }
