@@ -214,6 +214,51 @@ if {$setup < 0} {
 if {$hold < 0} {
     lappend failures [format "hold %.1f ps" [expr {$hold * 1e12}]]
 }
+
+# Time the scan-enable tree
+# In shift, scan_en must settle at every scan-enable and clock-gate test pin within the 5 ns of its budget.
+# Its settling time runs from the tester's drive at the port to the latest of those pins, and no path from the
+# port is a failure. Path properties are in the Liberty's unit, ps.
+if {$mode eq "shift"} {
+    set settle_paths [find_timing_paths -from [get_ports scan_en] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1]
+    set settle 0.0
+    set settle_pin ""
+    set settle_slack inf
+    foreach path_end $settle_paths {
+        set points [get_property $path_end points]
+        set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        if {$delay > $settle} {
+            set settle $delay
+            set settle_pin [get_full_name [get_property [lindex $points end] pin]]
+        }
+        set settle_slack [expr {min($settle_slack, [get_property $path_end slack])}]
+    }
+    set scan_pins 0
+    foreach inst [$block getInsts] {
+        set scan_enable [$inst findITerm SE]
+        if {$scan_enable eq "NULL" || [$scan_enable getNet] eq "NULL"} {
+            continue
+        }
+        set tied 0
+        foreach driver [[$scan_enable getNet] getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} {
+                set tied 1
+            }
+        }
+        incr scan_pins [expr {!$tied}]
+    }
+    if {[llength $settle_paths] == 0} {
+        lappend failures "no path from scan_en"
+    } elseif {[llength $settle_paths] < $scan_pins} {
+        lappend failures "[expr {$scan_pins - [llength $settle_paths]}] of $scan_pins scan-enable pins untimed from scan_en"
+    }
+    if {[llength $settle_paths] > 0} {
+        puts [format "flat: scan_en times %d of %d scan-enable pins and settles in %.1f ps at %s (%s), setup slack %.1f ps" \
+            [llength $settle_paths] $scan_pins $settle $corner $settle_pin $settle_slack]
+    }
+}
+
 if {[llength $failures]} {
     puts "flat: FAIL $mode at $corner, [join $failures {, }] (paths in $report)"
     exit 1
