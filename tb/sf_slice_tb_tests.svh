@@ -361,8 +361,9 @@
   endtask
 
   // Victim between two allowed ways
-  // Pseudo-LRU never chooses the line used last, by a hit or by a fill, so with two allowed ways a miss must
-  // displace the other one.
+  // Pseudo-LRU never chooses the line used last, so with two allowed ways a miss must displace the other one.
+  // A fill uses its way as a hit does, so the line of a miss is the line used last for the next miss. The
+  // first wrong victim is reported and then the number of them.
   task automatic two_way_rounds();
     bit [7:0] set_index;
     bit [37:0] pair[2];
@@ -370,7 +371,11 @@
     lookup_t lookup;
     int recent;
     int pick;
+    int wrong;
+    int misses;
     wait_idle("before the way mask");
+    wrong = 0;
+    misses = 0;
     cfg_way_mask = 16'h0003;
     wait_cycles(3);
     $display("[%0d] way mask 0003: victims between two ways", cycle);
@@ -392,13 +397,21 @@
         serial(OP_READ_SHARED, 6'd5, line, lookup);
         if (!lookup.victim) begin
           fail($sformatf("a third line in set %0d with two allowed ways displaced no victim", set_index));
+          continue;
         end
-        else if (lookup.victim_line == pair[recent]) begin
-          fail($sformatf("the miss of line %010h displaced %010h, the line used last", line, pair[recent]));
+        misses++;
+        if (lookup.victim_line == pair[recent]) begin
+          wrong++;
+          if (wrong == 1) begin
+            fail($sformatf("the miss of line %010h displaced %010h, the line used last", line, pair[recent]));
+          end
         end
-        pair[1 - recent] = line;
-        recent = 1 - recent;
+        recent = (lookup.victim_line == pair[0]) ? 0 : 1;
+        pair[recent] = line;
       end
+    end
+    if (wrong > 1) begin
+      fail($sformatf("%0d of %0d misses into two allowed ways displaced the line used last", wrong, misses));
     end
     wait_idle("two ways");
     cfg_way_mask = 16'hffff;
@@ -486,11 +499,111 @@
     end
   endtask
 
+  // Add a line to the last four distinct lines used
+  function automatic void note_use(ref bit [37:0] recent[$], input bit [37:0] line);
+    foreach (recent[index]) begin
+      if (recent[index] == line) begin
+        recent.delete(index);
+        break;
+      end
+    end
+    recent.push_front(line);
+    while (recent.size() > 4) begin
+      void'(recent.pop_back());
+    end
+  endfunction
+
+  // Victims of misses that follow misses
+  // A tree pseudo-LRU points its path away from every way that is filled or hit, so with every way allowed
+  // no miss displaces any of the last four distinct lines used in its set. The first round holds misses
+  // only, so no miss may displace the line of the previous miss. The other rounds mix in hits. Each round
+  // reports its first wrong victim, and the task then reports the number of them.
+  task automatic fill_rounds();
+    bit [7:0] set_index;
+    bit [37:0] set_lines[$];
+    bit [37:0] recent[$];
+    bit [37:0] previous;
+    bit [37:0] line;
+    lookup_t lookup;
+    int misses;
+    int wrong;
+    int wrong_total;
+    int pick;
+    wrong_total = 0;
+    for (int round = 0; round < 4; round++) begin
+      set_index = 8'(140 + round);
+      $display("[%0d] misses after fills in set %0d, round %0d", cycle, set_index, round);
+
+      // Fill sixteen ways
+      set_lines.delete();
+      recent.delete();
+      for (int way = 0; way < WAYS; way++) begin
+        line = fresh_line(set_index);
+        serial(OP_READ_SHARED, 6'(way), line, lookup);
+        if (lookup.victim) begin
+          fail($sformatf("fill %0d of set %0d displaced %010h although a way was free", way + 1, set_index,
+                         lookup.victim_line));
+        end
+        set_lines.push_back(line);
+        note_use(recent, line);
+      end
+
+      // Misses into the full set, with hits between them after the first round
+      previous = '0;
+      misses = 0;
+      wrong = 0;
+      while (misses < 12) begin
+        if (round > 0 && $urandom_range(2) == 0) begin
+          pick = int'($urandom_range(set_lines.size() - 1));
+          serial(($urandom_range(1) == 0) ? OP_QUERY : OP_READ_SHARED, 6'(20 + pick % 8), set_lines[pick], lookup);
+          note_use(recent, set_lines[pick]);
+          continue;
+        end
+        line = fresh_line(set_index);
+        serial(OP_READ_SHARED, 6'd30, line, lookup);
+        misses++;
+        if (!lookup.victim) begin
+          fail($sformatf("miss %0d of line %010h to the full set %0d displaced no victim", misses, line, set_index));
+          continue;
+        end
+        foreach (recent[index]) begin
+          if (lookup.victim_line == recent[index]) begin
+            wrong++;
+            if (wrong > 1) begin
+              break;
+            end
+            if (lookup.victim_line == previous) begin
+              fail($sformatf("miss %0d of line %010h displaced %010h, the line that the previous miss of set %0d allocated",
+                             misses, line, lookup.victim_line, set_index));
+            end
+            else begin
+              fail($sformatf("miss %0d of line %010h displaced %010h, number %0d of the last four distinct lines used",
+                             misses, line, lookup.victim_line, index + 1));
+            end
+          end
+        end
+        foreach (set_lines[index]) begin
+          if (set_lines[index] == lookup.victim_line) begin
+            set_lines[index] = line;
+          end
+        end
+        note_use(recent, line);
+        previous = line;
+      end
+      wrong_total += wrong;
+    end
+    if (wrong_total > 1) begin
+      fail($sformatf("%0d of %0d misses into full sets displaced one of the last four distinct lines used",
+                     wrong_total, 4 * misses));
+    end
+  endtask
+
   // Victim choice under way masks and pseudo-LRU
   task automatic test_replace();
     two_way_rounds();
     mask_rounds();
     tree_rounds();
+    fill_rounds();
   endtask
 
   // Resets in mid-traffic and the sweep after BIST mode
