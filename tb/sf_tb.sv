@@ -143,6 +143,7 @@ module sf_tb;
   bit presenting;
   int gap_left;
   bit driver_enable;
+  bit port_manual;
   bit [13:0] next_txid;
   longint next_order;
   request_t outstanding[int];
@@ -501,6 +502,11 @@ module sf_tb;
     bit in_window;
     in_grace = reset_seen && (cycle - reset_fall_cycle) < RESET_GRACE;
     in_window = cycle + 1 >= window_start && cycle + 1 < window_end;
+
+    // Leave the port to a test that drives it edge by edge
+    if (port_manual) begin
+      return;
+    end
     if (in_grace) begin
       presenting = 0;
       req_valid = 1'b0;

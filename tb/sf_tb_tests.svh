@@ -803,6 +803,67 @@
     end
   endtask
 
+  // Victims of misses that follow misses
+  // A tree pseudo-LRU points its path away from every way that is filled, so with every way allowed a
+  // miss into a full set never displaces the line that one of the last four misses of the set allocated,
+  // the last fills included. Every request is sent alone. The first wrong victim is reported and then the
+  // number of them.
+  task automatic fill_victims();
+    bit [39:0] address;
+    bit [39:0] recent[$];
+    bit used[bit [9:0]];
+    bit [7:0] set_index;
+    int wrong;
+    foreach (working_set[index]) begin
+      used[working_set[index][9:0]] = 1;
+    end
+    set_index = 8'd230;
+    while (used.exists({set_index, 2'd3})) begin
+      set_index++;
+    end
+    $display("[%0d] misses after fills in slice 3 set %0d", cycle, set_index);
+
+    // Fill sixteen ways
+    for (int index = 0; index < 16; index++) begin
+      address = line_address(30'(7000 + index), set_index, 2'd3);
+      serial_op(OP_READ_SHARED, 6'd12, address);
+      recent.push_front(address);
+    end
+
+    // Misses into the full set
+    wrong = 0;
+    for (int miss = 1; miss <= 12; miss++) begin
+      address = line_address(30'(7100 + miss), set_index, 2'd3);
+      victim_log.delete();
+      serial_op(OP_READ_SHARED, 6'd12, address);
+      for (int back = 0; back < 4 && victim_log.size() == 1; back++) begin
+        if (victim_log[0] == recent[back]) begin
+          wrong++;
+          if (wrong == 1) begin
+            fail($sformatf("miss %0d of line %010h displaced %010h, the line that the miss %0d before it in slice 3 set %0d allocated",
+                           miss, address, victim_log[0], back + 1, set_index));
+          end
+        end
+      end
+      recent.push_front(address);
+    end
+    if (wrong > 1) begin
+      fail($sformatf("slice 3 set %0d: %0d of 12 misses displaced the line of one of the four misses before", set_index,
+                     wrong));
+    end
+    else if (wrong == 0) begin
+      $display("[%0d] no miss displaced the line of one of the four misses before it", cycle);
+    end
+
+    // Empty the set again
+    for (int tag = 7000; tag < 7200; tag++) begin
+      address = line_address(30'(tag), set_index, 2'd3);
+      if (model.has_line(address) && !model.is_broadcast(address)) begin
+        serial_op(OP_EVICT, 6'd12, address);
+      end
+    end
+  endtask
+
   // Configuration packets in traffic
   task automatic test_config();
     bit [39:0] address;
@@ -810,6 +871,7 @@
     build_working_set(256, -1);
     warm_up();
     victims_by_mask();
+    fill_victims();
     background_update_quarter = 1;
     background_on = 1;
     wait_cycles(300);
@@ -1087,6 +1149,97 @@
     end
   endtask
 
+  // Request port at a core reset
+  // A is the first clk edge that samples rst_n low. Every register is in reset at edge A+3, so req_ready
+  // must be low as A+3 samples it and at every edge after it until the sweep is done, and rsp_valid and
+  // snp_valid must be low as A+4 samples them. A query is offered at every edge from before the fall of
+  // rst_n, so a port that stays open takes it. rst_n falls at several points of the clk cycle, with the
+  // cluster idle and in mid-traffic, and stays low for the minimum length.
+  task automatic reset_port_edges();
+    real phases[6];
+    request_t query;
+    longint edge_a;
+    longint next_edge;
+    bit traffic;
+    bit ready_open;
+    bit output_open;
+    phases = '{0.15, 0.65, 0.15, 0.35, 0.65, 0.85};
+    for (int trial = 0; trial < 6; trial++) begin
+      traffic = trial >= 2;
+      if (traffic) begin
+        background_update_quarter = 1;
+        background_on = 1;
+        wait_cycles(60 + $urandom_range(120));
+      end
+      else begin
+        background_on = 0;
+        drain("before a reset of the idle port");
+      end
+      $display("[%0d] rst_n falls %0.2f of a cycle after a falling clk edge, %s, a query offered at every edge",
+               cycle, phases[trial], traffic ? "in mid-traffic" : "idle");
+
+      // Take the port and offer a query
+      @(negedge clk);
+      port_manual = 1;
+      presenting = 0;
+      gap_left = 0;
+      query = make_request(OP_QUERY, 6'd0, working_set[trial]);
+      query.txid = next_txid;
+      req_valid = 1'b1;
+      req_data = pack(query);
+      #(phases[trial] * period_ns);
+      background_on = 0;
+      send_queue.delete();
+      rst_n = 1'b0;
+      core_in_reset = 1;
+      reset_seen = 1;
+      reset_fall_cycle = cycle;
+      forget_traffic();
+      edge_a = cycle + 1;
+      ready_open = 0;
+      output_open = 0;
+
+      // Judge the port edge by edge
+      fork
+        begin
+          #(RESET_MIN_CYCLES * period_ns);
+          rst_n = 1'b1;
+          core_in_reset = 0;
+          awaiting_ready = 1;
+          reset_rise_cycle = cycle;
+          forget_traffic();
+        end
+        while (cycle < edge_a + RESET_MIN_CYCLES + 12) begin
+          @(negedge clk);
+          next_edge = cycle + 1;
+          if (next_edge >= edge_a + 3 && req_ready !== 1'b0 && !ready_open) begin
+            ready_open = 1;
+            fail($sformatf("req_ready is high as edge A+%0d samples it (A = %0d, the first edge with rst_n low): the query offered there is taken while the port is in reset",
+                           next_edge - edge_a, edge_a));
+          end
+          if (next_edge >= edge_a + 4 && (rsp_valid !== 1'b0 || snp_valid !== 1'b0) && !output_open) begin
+            output_open = 1;
+            fail($sformatf("rsp_valid %b and snp_valid %b as edge A+%0d samples them (A = %0d): results leave in reset",
+                           rsp_valid, snp_valid, next_edge - edge_a, edge_a));
+          end
+          query.txid++;
+          req_data = pack(query);
+        end
+      join
+      if (!ready_open && !output_open) begin
+        $display("[%0d] port closed from edge A+3 and outputs low from A+4", cycle);
+      end
+
+      // First request after the sweep
+      port_manual = 0;
+      req_valid = 1'b0;
+      send_op(OP_QUERY, 6'd0, working_set[trial]);
+      check_first_access = 1;
+      wait_ready();
+      drain("after a reset with the port offered");
+    end
+  endtask
+
   // Core reset in mid-traffic
   task automatic test_core_reset();
     bit [39:0] prior_lines[$];
@@ -1128,6 +1281,7 @@
     drain("after both resets");
     check_idcode();
     status_across_reset();
+    reset_port_edges();
   endtask
 
   // Status read held across rst_n
@@ -1417,6 +1571,7 @@
     next_order = 0;
     presenting = 0;
     driver_enable = 1;
+    port_manual = 0;
     latency_min = 1000;
     core_groups = '{0};
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1859,6 +2014,144 @@
     end
   endtask
 
+  // BIST start with one request offered in its hold
+  // E0 is the clk edge at which the controller enters its hold. It is found from the port as two edges
+  // before the first edge that samples req_ready low. The controller watches req_valid at E2, E3 and
+  // E4, where req_ready is low, and decides at E5. A query offered at exactly one of those edges and
+  // withdrawn at the next must refuse the start: req_ready low at E5 and E6 and high from E7, the refused
+  // bit set, and every line still present. The query is offered again once req_ready is high. The last
+  // trial keeps req_valid low throughout, and its start must run.
+  task automatic bist_hold_offers();
+    bit [39:0] lines[$];
+    bist_status_t status;
+    request_t query;
+    bit ready_at[longint];
+    string pattern;
+    longint edge_zero;
+    longint next_edge;
+    longint start;
+    bit found;
+    bit ran;
+    int offer;
+    for (int index = 0; index < 8; index++) begin
+      lines.push_back(working_set[index]);
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      offer = (trial < 3) ? trial + 2 : 0;
+
+      // Lines in the filter, port idle
+      foreach (lines[index]) begin
+        if (!model.has_line(lines[index])) begin
+          send_op(OP_READ_SHARED, group_core(lines[index]), lines[index]);
+        end
+      end
+      drain("lines before the start");
+      if (offer > 0) begin
+        $display("[%0d] BIST start with a query offered at E%0d of the hold", cycle, offer);
+      end
+      else begin
+        $display("[%0d] BIST start with req_valid low throughout", cycle);
+      end
+      query = make_request(OP_QUERY, 6'd1, lines[trial]);
+      query.txid = next_txid;
+      driver_enable = 0;
+      port_manual = 1;
+      req_valid = 1'b0;
+      ready_at.delete();
+      found = 0;
+      edge_zero = 0;
+      start = cycle;
+
+      // Find E0 and offer the query at one edge
+      fork
+        bist_command(1'b1, 27'd0, 5'd0);
+        begin
+          while (!found || next_edge < edge_zero + 12) begin
+            @(negedge clk);
+            next_edge = cycle + 1;
+            req_valid = 1'b0;
+            req_data = {$urandom, $urandom};
+            ready_at[next_edge] = req_ready === 1'b1;
+            if (!found && req_ready !== 1'b1) begin
+              found = 1;
+              edge_zero = next_edge - 2;
+              $display("[%0d] req_ready first low as edge %0d samples it, so E0 is edge %0d", cycle, next_edge,
+                       edge_zero);
+            end
+            if (found && offer > 0 && next_edge == edge_zero + offer) begin
+              if (req_ready !== 1'b0) begin
+                fail($sformatf("req_ready is high at E%0d of a BIST hold", offer));
+              end
+              else begin
+                req_valid = 1'b1;
+                req_data = pack(query);
+              end
+            end
+            if (!found && cycle - start > 3000) begin
+              fail("req_ready never fell after a BIST start command");
+              break;
+            end
+          end
+          req_valid = 1'b0;
+        end
+      join
+      port_manual = 0;
+      driver_enable = 1;
+      if (!found) begin
+        continue;
+      end
+      pattern = "";
+      for (longint edge_index = edge_zero; edge_index <= edge_zero + 12; edge_index++) begin
+        pattern = {pattern, ready_at[edge_index] ? "1" : "0"};
+      end
+      $display("[%0d] req_ready at E0 to E12: %s", cycle, pattern);
+      ran = !ready_at[edge_zero + 12];
+
+      // Start with req_valid low throughout
+      if (offer == 0) begin
+        if (!ran) begin
+          fail($sformatf("BIST start with req_valid low throughout did not run (req_ready at E0 to E12 %s)",
+                         pattern));
+          continue;
+        end
+        send(query);
+        check_first_access = 1;
+        follow_bist(edge_zero, 0);
+        continue;
+      end
+
+      // Start refused by a query in the hold
+      if (ran) begin
+        fail($sformatf("BIST start with a query offered at E%0d was not refused: req_ready still low at E12 (E0 to E12 %s)",
+                       offer, pattern));
+        while (req_ready !== 1'b1 && cycle - start < BIST_CYCLE_LIMIT) begin
+          @(negedge clk);
+        end
+        $display("[%0d] req_ready high again %0d cycles after E0", cycle, cycle - edge_zero);
+      end
+      else if (pattern != "1100000111111") begin
+        fail($sformatf("BIST start refused by a query at E%0d: req_ready at E0 to E12 %s, expected 1100000111111",
+                       offer, pattern));
+      end
+      send(query);
+      drain("query after the hold");
+      if (ran) begin
+        $display("[%0d] the run erased the filter, so the bench drops its lines", cycle);
+        forget_traffic();
+        continue;
+      end
+      bist_read(status, STATUS_SHORT);
+      if (status.busy || !status.refused) begin
+        fail($sformatf("BIST start with a query at E%0d: busy %0b refused %0b", offer, status.busy,
+                       status.refused));
+      end
+      foreach (lines[index]) begin
+        send_op(OP_QUERY, 6'd0, lines[index]);
+      end
+      drain("lines after a refused start");
+    end
+  endtask
+
   // Memory BIST of all macros
   task automatic test_mbist();
     bist_status_t status;
@@ -1867,6 +2160,7 @@
     core_groups = '{1, 7};
     build_working_set(128, -1);
     warm_up();
+    bist_hold_offers();
     $display("[%0d] BIST of all 32 macros with 64-cycle pauses", cycle);
     run_bist(27'd64);
 
