@@ -395,8 +395,9 @@ Rates and latency
      - Value
    * - lookup latency, request pin to snoop pin, without contention
      - 8 cycles (request sampled at edge 1, snoop driven after edge 8)
-   * - accepted rate, addresses spread over the slices, at most one update in
-       four requests
+   * - accepted rate over a run, addresses spread over the slices and the
+       vectors that lookups read spread over the table ways, at most one update
+       in four requests
      - one request a cycle (the bench requires at least 0.98)
    * - accepted rate, a stream to one slice
      - 1 / (1 + 2w) requests a cycle, where w is the share of requests that

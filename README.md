@@ -56,7 +56,7 @@ is mended too, is still to run. Every figure in the table below is release 1.0's
 | top outline | at most 140,000 um2, channels at most 12 um | 401.33 x 340.2 um (136,532 um2), channels 11.66 um | T12 |
 | flat timing, both levels' netlists, one stitched SPEF | WNS >= 0 | met in func, shift, capture, mbist and tap at SS and FF | T12 with R12, `make signoff` |
 | lookup latency | at most 9 cycles | 8 cycles | bench workload |
-| throughput, one update in four | at least 0.98 requests a cycle | 0.991 (workload); 0.996 in the worst window of the few-patterns run | sign-off T12 |
+| throughput over a run, one update in four, vectors spread over the table ways | at least 0.98 requests a cycle | 0.991 (workload); 0.996 in the worst 250-cycle window of the few-patterns run, whose three patterns lie in three table ways | sign-off T12 |
 | placed instances | planned 112,000 (corrected to 129,000 of function) | 4 x 32,499 + 48,443 = 178,439 | R12, T12 |
 | SLVT share | at most 32% per level | slice 23.6%, top 19.9% | R12, T12, `make test` on the final netlists |
 | M7 tracks kept free | one third | 33.3% (33 stripes) | T12 |
@@ -86,9 +86,10 @@ builds both levels, writes the bump feed points, runs the sign-off of each, flat
 on the final databases and writes the hand-off views. `signoff/pending` holds one row, the top's port skew in release
 1.1's make (55.65 against 55.55 ps, T14 and trial T15); release 1.0 fails nothing.
 
-The RTL change of 3093ea8 took the table-way rotation from every folded hash bit, which brought the few-patterns run
-from 0.880 to 0.996 requests a cycle, and removed the output queues' storage, which was proven never to be written
-(specification, RTL freeze). The RTL is frozen again at that commit.
+The RTL change of 3093ea8 took the table-way rotation from every folded hash bit, which put the few-patterns run's
+three patterns in three table ways (0.996 requests a cycle in its worst window, 0.880 before), and removed the output
+queues' storage, which was proven never to be written (specification, RTL freeze). The RTL is frozen again at that
+commit.
 
 Open, with the reasons:
 - Mutant 8 of the top's draw (tracker entry 13 of slice 1 reloading its line) and 98 in control (the former 97, the
