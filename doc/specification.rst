@@ -330,11 +330,13 @@ dropped.
 Tracker and hold queue
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every request that can change a line (read-shared, read-unique, evict, and any
-miss) takes a tracker entry in cycle 3. The entry records the line, and in cycle
-4 the way and, for a miss that displaces a valid line, the victim's tag. It is
-released when the line's row write completes, or when the table answers that the
-vector did not change. A query takes no entry but obeys the same waits.
+Every read-shared, read-unique and evict takes a tracker entry in cycle 3. The
+entry records the line, and in cycle 4 the way and, for a miss that displaces a
+valid line, the victim's tag. It is released when the line's row write
+completes, or when the table answers that the vector did not change. An evict
+that misses gives its entry back in cycle 4 and goes to the table with
+tbl_req_track 0, so it gets no answer. A query takes no entry but obeys the same
+waits.
 
 A request waits in the hold queue if its line matches an entry's line or victim,
 or matches any request already waiting in the hold queue. The last rule keeps a
@@ -349,7 +351,11 @@ On a match the request goes back to the hold queue, ahead of every held request
 to its line, and sends nothing to the table. Victim choice skips ways reserved by
 entries of the same set and ways outside the way mask, and prefers an invalid
 way. A miss that finds no way left goes back to the hold queue in the same
-manner and retries.
+manner and retries. A way that an invalidation frees is seen by a miss whose
+cycle 3 comes at least 5 cycles after the answer is at tbl_rsp_valid, because
+the row write reads the row 2 cycles and writes it 4 cycles after the answer.
+Each row write that the slice makes first adds at most 2 cycles. A miss before
+then finds the way still reserved and takes another way or waits.
 
 A request waiting in the hold queue has not started and reserves nothing. A
 miss to another line of the set can therefore choose the waiting request's line
