@@ -393,8 +393,10 @@ Rates and latency
 
    * - Figure
      - Value
-   * - lookup latency, request pin to snoop pin, without contention
-     - 8 cycles (request sampled at edge 1, snoop driven after edge 8)
+   * - lookup latency, request pin to response and snoop pins, without
+       contention
+     - 8 cycles for every result, with or without a snoop (request sampled at
+       edge 1, response and snoop driven after edge 8)
    * - accepted rate over a run, addresses spread over the slices and the
        vectors that lookups read spread over the table ways, at most one update
        in four requests
@@ -695,7 +697,11 @@ Every slice input and output is registered on the slice's side. The top's cycle
    * - tbl_rsp_valid, tbl_rsp_entry
      - in
      - 1, 5
-     - update result for one tracker entry
+     - update result for one tracker entry. Answers for different entries
+       come in any order. The top answers at least 4 cycles after the entry's
+       tbl_req_valid (a release or an invalidation takes exactly 4 without
+       contention), and the slice takes an answer of any kind from the cycle
+       after its tbl_req_valid on
    * - tbl_rsp_write
      - in
      - 1
