@@ -451,10 +451,12 @@ edges of tck.
 A reset of one domain alone never creates a BIST command. A command crosses
 with a four-phase request and acknowledge. The clk side acknowledges a request
 after any reset, so the TAP side never waits forever, but acts only on a rising
-request that follows a low one seen since its own reset. A command sent to a
-clk domain in reset is therefore lost, and the status (see MBIST_STATUS) shows
-that no run started. After a trst_n reset the TAP's request is low, so nothing
-is created either.
+request that follows a low one seen since its own reset. A command therefore
+acts when its request reaches the clk domain (see BIST for the delay). One that
+arrives while the clk domain is in reset is lost, and the status (see
+MBIST_STATUS) shows that no run started. One whose Update-DR came shortly
+before rst_n fell but which arrives after the reset has ended takes effect.
+After a trst_n reset the TAP's request is low, so nothing is created either.
 
 Requests in flight at a core reset get no response, and the home agent must be
 reset with the cluster. The filter is empty after the sweep, so every core must
@@ -508,8 +510,8 @@ is 4'b0101. The block has no pads and therefore no boundary register.
      - select
      - macro whose log MBIST_STATUS shows (numbering below)
 
-The DR captures the last value written. Every Update-DR sends a command, which
-also sets the pause and the select.
+The DR captures the last value written since the last Test-Logic-Reset, or 0 if
+none. Every Update-DR sends a command, which also sets the pause and the select.
 
 .. list-table:: MBIST_STATUS (captured at Capture-DR, bit 0 shifts out first)
    :header-rows: 1
@@ -525,7 +527,8 @@ also sets the pause and the select.
      - a run is starting or running
    * - [2]
      - done
-     - the last run finished, with its sweep
+     - the last run finished, with its sweep. A refused start leaves it
+       unchanged
    * - [3]
      - refused
      - the last start was refused
@@ -593,12 +596,25 @@ clk edge E0 that enters the hold, req_ready is low as E2, E3 and E4 sample it,
 and the controller watches req_valid at those three edges and decides at E5. The
 run starts only if req_valid was low at E2, E3 and E4 and the cluster was empty
 at E5. Otherwise the start is refused, the refused bit is set and the filter is
-untouched. After a refusal req_ready is also low at E5 and E6, and can be high
-again from E7. A run clears the logs, runs the
-march on all 32 macros in parallel, and ends with the 256-cycle sweep, after
-which done is set and req_ready can rise. It takes 3,072 + 2P cycles for pause
-length P, plus the hold, a few cycles of drain and the sweep: about 36,100
-cycles at the default P = 16,384.
+untouched, and req_ready is also low at E5 and E6 and can be high again from E7.
+The cluster counts as empty once no request is left in the slices or the table
+and the idle flags that report this have stayed high for two more cycles. A
+slice's flag rises two cycles after its last row write, which can end several
+cycles after its request's response. The table's flag stays low during the
+sweep after rst_n, so a start that arrives then can be refused. A start while a
+run is starting or running is ignored, and only its select is taken.
+
+A command takes effect in the clk domain at most half a tck period plus 4 clk
+cycles after the falling edge of tck in its Update-DR, which is about 13 clk
+cycles at 50 MHz. The TAP raises the request at the rising edge of tck that
+ends Update-DR, and the two-flop synchronizer and the controller's register
+take the rest. A start enters the hold one cycle later. A run clears the logs,
+runs the march on all 32 macros in parallel, and ends with the 256-cycle sweep,
+after which done is set and req_ready can rise. From the falling edge of tck in
+the start's Update-DR until req_ready rises, a run with pause length P takes at
+most 3,072 + 2P + 256 + 34 clk cycles at 50 MHz tck, which is 36,130 cycles at
+the default P = 16,384. A run leaves the broadcast counter, the way masks and
+the hash seed as they were.
 
 Scan
 ~~~~
