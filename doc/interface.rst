@@ -608,7 +608,7 @@ A command takes effect in the clk domain at most half a tck period plus 4 clk
 cycles after the falling edge of tck in its Update-DR, which is about 13 clk
 cycles at 50 MHz. The TAP raises the request at the rising edge of tck that
 ends Update-DR, and the two-flop synchronizer and the controller's register
-take the rest. A start enters the hold one cycle later. A run clears the logs,
+take the rest. A start lowers req_ready one cycle later. A run clears the logs,
 runs the march on all 32 macros in parallel, and ends with the 256-cycle sweep,
 after which done is set and req_ready can rise. From the falling edge of tck in
 the start's Update-DR until req_ready rises, a run with pause length P takes at

@@ -44,8 +44,8 @@ input_ns = [0.0, 0.555]
 output_ns = [0.0, 0.555]
 
 # Throughput with few distinct patterns
-# The specification's rate of one request a cycle must hold for every window with at most one update in four,
-# whatever the patterns. The patterns run prints its worst such 250-cycle window.
+# The patterns run reads three vectors that lie in three table ways, with one update in four, and prints its
+# worst 250-cycle window, held here to the specification's rate. Patterns in one way are not covered by it.
 [[goal]]
 figure = "bench_few_patterns_window_req_per_cycle"
 min = 0.98
