@@ -105,6 +105,8 @@ test-bad-inputs:
 	  --netlist $(TEST_CASES)/shift/tiny_broken.v --build $(TEST_BUILD)/bad/shift_broken; \
 	expect_fail 'lockup lockup_0 after 1 flops does not carry' scripts/shift_sim --chains $(TEST_CASES)/chains/tiny.chains \
 	  --netlist $(TEST_CASES)/shift/tiny_lockup_bypassed.v --build $(TEST_BUILD)/bad/shift_lockup; \
+	expect_fail 'failed with tck stopped low and with tck running' scripts/shift_sim --chains $(TEST_CASES)/chains/tiny.chains \
+	  --netlist $(TEST_CASES)/shift/tiny_tck_on_chain.v --build $(TEST_BUILD)/bad/shift_tck; \
 	expect_fail 'SLVT 40.0%' scripts/check_slvt $(TEST_CASES)/slvt/too_much_slvt.v --top too_much_slvt; \
 	rm -rf $(TEST_BUILD)/bad/rtl; mkdir -p $(TEST_BUILD)/bad/rtl; cp -rL $(RTL_ROOT)/rtl $(TEST_BUILD)/bad/rtl/; \
 	patch -s --batch -p1 -d $(TEST_BUILD)/bad/rtl < $(TEST_CASES)/reset_x/tdo_enable_ungated.patch; \
