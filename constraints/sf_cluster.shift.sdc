@@ -93,6 +93,8 @@ set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # Clock crossings
+# No chain crosses between clk and tck, because every tck flop stays off the chains, so these bounds hold only
+# the functional crossings between the TAP and the core.
 # Every clk to tck path ends in a two-flop synchronizer or in data that a synchronized flag qualifies, so one clk period bounds it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 # The clk to tck crossings are asynchronous, so hold does not apply.

@@ -624,6 +624,15 @@ Chain k runs from scan_in[k] to scan_out[k]. In RTL the scan ports are unconnect
 and scan_out is low. The chains are stitched after placement and described in the
 chain description delivered with the netlist.
 
+The registers clocked by tck are on no chain, and the chain description lists
+them. While the chains shift, tck may be stopped low or run at up to 50 MHz,
+asynchronous to clk. With tap_tms low the controller stays in Run-Test/Idle, so
+the instruction and test mode hold. scan_en also enables the TAP's clock gates,
+so with tck running the data shift register and the command register can change
+on each rising edge of tck, and a Capture-DR of MBIST_CTRL after the shift need
+not show the command loaded before it. No command is sent, because that needs
+Update-DR.
+
 Ports of sf_slice
 -----------------
 

@@ -558,10 +558,14 @@ sweep done. A core reset empties the filter. The reset lengths and what a reset
 of one domain alone does are given in the interface specification.
 
 The TAP's state machine, instruction register and test-mode register are clocked
-by tck and are not on the core chains, because they hold the test mode while the
-chains shift. They are tested through their own 1149.1 instructions. Every other
-register, the BIST pause length and log select included, lives in the clk domain
-and is on scan. Commands cross from tck to clk with a four-phase request and
+by tck and hold the test mode while the chains shift. The TAP's data shift
+register, its command register, the falling-edge TDO flops and the tck side of
+the crossing, with its request flops and acknowledge synchronizers, are clocked
+by tck too. No register clocked by tck is on the core chains, because tck is
+rated at 50 MHz and can't shift with clk at 100 MHz. These registers are tested
+through the TAP's own 1149.1 instructions. Every other register, the BIST pause
+length and log select and the clk side of the crossing included, lives in the
+clk domain and is on scan. Commands cross from tck to clk with a four-phase request and
 acknowledge through two-flop synchronizers, and are acted on only at a rising
 request after a low one has been seen, so a reset on either side never creates
 a command. Status data is copied in the clk domain and qualified by the
@@ -929,13 +933,14 @@ share. The M7 straps avoid the reserved stripes.
 Test
 ----
 
-Every flop is on full scan, stitched after placement by the project's own
-scripts and ordered by location. Once the clock tree is built, each stretch of
-a chain between its ports, lockup latches and blocks is ordered again, one leaf
-of the tree after another, keeping its first and last flop, so that most
-neighbours share a clock leaf and their shift paths need no hold buffer. The
-slice has 4 chains. The top has 16 chains,
-and chain k is the top's own segment k followed by chain k mod 4 of slice
+Every flop of the clk domain is on full scan, stitched after placement by the
+project's own scripts and ordered by location. The flops clocked by tck stay off
+the chains (section Clocks, resets and modes), found by the clock that reaches
+them. Once the clock tree is built, each stretch of a chain between its ports,
+lockup latches and blocks is ordered again, one leaf of the tree after another,
+keeping its first and last flop, so that most neighbours share a clock leaf and
+their shift paths need no hold buffer. The slice has 4 chains. The top has 16
+chains, and chain k is the top's own segment k followed by chain k mod 4 of slice
 k div 4. A DLLx1 lockup latch, clocked from the launching flop's branch, sits at
 each crossing between the top's tree and a slice's tree. Chain lengths match
 within 2% at each level.

@@ -97,6 +97,10 @@ test-bad-inputs:
 	expect_fail 'spread 25.00% over' scripts/check_chains $(TEST_CASES)/chains/unbalanced.chains $(TEST_CASES)/chains/unbalanced.v; \
 	expect_fail 'no lockup latch before u_part' scripts/check_chains $(TEST_CASES)/chains/no_block_lockup.chains \
 	  $(TEST_CASES)/chains/no_block_lockup.v --block-dir $(TEST_CASES)/chains/blocks; \
+	expect_fail 'f4 is clocked from tck, which does not run with the shift clock' scripts/check_chains \
+	  $(TEST_CASES)/chains/tiny.chains $(TEST_CASES)/shift/tiny_tck_on_chain.v; \
+	expect_fail 'f6 .*SE is not tied low' scripts/check_chains $(TEST_CASES)/chains/off_scan_enable.chains \
+	  $(TEST_CASES)/chains/off_scan_enable.v; \
 	scripts/shift_sim --chains $(TEST_CASES)/chains/tiny.chains --netlist $(TEST_CASES)/chains/tiny.v \
 	  --build $(TEST_BUILD)/bad/shift_good > /dev/null; \
 	expect_fail 'chain 1: described length 4 inverts 0, measured length 3 inverts 1' scripts/shift_sim --chains $(TEST_CASES)/shift/tiny_wrong_length.chains \

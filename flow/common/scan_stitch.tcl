@@ -14,6 +14,10 @@ set top [$block getName]
 set lockup_master_name DLLx1_ASAP7_75t_R
 set asynchronous_ports {rst_n trst_n}
 
+# Clock that stays off the chains
+# tck does not run with the shift clock, so its flops are tested through the TAP and not stitched.
+set tap_clock tck
+
 # Geometry procedures
 proc inst_point {inst} {
     set box [$inst getBBox]
@@ -371,21 +375,33 @@ set blocks [lsort -command {apply {{a b} {string compare [$a getName] [$b getNam
 puts "scan: [llength $scan_cells] scan flops, [llength $blocks] blocks with chains, [llength $off_chain] flops without scan"
 
 # Flops left without scan
-# Only the TAP's own registers may stay off, and only where the kit has no scan twin for them.
+# Only flops clocked from tck may stay off, found by their clock source wherever they sit, and the scan stage
+# keeps them plain. A scan flop on tck is refused, because its open scan input would replace its data while
+# scan_en is high.
 set refused 0
+set tap_flops {}
 foreach inst $off_chain {
     set master [[$inst getMaster] getName]
     set name [$inst getName]
-    if {[string match u_tap/* $name] && ([$inst findITerm RESETN] ne "NULL" || [$inst findITerm SETN] ne "NULL")} {
-        puts "scan: off chain $name $master (TAP register with asynchronous trst_n reset)"
+    if {[clock_source [$inst findITerm CLK]] eq $tap_clock} {
+        puts "scan: off chain $name $master (clocked from $tap_clock)"
+        lappend tap_flops [list [string map {\\ ""} $name] $master]
     } else {
         puts "scan: off chain $name $master (no scan twin swapped in)"
         incr refused
     }
 }
-if {$refused} {
-    error "scan: $refused flops outside the TAP have no scan input"
+foreach inst $scan_cells {
+    if {[clock_source [$inst findITerm CLK]] eq $tap_clock} {
+        puts "scan: [$inst getName] [[$inst getMaster] getName] is a scan flop clocked from $tap_clock"
+        incr refused
+    }
 }
+if {$refused} {
+    error "scan: $refused flops have no scan input or are scan flops on $tap_clock"
+}
+set tap_flops [lsort -index 0 $tap_flops]
+puts "scan: [llength $tap_flops] flops clocked from $tap_clock stay off the chains"
 
 # Find port positions
 set starts [dict create]
@@ -552,6 +568,9 @@ set handle [open $path.tmp w]
 puts $handle "# Scan chains of $top"
 puts $handle "design $top"
 puts $handle "scan_enable scan_en"
+foreach flop $tap_flops {
+    puts $handle "off [lindex $flop 0] [lindex $flop 1] $tap_clock"
+}
 set lengths {}
 dict for {chain elements} $descriptions {
     set length 0

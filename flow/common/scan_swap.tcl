@@ -12,17 +12,59 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 }
 set enable_net [$enable_port getNet]
 
+# Clock port of a flop
+# The walk follows buffers, inverters and clock gates back from the clock pin, as the stitch stage does.
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver NULL
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver $candidate
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set source [$driver getInst]
+        set master [[$source getMaster] getName]
+        if {[regexp {^ICG} $master]} {
+            set iterm [$source findITerm CLK]
+        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            set iterm [$source findITerm A]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
 # Swap every DFFHQN for its SDFH twin and every DFFLQN for its SDFL twin
 # odb refuses swapMaster between masters with different pins, so each flop is rebuilt under its own name.
 # Both have only QN, so the data output keeps its net; SI stays open until the chains are stitched.
+# Flops clocked from tck keep their plain cells. tck does not run with the shift clock, so they stay off the
+# chains and are tested through the TAP, and as scan flops their open SI would replace their data in shift.
+set tap_clock tck
 set swapped [dict create]
 set kept [dict create]
+set tap_flops 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(\w+)$} $master_name -> edge drive tag]} {
         if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
             dict incr kept $master_name
         }
+        continue
+    }
+    if {[clock_port $inst] eq $tap_clock} {
+        incr tap_flops
         continue
     }
     set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$tag]
@@ -53,4 +95,5 @@ dict for {family count} $swapped {
 dict for {master count} $kept {
     puts "scan: kept $count $master"
 }
+puts "scan: kept $tap_flops flops clocked from $tap_clock without scan"
 save_stage scan

@@ -17,4 +17,5 @@ module tiny (clk, tck, scan_en, d, scan_in, scan_out);
  SDFHx1_ASAP7_75t_R f3 (.CLK(clk), .D(d), .SE(scan_en), .SI(1'b0), .QN(f3_qn));
  SDFHx1_ASAP7_75t_R f5 (.CLK(clk), .D(d), .SE(scan_en), .SI(f3_qn), .QN(f5_qn));
  assign scan_out[1] = f5_qn;
+ DFFHQNx1_ASAP7_75t_R f6 (.CLK(tck), .D(d), .QN(f6_qn));
 endmodule
