@@ -115,17 +115,6 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_
 # The clk to tck crossings are asynchronous, so hold does not apply.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
 
-# scan_in reaches tck flops at the head of a chain, through scan inputs that scan_en deselects in this mode.
-# Before stitching, scan_in drives nothing.
-if {[llength [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter {direction == input}]] > 0} {
-    # A change on a deselected scan input never reaches the flop, so these paths only need the bound that the
-    # TAP's own inputs get, half a tck period. One clk period can't hold them, because their input delay
-    # already counts from the clk tree's mean arrival.
-    set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_in*] -to [get_clocks tck]
-    # Hold is meaningless on these crossings into tck.
-    set_false_path -hold -from [get_ports scan_in*] -to [get_clocks tck]
-}
-
 # Every tck to clk path ends in a two-flop synchronizer or in data that a synchronized flag qualifies, so one clk period bounds it.
 set_max_delay $clk_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 # The tck to clk crossings are asynchronous, so hold does not apply.

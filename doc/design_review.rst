@@ -113,10 +113,14 @@ requires each of them to fail.
    * - R11
      - Every tck flop was left off the chains, more than test mode needs.
      - minor
-     - Only the TAP controller, instruction and test-mode registers stay off.
-       Other settings live in the clk domain, on scan.
-     - Chain check script, which lists every flop off the chains with its
-       reason.
+     - Settings live in the clk domain, on scan. The flops clocked from tck
+       (the TAP's controller, instruction, test-mode, data and command
+       registers, its TDO flops and the bridge's tck side) stay off, because
+       tck is rated at 50 MHz and can't follow the 100 MHz shift. They are
+       tested through the TAP.
+     - Chain check script, which lists every flop off the chains and requires
+       it to be clocked from tck. Shift simulation with tck stopped and
+       running.
    * - R12
      - An evict that emptied a vector allocated a zero pattern, and an evict or
        query that missed allocated a line.
