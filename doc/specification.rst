@@ -612,7 +612,9 @@ synchronized acknowledge. Each crossing has a set_max_delay of one clk period.
      - TAP access, crossings timed as they switch
 
 The slice has the first four modes. tck is defined in every top mode, so the TAP
-is timed everywhere.
+is timed everywhere. The shift constraints leave scan_en free rather than at 1,
+so that its paths to every scan-enable and clock-gate test pin are timed against
+the 5 ns that the Pins table gives it.
 
 The clk tree runs from the west pin along the spine to the die center, then
 branches to the four slices' clock pins at the middle of their port edges and to
