@@ -547,3 +547,14 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router)
      - 38,806 (5,727)
      - hold_recovery
+   * - R15
+     - ace1c20 to bcdbe2f, empty build folder (make signoff, 8 threads)
+     - sf_slice
+     - the repairs' RTL through ECO round 1 (DRT-1231 after 2,006 s, every net routed again in 4,263 s) and into round 2; no sign-off
+     - -49.6 (ECO, extracted)
+     - -6.6 (ECO, extracted)
+     - -17.5 (FF, ECO, extracted)
+     - 0 after the first route
+     - 0 (router)
+     - 28,635 (4,117) at global route
+     - defect_repairs

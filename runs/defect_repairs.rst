@@ -1,0 +1,173 @@
+Repairs: pseudo-LRU on allocation, BIST hold, req_ready in reset, TAP flops, scan_en timing
+===========================================================================================
+
+Four faults of the design and one gap in the constraints were mended together,
+and both levels were laid out again from the RTL in one make (runs R15 and T16).
+Each fault got a test of the project's own that failed before the mend and
+passes after it.
+
+Faults and fixes
+----------------
+
+Pseudo-LRU on allocation (slice)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fill did not touch the tree: the row merge wrote the tree bits only for a
+hit's idle-cycle write, and the row write of an allocation read and wrote only
+the pointer macro of its way's half, while the tree's root lies in pointer
+macro 0. With every way allowed, the next miss of a set then displaced the line
+that the previous miss had allocated. A row write that leaves its way valid now
+points the tree away from its way, and the row write reads and writes both
+pointer macros (00d2397).
+
+The slice bench's replace run and the cluster bench's config run now fill a set
+and miss into it repeatedly, and fail when a miss displaces one of the last
+four lines used. On the RTL before the mend:
+
+::
+
+    BENCH FAIL [2965] miss 2 of line 240000868c displaced 240000858c, the line that the previous miss of set 140 allocated
+    BENCH FAIL [4535] 39 of 48 misses into full sets displaced one of the last four distinct lines used
+    BENCH FAIL [4637] slice 3 set 230: 10 of 12 misses displaced the line of one of the four misses before
+
+The slice bench's older two-way test counted only a query as a use, so it
+required the old behaviour and failed on the mend alone ("the miss of line
+2400000464 displaced 2400000164, the line used last"). It now counts a fill as
+a use.
+
+BIST start hold (top)
+~~~~~~~~~~~~~~~~~~~~~
+
+The controller decided at the end of a three-cycle hold from req_valid
+registered at the edges E0 to E2, where E0 enters the hold, while the
+registered req_ready is low at E2 to E4. A request offered at E3 or E4 alone
+let the run start and erase the filter. The hold now lasts five cycles and
+watches req_valid at E2, E3 and E4, and the controller decides at E5
+(00d2397). The mbist run offers one query at exactly one of those edges and
+requires a refusal, the lines intact and req_ready low from E2 to E6 and high
+from E7. Before the mend:
+
+::
+
+    BENCH FAIL [3379] BIST start with a query offered at E3 was not refused: req_ready still low at E12 (E0 to E12 1100000000000)
+
+A run from Update-DR is 2 cycles longer, 3,072 + 2P + 256 + 34 clk cycles.
+
+req_ready in reset (top)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+req_ready was registered from ``ready_next & ~rst``, so it fell at the edge at
+which rst first reset the input register, A + 3 for the first edge A that
+samples rst_n low, and a request offered at A + 3 was accepted and lost. The
+reset synchronizer now gives ``rst_ahead``, its output one cycle before rst,
+and req_ready is cleared from it, so it is low from A + 3 on (00d2397).
+req_ready is the cluster's only ready output. The core_reset run lowers rst_n
+at four phases of the cycle, idle and in traffic, and requires req_ready low
+from A + 3 and rsp_valid and snp_valid low from A + 4. Before the mend:
+
+::
+
+    BENCH FAIL [8961] req_ready is high as edge A+3 samples it (A = 8959, the first edge with rst_n low): the query offered there is taken while the port is in reset
+
+TAP flops on core chains (top, flow)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Scan swap and stitching kept off the chains only the TAP flops that trst_n
+resets. The TAP's data and command registers, its falling-edge TDO flops and
+the tck side of the crossing, 101 flops clocked by tck, were stitched into
+chains 0 and 8 behind lockup latches, and the shift simulation passed only
+because it tied tck to clk. Scan swap now leaves every flop whose clock traces
+back to tck as a plain flop, stitching keeps them off the chains and stops on a
+scan flop clocked from tck, and the chain description lists them as ``off``
+(b3fd093). The shift simulation now drives tck as the integration notes allow,
+stopped low and running at 49.985 MHz asynchronous to clk, with the TAP in
+Run-Test/Idle (a4e82de). Before the mend, on the stitched top of the same
+commit:
+
+::
+
+    shift_sim: error: chain 0: lockup scan_lockup_0_1 after 93 flops does not carry the chain's data, 1312 mismatches
+    shift_sim: error: chain 8: lockup scan_lockup_8_10 after 8 flops does not carry the chain's data, 1397 mismatches
+    shift_sim: FAIL sf_cluster: 16 chains, failed with tck stopped low and with tck running at 49.985 MHz, asynchronous to clk
+
+After it, on the stitched databases: 6,447 of 6,574 top flops on chains and 127
+off, chains of 1,332 to 1,334 (0.15%), 16 lockup latches at the top instead of
+18. The bounds from scan_in into tck in the func, capture, mbist and tap
+constraints matched no path any more and were removed (bcdbe2f).
+
+scan_en timing (constraints)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every mode held scan_en constant by case analysis, so its 5 ns input delay in
+shift constrained nothing and the scan-enable tree was timed in no mode. The
+shift constraints of both levels now leave scan_en free (ace1c20), so sign-off
+times its paths to every scan-enable and clock-gate test pin at SS and FF.
+Flat timing keeps the clock gates' SE pins in shift (ba03b5e) and prints the
+settling time from the tester's drive to the latest pin, failing when no path
+leaves scan_en or fewer pins are timed than connected (b074d46). Read on the
+stitched slice database of R15 alone, with the functional constraints that hold
+scan_en at 0, it failed with "no path from scan_en".
+
+Layout (runs R15 and T16)
+-------------------------
+
+The repairs were laid out by ``make signoff HANDOFF_RUNS="sf_slice=R15
+sf_cluster=T16"`` in a clean checkout with an empty build folder, 8 threads,
+started at ace1c20. The commits up to bcdbe2f were pulled into the checkout
+while the slice's global route and detailed route ran. They change the bench,
+documents, flat timing, the top's constraints, scan swap and stitching. The
+slice's scan and stitch stages were run on the slice's databases with the new
+scripts outside the make first and wrote the same ``scan.odb``,
+``stitched.odb`` and chain description byte for byte, so no slice stage that
+had run was affected. The make did not reach the top.
+
+.. list-table:: Slice
+   :header-rows: 1
+
+   * - stage
+     - R13, and R14 from the ECO stage
+     - R15
+   * - tree: standard cells
+     - 27,317
+     - 27,308
+   * - global route: standard cells
+     - 28,087
+     - 28,635
+   * - global route, end: WNS / TNS
+     - -50.3 ps / -15.7 ns
+     - -82.6 ps / -34.5 ns
+   * - detailed route: DRC, run time
+     - 0, 5,144 s (4 threads)
+     - 0, 3,618 s (8 threads)
+   * - ECO round 1, extracted, before: WNS / hold WNS
+     - -0.1 / 0.0 ps (R13)
+     - -33.6 / -7.2 ps
+   * - ECO round 1: incremental route
+     - DRT-1231, full route 2,795 s
+     - DRT-1231 after 2,006 s, full route 4,263 s, 0 DRC
+   * - ECO round 1, after its full route and swaps: WNS / hold WNS
+     - 0.0 / -4.8 ps
+     - -49.6 / -17.5 ps
+
+The worst setup path after round 1 runs from tag macro 1's ``rd_out[96]``
+through the hit compare and the tracker's match into ``u_pipeline/_5708_/D``.
+After the full route its first gate alone takes 162.5 ps, because the macro
+pin now drives 54.1 fF of wire:
+
+::
+
+    eco: the incremental route stopped: DRT-1231 after 2006 s; every net is routed again in a new session
+    eco reroute: 29174 nets routed again, 0 DRC violations, 4263 s
+    54.1   30.6  239.8  482.8 v u_tag_array/u_tag1/u_sram.g_256x128.u_macro/rd_out[96] (fakeram_256x128)
+     1.8   30.0  162.5  645.3 ^ u_tag_array/_1366_/Y (INVx1_ASAP7_75t_SL)
+    eco: 177 setup, 5 hold and 14 slew flavour swaps, setup WNS -62.8 to -49.6 ps, hold WNS -17.5 to -17.5 ps, 331 s
+
+Round 2 found no swap left to make and moved clocks and inserted hold buffers
+instead:
+
+::
+
+    eco before: WNS -49.6 ps, TNS -6626.9 ps, hold WNS -17.5 ps
+    eco setup round 1 (0 swaps): WNS -49.6 ps, TNS -6626.9 ps, hold WNS -17.5 ps
+    eco: 1190 new cells, hold buffers ahead of 458 endpoints
+    eco: 2720 cells moved by legalization

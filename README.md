@@ -36,7 +36,20 @@ under `g_queue[k]`; 8ab3ea2 and 025908e mend that, and a third ECO round with th
 also misses by 0.1 ps (55.65 against 55.55 ps, on an early register of the request port), which is not mended.
 T14 holds 38,806 placed instances against 48,443, so the cluster would hold 4 x 28,096 + 38,806 = 151,190 against
 178,439, with 241 and 788 hold buffers on scan inputs against 4,115 and 11,087. A new release make, once port skew
-is mended too, is still to run. Every figure in the table below is release 1.0's unless its run is R14 or T14.
+is mended too, is still to run.
+
+**The design at this commit is not signed off, and has no signed-off layout.** Five repairs followed release 1.1's
+make, each with a test of the project's own that failed before it and passes after it (`runs/defect_repairs.rst`):
+an allocation's row write now updates the tree pseudo-LRU, a BIST start is refused when req_valid is high at any of the
+three edges at which req_ready is low in its hold, req_ready falls before the reset reaches the request port, every
+flop clocked by tck stays off the core chains (the shift simulation now runs with tck stopped and running), and the
+shift constraints time scan_en against its 5 ns. Releases 1.0 and 1.1 carry these faults. They change the RTL of both levels (00d2397), the scan swap and
+stitching (b3fd093) and the constraints (ace1c20, bcdbe2f), so neither release's layout is a layout of this design.
+Their layout, one `make signoff` in a clean checkout with an empty build folder started at ace1c20 and brought to
+bcdbe2f before any stage read the changed files (runs R15 and T16), did not reach sign-off: the slice's first ECO
+round stopped its incremental route with DRT-1231 and routed every net again, after which setup read -49.6 ps at SS
+(-18.9 ps before that route), more than the second round's flavour swaps and clock moves can take back. The top was
+not built. Every figure in the table below is release 1.0's unless its run is R14, T14 or R15.
 
 ## Targets and measured results
 
@@ -63,7 +76,7 @@ is mended too, is still to run. Every figure in the table below is release 1.0's
 | scan chains | lengths within 2% | slice 930 to 931, top 1,339 to 1,341 (the longest 1,341), lockup latches as described | R12, T12 |
 | coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 100.0% / 99.1% | R12 sign-off, T12 release run at 6ed0139 |
 | mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 29 / 30, 19 / 20 | R12 sign-off, T12 release run at 6ed0139 |
-| scan shift on final netlists | every chain | slice 4 and top 16 chains pass | R12, T12, `runs/test_final.rst` |
+| scan shift on final netlists | every chain | slice 4 and top 16 chains pass with tck tied to clk; with tck stopped or running at 50 MHz, as the integration notes allow, the top's chains 0 and 8 fail (mended by b3fd093, on no final netlist yet) | R12, T12, `runs/test_final.rst`; `runs/defect_repairs.rst` |
 | four-state reset on final netlists | no control output unknown | passes | R12, T12 |
 | BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T12, `runs/test_final.rst` |
 | release bars (`signoff run --release`) | nothing open | slice PASS (29 passed); top PASS (30 passed) | R12 at bc5d581, T12 at 6ed0139 |
@@ -81,15 +94,16 @@ pipeline), the RTL of both levels, the top-level bench with its reference model 
 own main bench, the constraints of every mode, and the flow from synthesis to GDS at both levels with scan swap and
 stitching, clock trees, global and detailed routing, fill, an ECO stage in two rounds (flavour swaps and hold buffers, with the new
 cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, clock-slew and port-skew moves, and port repeaters),
-the final views and the GDS. Both levels meet every sign-off check and goal, and flat timing is met. `make signoff`
-builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan and test checks
-on the final databases and writes the hand-off views. `signoff/pending` holds one row, the top's port skew in release
-1.1's make (55.65 against 55.55 ps, T14 and trial T15); release 1.0 fails nothing.
+the final views and the GDS. Release 1.0's layout meets every sign-off check and goal, and its flat timing is met.
+`make signoff` builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan
+and test checks on the final databases and writes the hand-off views. `signoff/pending` is empty: its row for T14's
+port skew was removed at acc82ed, since the next layout decides whether the lower bound of the ECO's port-skew step
+(ace1c20) mends it.
 
 The RTL change of 3093ea8 took the table-way rotation from every folded hash bit, which put the few-patterns run's
 three patterns in three table ways (0.996 requests a cycle in its worst window, 0.880 before), and removed the output
-queues' storage, which was proven never to be written (specification, RTL freeze). The RTL is frozen again at that
-commit.
+queues' storage, which was proven never to be written (specification, RTL freeze). The RTL changed again at
+00d2397 for the repairs above.
 
 Open, with the reasons:
 - Mutant 8 of the top's draw (tracker entry 13 of slice 1 reloading its line) and 98 in control (the former 97, the
@@ -106,7 +120,20 @@ Open, with the reasons:
   crossbar scan hop, which the ECO stage could not look up until 025908e, and port skew by 0.1 ps, not yet mended; a
   new release make is still to run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps in release 1.0 (T14 misses by 0.1 ps), on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
-  inside its own bound.
+  inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); no top has been built with it.
+- The repairs' layout (R15, T16) is not signed off. The slice's ECO round 1 hit DRT-1231 in its incremental route
+  after 2,006 s, as in R13 and R14, and its full route (4,263 s, 0 DRC) lengthened wires enough to leave setup at
+  -49.6 ps (tag macro 1 through the hit compare and the tracker's match into `u_pipeline/_5708_/D`) and hold at
+  -17.5 ps at FF. Taking the clock nets to the default rule before round 1 too, so that its incremental route can
+  finish, was tried outside the make on R15's filled database (`runs/defect_repairs.rst`). The scan_en settling time
+  of a routed cluster, which the integration notes should give, is therefore not measured yet.
+- The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
+  full scan holds for the clk domain only. With tck running during shift, scan_en opens the TAP's clock gates and its
+  data and command registers change; the integration notes tell you to load MBIST_CTRL again after such a shift.
+- Seen and not checked: the TAP bridge drops a command whose Update-DR comes while the previous one's handshake is
+  still open, while the interface says that every Update-DR sends a command; the specification's "a row write takes
+  the macro port in the cycle after the table's answer arrives" may be one cycle early; the floorplan's area estimate
+  counts the plain tck flops at the scan cell's size.
 
 ## Tools
 
