@@ -42,7 +42,7 @@ sf_slice_GROUTE := $(SLICE_DIR)/cts.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk
   constraints/sf_slice.func.sdc $(SLICE_HOOKS)
 sf_slice_ROUTE := $(SLICE_DIR)/groute.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/route.tcl
 sf_slice_FILL := $(SLICE_DIR)/routed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/fill.tcl
-sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl \
+sf_slice_ECO := $(SLICE_DIR)/filled.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl flow/common/eco_rules.tcl \
   constraints/sf_slice.func.sdc
 sf_slice_ECO2 := $(SLICE_DIR)/eco.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl \
   flow/common/eco_rules.tcl constraints/sf_slice.func.sdc
@@ -69,7 +69,8 @@ sf_cluster_ROUTE := $(CLUSTER_DIR)/groute.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) fl
 sf_cluster_FILL := $(CLUSTER_DIR)/routed.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/fill.tcl
 sf_cluster_ECO := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl constraints/sf_cluster.func.sdc
+  flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl flow/common/eco_rules.tcl \
+  constraints/sf_cluster.func.sdc
 sf_cluster_ECO2 := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl flow/common/eco_rules.tcl \
   constraints/sf_cluster.func.sdc
@@ -98,7 +99,7 @@ endef
 FLOW_STEPS := synth floorplan pdn scan placed abstract timing global+placement repair_design repair_timing \
   detailed+placement cts scan+order census clock+tree cts+repair global+route global+route+repair_design \
   global+route+repair_timing+1 global+route+repair_timing+2 global+route+final+repair_design route fill final gds \
-  eco eco+before eco+after eco+slew eco+after+slew eco+reroute eco2+rules
+  eco eco+before eco+after eco+slew eco+after+slew eco+reroute eco+rules
 empty :=
 space := $(empty) $(empty)
 FLOW_SUMMARY := ($(subst +,$(space),$(subst $(space),|,$(strip $(FLOW_STEPS)))))
@@ -146,9 +147,11 @@ $(FLOW_BUILD)/$(1)/filled.odb: $(FLOW_BUILD)/$(1)/fill.hash
 	$$(call flow_run,$(1),fill,$(OPENROAD_RUN) flow/common/fill.tcl)
 
 # The ECO stage repairs the filled database on extracted parasitics, and the final views are written from it.
-# Its first pass makes the edits that need routing and routes them; its second swaps flavours on the result.
+# It starts from a copy whose clock nets have the default rule (eco_rules.tcl). Its first pass makes the edits
+# that need routing and routes them; its second swaps flavours on the result.
 $(FLOW_BUILD)/$(1)/eco.odb: $(FLOW_BUILD)/$(1)/eco.hash
-	$$(call flow_run,$(1),eco,env CORNERS="SS FF" ECO_IN=filled ECO_OUT=eco_physical ECO_PHYSICAL=1 \
+	$$(call flow_run,$(1),eco_rules,env ECO_RULES_IN=filled ECO_RULES_OUT=eco_in $(OPENROAD_RUN) flow/common/eco_rules.tcl)
+	$$(call flow_run,$(1),eco,env CORNERS="SS FF" ECO_IN=eco_in ECO_OUT=eco_physical ECO_PHYSICAL=1 \
 	  $(OPENROAD_RUN) flow/common/eco.tcl)
 	$$(call flow_run,$(1),eco_swaps,env CORNERS="SS FF" ECO_IN=eco_physical ECO_OUT=eco ECO_PHYSICAL=0 \
 	  $(OPENROAD_RUN) flow/common/eco.tcl)
@@ -160,7 +163,7 @@ $(FLOW_BUILD)/$(1)/eco.hash: $(FLOW_BUILD)/$(1)/filled.odb
 # slice: three hops at FF missed hold by up to 4.8 ps), and the first round's second pass swaps flavours only.
 # The round starts from a copy of eco.odb whose clock nets have the default rule (eco_rules.tcl).
 $(FLOW_BUILD)/$(1)/eco2.odb: $(FLOW_BUILD)/$(1)/eco2.hash
-	$$(call flow_run,$(1),eco2_rules,$(OPENROAD_RUN) flow/common/eco_rules.tcl)
+	$$(call flow_run,$(1),eco2_rules,env ECO_RULES_IN=eco ECO_RULES_OUT=eco2_in $(OPENROAD_RUN) flow/common/eco_rules.tcl)
 	$$(call flow_run,$(1),eco2,env CORNERS="SS FF" ECO_IN=eco2_in ECO_OUT=eco2_physical ECO_PHYSICAL=1 \
 	  $(OPENROAD_RUN) flow/common/eco.tcl)
 	$$(call flow_run,$(1),eco2_swaps,env CORNERS="SS FF" ECO_IN=eco2_physical ECO_OUT=eco2 ECO_PHYSICAL=0 \
