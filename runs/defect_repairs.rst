@@ -119,7 +119,9 @@ documents, flat timing, the top's constraints, scan swap and stitching. The
 slice's scan and stitch stages were run on the slice's databases with the new
 scripts outside the make first and wrote the same ``scan.odb``,
 ``stitched.odb`` and chain description byte for byte, so no slice stage that
-had run was affected. The make did not reach the top.
+had run was affected. The make built the slice to GDS and its views, ran the
+slice's sign-off and was stopped in the top's global route, which could not
+have reached sign-off in the time left.
 
 .. list-table:: Slice
    :header-rows: 1
@@ -171,3 +173,43 @@ instead:
     eco setup round 1 (0 swaps): WNS -49.6 ps, TNS -6626.9 ps, hold WNS -17.5 ps
     eco: 1190 new cells, hold buffers ahead of 458 endpoints
     eco: 2720 cells moved by legalization
+    eco: 4608 nets routed again, 0 DRC violations, 1271 s
+    eco before: WNS -17.4 ps, TNS -22.5 ps, hold WNS 0.0 ps
+    final: 29827 standard cells (4311 um2), 62495 filler and tap cells, 6 macros
+
+The slice's sign-off inside the make failed on the one setup endpoint left,
+on port skew after round 2's clock moves, and on slew at pins that the ECO
+left over 300 ps:
+
+::
+
+    FAIL  electrical   13 of 25 items passed, 924 s
+            fail slew/func/SS: 36 pins over; worst u_row_merge/_5398_/A2 0.5833 ns (at most 0.32), u_tag_array/u_tag0/_474_/A 0.5829 ns (at most 0.32)
+    FAIL  slack        69 of 72 items passed, 925 s
+            fail setup/func/SS: -0.0174 ns (at least 0), u_tag_array/u_tag1/u_sram.g_256x128.u_macro/rd_out[96] to u_pipeline/_5753_/D; 1 of 8369 endpoints miss, by 0.0174 ns in all
+    FAIL  clocks       17 of 20 items passed, 1226 s
+            fail port_skew/func/SS/clk: 0.061753 ns (at most 0.05555), _0995_/CLK at 0.2498, mean 0.3116; 2 of 259 port registers over
+    SIGNOFF FAIL sf_slice (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed, the bench, gate-level simulation, coverage and
+mutants with the new tests among them. Hold passed at +2.2 ps, and the sign-off
+power figure read 30.04 mW (R14 29.72).
+
+Trial R15a: the first round without the clock rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The second round's incremental route converges once the clock nets lose the
+tree's double-spacing rule (``eco_rules.tcl``, since 94289b2). The same step
+was taken before the first round, outside the make, on R15's filled database
+(6 threads): the clock nets were taken to the default rule and ``eco.tcl`` ran
+its two passes unchanged. The incremental route finished:
+
+::
+
+    eco rules: non-default rules taken off 205 nets
+    eco: 175 setup, 19 hold and 0 slew flavour swaps, setup WNS -33.6 to -18.9 ps, hold WNS -7.2 to 0.0 ps, 465 s
+    eco: 14 nets routed again, 0 DRC violations, 1145 s
+    eco before: WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
+
+6b095f2 makes that step part of the ECO stage at both levels; on R15's filled
+database it writes the trial's input byte for byte.

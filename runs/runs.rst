@@ -550,11 +550,11 @@ rest on the typical-only SRAM views are estimates.
    * - R15
      - ace1c20 to bcdbe2f, empty build folder (make signoff, 8 threads)
      - sf_slice
-     - the repairs' RTL through ECO round 1 (DRT-1231 after 2,006 s, every net routed again in 4,263 s) and into round 2; no sign-off
-     - -49.6 (ECO, extracted)
-     - -6.6 (ECO, extracted)
-     - -17.5 (FF, ECO, extracted)
+     - the repairs' RTL to GDS: ECO round 1 hit DRT-1231 after 2,006 s and routed every net again (4,263 s, setup -49.6 ps after it), round 2 routed incrementally; sign-off (SIGNOFF FAIL: setup at one endpoint, port skew 61.8 ps, slew on 36 pins)
+     - -17.4 (sign-off)
+     - -0.017 (sign-off)
+     - +2.2 (FF, sign-off)
      - 0 after the first route
-     - 0 (router)
-     - 28,635 (4,117) at global route
+     - 0 (router and sign-off)
+     - 29,827 (4,311)
      - defect_repairs

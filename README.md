@@ -46,10 +46,13 @@ flop clocked by tck stays off the core chains (the shift simulation now runs wit
 shift constraints time scan_en against its 5 ns. Releases 1.0 and 1.1 carry these faults. They change the RTL of both levels (00d2397), the scan swap and
 stitching (b3fd093) and the constraints (ace1c20, bcdbe2f), so neither release's layout is a layout of this design.
 Their layout, one `make signoff` in a clean checkout with an empty build folder started at ace1c20 and brought to
-bcdbe2f before any stage read the changed files (runs R15 and T16), did not reach sign-off: the slice's first ECO
-round stopped its incremental route with DRT-1231 and routed every net again, after which setup read -49.6 ps at SS
-(-18.9 ps before that route), more than the second round's flavour swaps and clock moves can take back. The top was
-not built. Every figure in the table below is release 1.0's unless its run is R14, T14 or R15.
+bcdbe2f before any stage read the changed files (runs R15 and T16), gave `SIGNOFF FAIL sf_slice`: the slice's
+first ECO round stopped its incremental route with DRT-1231 and routed every net again, after which setup read
+-49.6 ps at SS, and its second round left one endpoint at -17.4 ps, port skew at 61.8 ps and 36 pins over the slew
+limit. The make was stopped in the top's global route. The same first round on R15's filled database with the clock
+nets on the default rule (trial R15a) routed incrementally and read setup and hold met; 6b095f2 makes that step part
+of the ECO stage, and the next make starts from it. Every figure in the table below is release 1.0's unless its run
+is R14, T14 or R15.
 
 ## Targets and measured results
 
@@ -85,6 +88,9 @@ not built. Every figure in the table below is release 1.0's unless its run is R1
 | release 1.1: slice sign-off | SIGNOFF PASS, release bars | PASS, 29 passed; setup +9.4 ps, hold +4.2 ps at FF, port skew 22.3 ps | R14, sign-off in the release make |
 | release 1.1: top sign-off | SIGNOFF PASS | FAIL: hold -7.8 ps at FF at one crossbar scan hop; port skew 55.65 ps against 55.55 ps | T14, sign-off in the release make |
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
+| repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
+| repairs: slice sign-off | SIGNOFF PASS | FAIL: setup -17.4 ps at one endpoint, port skew 61.8 ps against 55.55, slew over 320 ps on 36 pins; hold +2.2 ps | R15, sign-off in its make |
+| repairs: top sign-off | SIGNOFF PASS | not reached: the make was stopped in the top's global route | T16 |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
 ## What is closed and what is open
@@ -123,10 +129,12 @@ Open, with the reasons:
   inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); no top has been built with it.
 - The repairs' layout (R15, T16) is not signed off. The slice's ECO round 1 hit DRT-1231 in its incremental route
   after 2,006 s, as in R13 and R14, and its full route (4,263 s, 0 DRC) lengthened wires enough to leave setup at
-  -49.6 ps (tag macro 1 through the hit compare and the tracker's match into `u_pipeline/_5708_/D`) and hold at
-  -17.5 ps at FF. Taking the clock nets to the default rule before round 1 too, so that its incremental route can
-  finish, was tried outside the make on R15's filled database (`runs/defect_repairs.rst`). The scan_en settling time
-  of a routed cluster, which the integration notes should give, is therefore not measured yet.
+  -49.6 ps (tag macro 1's `rd_out[96]` now drives 54 fF, through the hit compare into `u_pipeline`) and hold at
+  -17.5 ps at FF; round 2 brought them to -17.4 ps and +2.2 ps, but its clock moves put port skew at 61.8 ps and 36
+  pins stayed over 320 ps of slew. Trial R15a, the first round with the clock nets on the default rule, routed 14
+  nets incrementally and read setup and hold met (`runs/defect_repairs.rst`); 6b095f2 adopts it, and no make has
+  run with it yet. The top of the repairs was stopped in global route, so the scan_en settling time of a routed
+  cluster, which the integration notes should give, is not measured yet.
 - The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
   full scan holds for the clk domain only. With tck running during shift, scan_en opens the TAP's clock gates and its
   data and command registers change; the integration notes tell you to load MBIST_CTRL again after such a shift.
