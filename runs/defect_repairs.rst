@@ -211,5 +211,32 @@ its two passes unchanged. The incremental route finished:
     eco: 14 nets routed again, 0 DRC violations, 1145 s
     eco before: WNS 0.0 ps, TNS 0.0 ps, hold WNS 0.0 ps
 
+Its final views and GDS were written with the flow's own scripts
+(``final.tcl``, ``gds.tcl``, ``abstract.tcl`` for each corner) in the trial's
+folder, and the slice's sign-off ran on them from a checkout of 31fe20b (14
+threads, without ``--record``):
+
+::
+
+    PASS  electrical   25 of 25 items passed, 155 s
+    PASS  slack        72 of 72 items passed, 156 s
+    PASS  clocks       20 of 20 items passed, 336 s
+    FAIL  record       14 of 17 items passed, 0 s
+            fail cell_area_um2: 4117.2, recorded as 4394.1 (within 87.9)
+            fail exceptions: 11, recorded as 12 (within 0.02)
+            fail timed_endpoints: 37847, recorded as 34024 (within 680)
+    figures: ... cell_area_um2=4117.2 wire_length_um=3.3603e+05 power_mw=29.685 period_ns=1.111 setup_slack_ns=0.005486 hold_slack_ns=0.003476 ...
+    SIGNOFF FAIL sf_slice (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the design passed: setup +5.5 ps, hold +3.5 ps at FF, clock
+slew 42.9 ps at TT, IR drop 0.169%, 28,637 standard cells (4,117 um2). The
+record check compares with the committed ``runs/signoff.csv``, which holds
+release 1.0's figures: the hold buffers recovered since then lower the cell
+area, and scan_en left free in shift removes one exception (its case analysis)
+and times 3,823 more endpoints. A make's sign-off runs with ``--record`` and
+writes these figures instead. The trial is outside the make and no top was
+built on its views.
+
 6b095f2 makes that step part of the ECO stage at both levels; on R15's filled
-database it writes the trial's input byte for byte.
+database it writes the trial's input byte for byte, so the next make's slice
+should repeat the trial up to the second round.

@@ -50,8 +50,10 @@ bcdbe2f before any stage read the changed files (runs R15 and T16), gave `SIGNOF
 first ECO round stopped its incremental route with DRT-1231 and routed every net again, after which setup read
 -49.6 ps at SS, and its second round left one endpoint at -17.4 ps, port skew at 61.8 ps and 36 pins over the slew
 limit. The make was stopped in the top's global route. The same first round on R15's filled database with the clock
-nets on the default rule (trial R15a) routed incrementally and read setup and hold met; 6b095f2 makes that step part
-of the ECO stage, and the next make starts from it. Every figure in the table below is release 1.0's unless its run
+nets on the default rule (trial R15a, outside the make) routed incrementally, and the slice's sign-off on its final
+views passed every check of the design (setup +5.5 ps, hold +3.5 ps) and failed only the comparison with release
+1.0's recorded figures, which a make's `--record` run replaces; 6b095f2 makes that step part of the ECO stage, and
+the next make starts from it. Every figure in the table below is release 1.0's unless its run
 is R14, T14 or R15.
 
 ## Targets and measured results
@@ -90,6 +92,7 @@ is R14, T14 or R15.
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
 | repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
 | repairs: slice sign-off | SIGNOFF PASS | FAIL: setup -17.4 ps at one endpoint, port skew 61.8 ps against 55.55, slew over 320 ps on 36 pins; hold +2.2 ps | R15, sign-off in its make |
+| repairs: slice sign-off, first ECO round on the default clock rule | SIGNOFF PASS | every design check passes (setup +5.5 ps, hold +3.5 ps, 28,637 cells, 29.69 mW); record against release 1.0's figures fails, as outside a make it compares instead of writing | trial R15a at 31fe20b |
 | repairs: top sign-off | SIGNOFF PASS | not reached: the make was stopped in the top's global route | T16 |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
@@ -132,8 +135,8 @@ Open, with the reasons:
   -49.6 ps (tag macro 1's `rd_out[96]` now drives 54 fF, through the hit compare into `u_pipeline`) and hold at
   -17.5 ps at FF; round 2 brought them to -17.4 ps and +2.2 ps, but its clock moves put port skew at 61.8 ps and 36
   pins stayed over 320 ps of slew. Trial R15a, the first round with the clock nets on the default rule, routed 14
-  nets incrementally and read setup and hold met (`runs/defect_repairs.rst`); 6b095f2 adopts it, and no make has
-  run with it yet. The top of the repairs was stopped in global route, so the scan_en settling time of a routed
+  nets incrementally, and the slice's sign-off on its views passed every design check (`runs/defect_repairs.rst`);
+  6b095f2 adopts it, and no make has run with it yet. The top of the repairs was stopped in global route, so the scan_en settling time of a routed
   cluster, which the integration notes should give, is not measured yet.
 - The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
   full scan holds for the clk domain only. With tck running during shift, scan_en opens the TAP's clock gates and its
