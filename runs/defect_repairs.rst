@@ -213,8 +213,10 @@ its two passes unchanged. The incremental route finished:
 
 Its final views and GDS were written with the flow's own scripts
 (``final.tcl``, ``gds.tcl``, ``abstract.tcl`` for each corner) in the trial's
-folder, and the slice's sign-off ran on them from a checkout of 31fe20b (14
-threads, without ``--record``):
+folder, and the slice's sign-off ran on them from a checkout of df044a7 (14
+threads, without ``--record``). The RTL, bench, constraints and sign-off
+configuration of df044a7 are those of 6b095f2, which only changes the ECO
+stage:
 
 ::
 

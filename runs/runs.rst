@@ -559,7 +559,7 @@ rest on the typical-only SRAM views are estimates.
      - 29,827 (4,311)
      - defect_repairs
    * - R15a
-     - 31fe20b (trial, outside the make, 6 and 14 threads)
+     - df044a7 (trial, outside the make, 6 and 14 threads)
      - sf_slice
      - R15's filled database with the clock nets on the default rule, ECO round 1 routed incrementally (14 nets, 0 DRC, 1,145 s), its swaps, final views, GDS and sign-off (every design check passes; record differs from release 1.0's figures)
      - +5.5 (sign-off)

@@ -92,7 +92,7 @@ is R14, T14 or R15.
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
 | repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
 | repairs: slice sign-off | SIGNOFF PASS | FAIL: setup -17.4 ps at one endpoint, port skew 61.8 ps against 55.55, slew over 320 ps on 36 pins; hold +2.2 ps | R15, sign-off in its make |
-| repairs: slice sign-off, first ECO round on the default clock rule | SIGNOFF PASS | every design check passes (setup +5.5 ps, hold +3.5 ps, 28,637 cells, 29.69 mW); record against release 1.0's figures fails, as outside a make it compares instead of writing | trial R15a at 31fe20b |
+| repairs: slice sign-off, first ECO round on the default clock rule | SIGNOFF PASS | every design check passes (setup +5.5 ps, hold +3.5 ps, 28,637 cells, 29.69 mW); record against release 1.0's figures fails, as outside a make it compares instead of writing | trial R15a, sign-off at df044a7 |
 | repairs: top sign-off | SIGNOFF PASS | not reached: the make was stopped in the top's global route | T16 |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
