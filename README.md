@@ -8,7 +8,7 @@ memory BIST controller. There are 32 SRAM macros.
 
 ![Routed top](runs/sf_cluster_routed.png)
 
-Both levels are **signed off**: `SIGNOFF PASS sf_slice` (slice run R12) and `SIGNOFF PASS sf_cluster` (top run
+Release 1.0 is **signed off** at both levels: `SIGNOFF PASS sf_slice` (slice run R12) and `SIGNOFF PASS sf_cluster` (top run
 T12), from one `make signoff` at commit bc5d581 in a clean checkout with an empty build folder. The top's bench gained
 a part after that make (6ed0139, which catches mutant 2), so the top's release bars (`signoff run --release`) were run
 at 6ed0139 on T12's databases, and the slice's at bc5d581 on R12's; both pass. This is **release 1.0**: the design and
@@ -43,8 +43,9 @@ make, each with a test of the project's own that failed before it and passes aft
 an allocation's row write now updates the tree pseudo-LRU, a BIST start is refused when req_valid is high at any of the
 three edges at which req_ready is low in its hold, req_ready falls before the reset reaches the request port, every
 flop clocked by tck stays off the core chains (the shift simulation now runs with tck stopped and running), and the
-shift constraints time scan_en against its 5 ns. Releases 1.0 and 1.1 carry these faults. They change the RTL of both levels (00d2397), the scan swap and
-stitching (b3fd093) and the constraints (ace1c20, bcdbe2f), so neither release's layout is a layout of this design.
+shift constraints time scan_en against its 5 ns. Releases 1.0 and 1.1 carry these faults. The repairs change the
+RTL of both levels (00d2397), the scan swap and stitching (b3fd093) and the constraints (ace1c20, bcdbe2f), so
+neither release's layout is a layout of this design.
 Their layout, one `make signoff` in a clean checkout with an empty build folder started at ace1c20 and brought to
 bcdbe2f before any stage read the changed files (runs R15 and T16), gave `SIGNOFF FAIL sf_slice`: the slice's
 first ECO round stopped its incremental route with DRT-1231 and routed every net again, after which setup read
@@ -54,7 +55,7 @@ nets on the default rule (trial R15a, outside the make) routed incrementally, an
 views passed every check of the design (setup +5.5 ps, hold +3.5 ps) and failed only the comparison with release
 1.0's recorded figures, which a make's `--record` run replaces; 6b095f2 makes that step part of the ECO stage, and
 the next make starts from it. Every figure in the table below is release 1.0's unless its run
-is R14, T14 or R15.
+is R14, T14, R15 or R15a.
 
 ## Targets and measured results
 
