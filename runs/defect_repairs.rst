@@ -239,6 +239,9 @@ and times 3,823 more endpoints. A make's sign-off runs with ``--record`` and
 writes these figures instead. The trial is outside the make and no top was
 built on its views.
 
+``runs/slice_r15a_routed.png`` shows the trial's routed slice, drawn by
+``flow/common/picture.tcl`` from its final database.
+
 6b095f2 makes that step part of the ECO stage at both levels; on R15's filled
 database it writes the trial's input byte for byte, so the next make's slice
 should repeat the trial up to the second round.
