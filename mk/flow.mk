@@ -29,10 +29,10 @@ sf_slice_SYNTH := $(SYNTH_INPUTS) flow/sf_slice/config.mk constraints/sf_slice.f
 sf_slice_FLOORPLAN := $(SLICE_DIR)/synth.v $(FLOW_FLOORPLAN) flow/sf_slice/config.mk flow/sf_slice/floorplan.tcl \
   constraints/sf_slice.func.sdc
 sf_slice_PDN := $(SLICE_DIR)/floorplan.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/sf_slice/pdn.tcl
-sf_slice_SCAN := $(SLICE_DIR)/pdn.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/scan_swap.tcl
+sf_slice_SCAN := $(SLICE_DIR)/pdn.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/scan_swap.tcl flow/common/scan_clock.tcl
 sf_slice_PLACE := $(SLICE_DIR)/scan.odb $(FLOW_FLOORPLAN) flow/sf_slice/config.mk flow/common/place.tcl \
   constraints/sf_slice.func.sdc $(SLICE_HOOKS)
-sf_slice_STITCH := $(SLICE_DIR)/placed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/scan_stitch.tcl
+sf_slice_STITCH := $(SLICE_DIR)/placed.odb $(FLOW_OPENROAD) flow/sf_slice/config.mk flow/common/scan_stitch.tcl flow/common/scan_clock.tcl
 sf_slice_ABSTRACT := $(SLICE_DIR)/$(SLICE_VIEW_STAGE).odb $(FLOW_OPENROAD) flow/sf_slice/config.mk \
   flow/common/abstract.tcl constraints/sf_slice.func.sdc
 sf_slice_CTS := $(SLICE_DIR)/stitched.odb $(SLICE_DIR)/sf_slice.stitched.chains $(FLOW_FLOORPLAN) flow/sf_slice/config.mk \
@@ -54,11 +54,11 @@ sf_cluster_FLOORPLAN := $(CLUSTER_DIR)/synth.v $(SLICE_VIEWS) $(FLOW_FLOORPLAN) 
 sf_cluster_PDN := $(CLUSTER_DIR)/floorplan.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/sf_cluster/pdn.tcl
 sf_cluster_SCAN := $(CLUSTER_DIR)/pdn.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
-  flow/common/scan_swap.tcl
+  flow/common/scan_swap.tcl flow/common/scan_clock.tcl
 sf_cluster_PLACE := $(CLUSTER_DIR)/scan.odb $(SLICE_VIEWS) $(FLOW_FLOORPLAN) flow/sf_cluster/config.mk \
   flow/common/place.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_STITCH := $(CLUSTER_DIR)/placed.odb $(SLICE_DIR)/sf_slice.chains $(SLICE_VIEWS) $(FLOW_OPENROAD) \
-  flow/sf_cluster/config.mk flow/common/scan_stitch.tcl
+  flow/sf_cluster/config.mk flow/common/scan_stitch.tcl flow/common/scan_clock.tcl
 sf_cluster_CTS := $(CLUSTER_DIR)/stitched.odb $(CLUSTER_DIR)/sf_cluster.stitched.chains $(SLICE_VIEWS) $(FLOW_FLOORPLAN) \
   flow/sf_cluster/config.mk flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/hold_census.tcl \
   constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)

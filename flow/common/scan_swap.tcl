@@ -12,39 +12,8 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 }
 set enable_net [$enable_port getNet]
 
-# Clock port of a flop
-# The walk follows buffers, inverters and clock gates back from the clock pin, as the stitch stage does.
-proc clock_port {inst} {
-    set iterm [$inst findITerm CLK]
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        foreach bterm [$net getBTerms] {
-            return [$bterm getName]
-        }
-        set driver NULL
-        foreach candidate [$net getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set driver $candidate
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set source [$driver getInst]
-        set master [[$source getMaster] getName]
-        if {[regexp {^ICG} $master]} {
-            set iterm [$source findITerm CLK]
-        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-            set iterm [$source findITerm A]
-        } else {
-            return ""
-        }
-    }
-    return ""
-}
+# Clock tracing
+source flow/common/scan_clock.tcl
 
 # Swap every DFFHQN for its SDFH twin and every DFFLQN for its SDFL twin
 # odb refuses swapMaster between masters with different pins, so each flop is rebuilt under its own name.
@@ -63,7 +32,7 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    if {[clock_port $inst] eq $tap_clock} {
+    if {[clock_source [$inst findITerm CLK]] eq $tap_clock} {
         incr tap_flops
         continue
     }
