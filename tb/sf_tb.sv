@@ -1021,9 +1021,54 @@ module sf_tb;
     -> tap_update_edge;
   endtask
 
+  // Two Update-DRs of the current instruction a given number of tck cycles apart
+  // The first writes a full word of the given length. The second follows after idle cycles in Run-Test/Idle,
+  // none meaning straight from Update-DR to Select-DR-Scan, and a shift of shift_bits bits of shift_in, so
+  // the rising edges of tck that leave the two Update-DRs are 4 + idle + shift_bits cycles apart.
+  task automatic tap_dr_twice(int length, logic [63:0] data_in, int idle, int shift_bits, logic [63:0] shift_in);
+    bit tdo;
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int index = 0; index < length; index++) begin
+      tap_shift(index == length - 1, data_in[index], tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+
+    // Leave the first Update-DR
+    tap_step(idle == 0, 1'b0, tdo);
+    -> tap_update_edge;
+    for (int cycle_index = 1; cycle_index < idle; cycle_index++) begin
+      tap_step(1'b0, 1'b0, tdo);
+    end
+    if (idle > 0) begin
+      tap_step(1'b1, 1'b0, tdo);
+    end
+
+    // Capture, shift and update again
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(shift_bits == 0, 1'b0, tdo);
+    for (int index = 0; index < shift_bits; index++) begin
+      tap_shift(index == shift_bits - 1, shift_in[index], tdo);
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    -> tap_update_edge;
+  endtask
+
   // MBIST_CTRL word
   function automatic logic [63:0] ctrl_word(bit start, bit [26:0] pause, bit [4:0] select);
     return {31'h0, select, pause, start};
+  endfunction
+
+  // MBIST_CTRL word after a capture of word and a shift of bits bits of shift_in
+  function automatic logic [63:0] ctrl_shifted(logic [63:0] word, int bits, logic [63:0] shift_in);
+    logic [CTRL_LENGTH-1:0] register;
+    register = word[CTRL_LENGTH-1:0];
+    for (int index = 0; index < bits; index++) begin
+      register = {shift_in[index], register[CTRL_LENGTH-1:1]};
+    end
+    return 64'(register);
   endfunction
 
   function automatic bist_status_t decode_status(logic [63:0] data);

@@ -1662,6 +1662,119 @@
     end
   endtask
 
+  // MBIST_CTRL commands closer together than the handshake allows
+  // A command's handshake stays open until 6 tck cycles after the rising edge of tck that leaves its Update-DR,
+  // and an Update-DR that leaves sooner sends nothing. Only a path without a shift or with a one-bit shift is
+  // that short. A one-bit shift turns the captured word into a new command, whose start is the old pause's
+  // lowest bit, so the dropped command here is a start that would run on the idle port. A start that a query
+  // refuses and that is sent again without a shift runs at spacing 6, but not at 4.
+  task automatic command_spacing();
+    bist_status_t previous;
+    bist_status_t status;
+    logic [63:0] first;
+    logic [63:0] second;
+    logic [63:0] data_out;
+    int idles[$];
+    int shifts[$];
+    longint edge_cycle;
+    bit idle_at_second;
+    bit ready_last;
+    int ready_falls;
+
+    // Commands at spacing 6 and 7 with a short shift
+    driver_enable = 0;
+    drain("before the command spacing");
+    idles = '{1, 2, 0};
+    shifts = '{1, 1, 2};
+    foreach (idles[trial]) begin
+      first = ctrl_word(1'b0, 27'(4 * trial + 4), 5'(20 + trial));
+      second = ctrl_shifted(first, shifts[trial], 64'h3);
+      $display("[%0d] MBIST_CTRL %09h and %09h at spacing %0d", cycle, first[32:0], second[32:0],
+               4 + idles[trial] + shifts[trial]);
+      tap_ir(IR_MBIST_CTRL);
+      tap_dr_twice(CTRL_LENGTH, first, idles[trial], shifts[trial], 64'h3);
+      tap_idle(2);
+      bist_read_first(status, STATUS_SHORT);
+      if (status.log_select != second[32:28] || status.busy) begin
+        fail($sformatf("command at spacing %0d: select %0d busy %0b, expected select %0d",
+                       4 + idles[trial] + shifts[trial], status.log_select, status.busy, second[32:28]));
+      end
+    end
+
+    // A start at spacing 5 is dropped
+    first = ctrl_word(1'b0, 27'd1, 5'd12);
+    second = ctrl_shifted(first, 1, 64'h1);
+    bist_read_first(previous, STATUS_SHORT);
+    $display("[%0d] MBIST_CTRL %09h and the start %09h at spacing 5", cycle, first[32:0], second[32:0]);
+    ready_low_run_max = 0;
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr_twice(CTRL_LENGTH, first, 0, 1, 64'h1);
+    tap_idle(2);
+    bist_read_first(status, STATUS_SHORT);
+    if (ready_low_run_max > 0 || status.busy || status.done != previous.done || status.refused != previous.refused ||
+        status.log_select != 5'd12) begin
+      fail($sformatf("start at spacing 5 not dropped: req_ready low %0d cycles, busy %0b done %0b refused %0b %s",
+                     ready_low_run_max, status.busy, status.done, status.refused,
+                     $sformatf("select %0d, expected select 12", status.log_select)));
+    end
+    tap_ir(IR_MBIST_CTRL);
+    tap_dr(CTRL_LENGTH, first, data_out);
+    if (data_out[32:0] != second[32:0]) begin
+      fail($sformatf("MBIST_CTRL captured %09h after a dropped command, expected %09h", data_out[32:0],
+                     second[32:0]));
+    end
+
+    // A refused start sent again at spacing 4 and 6
+    idles = '{0, 2};
+    foreach (idles[trial]) begin
+      $display("[%0d] BIST start refused by a query and sent again at spacing %0d", cycle, 4 + idles[trial]);
+      first = ctrl_word(1'b1, 27'd0, 5'd7);
+      ready_falls = 0;
+      tap_ir(IR_MBIST_CTRL);
+      fork
+        tap_dr_twice(CTRL_LENGTH, first, idles[trial], 0, 64'h0);
+        begin
+          @(tap_update_edge);
+          wait_cycles(1);
+          send_op(OP_QUERY, 6'd1, working_set[0]);
+          driver_enable = 1;
+          @(tap_update_edge);
+          edge_cycle = cycle;
+          idle_at_second = bench_idle();
+        end
+        begin
+          @(tap_update_edge);
+          ready_last = 1;
+          repeat (300) begin
+            @(negedge clk);
+            ready_falls += int'(ready_last && req_ready !== 1'b1);
+            ready_last = req_ready === 1'b1;
+          end
+        end
+      join
+      if (!idle_at_second) begin
+        fail("the query was still outstanding at the second Update-DR");
+      end
+      if (idles[trial] == 0) begin
+        bist_read_first(status, STATUS_SHORT);
+        if (ready_falls != 1 || !ready_last || status.busy || status.done || !status.refused) begin
+          fail($sformatf("start at spacing 4 not dropped: req_ready fell %0d times, busy %0b done %0b refused %0b",
+                         ready_falls, status.busy, status.done, status.refused));
+        end
+        driver_enable = 0;
+        continue;
+      end
+      if (ready_falls != 2 || ready_last) begin
+        fail($sformatf("start at spacing 6 did not run: req_ready fell %0d times and is %0b", ready_falls,
+                       ready_last));
+        continue;
+      end
+      send_op(OP_QUERY, 6'd0, working_set[1]);
+      check_first_access = 1;
+      follow_bist(edge_cycle, 0);
+    end
+  endtask
+
   // TAP instructions, TAP reset alone and a refused BIST start
   task automatic test_tap();
     logic [63:0] data_out;
@@ -1848,6 +1961,7 @@
     if (broadcasts != 16'(model.broadcast_count)) begin
       fail($sformatf("STATS broadcast count %0d, model %0d", broadcasts, model.broadcast_count));
     end
+    command_spacing();
   endtask
 
   // Resets in each cycle of a TAP-to-clk command
