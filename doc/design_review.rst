@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to break
 it. The plan in the specification is the fixed version. Cases R1 to R15 are the
 findings of that review. Cases L1 to L4 were found later by reading the plan
-again, and cases M1 to M3 by the protocol models. Cases V1 to V12 were found in
+again, and cases M1 to M3 by the protocol models. Cases V1 to V13 were found in
 verification, by bench runs on copies of the RTL with one fault planted, by the
 sign-off checks and by a proof. A case is serious when it loses or corrupts
 filter state, breaks an ordering rule, hangs the cluster or misses a target, and
@@ -509,3 +509,18 @@ requires each of them to fail.
        of order). The part rests on the present latencies: a release more than
        about 4 cycles earlier or later leaves it passing without reaching the
        case.
+   * - V13
+     - The interface said that every Update-DR of MBIST_CTRL sends a command.
+       The TAP bridge raises no request while the previous command's handshake
+       is open, so an Update-DR less than 6 tck cycles after the last one sent
+       is dropped. A path without a shift reaches the next Update-DR in 4
+       cycles, and a one-bit shift in 5 with a new word, which can be a start.
+       The drop is clean. The earlier command acts with its own word, which the
+       clk side takes within 3 clk cycles of the request, and the dropped one
+       has no effect in the clk domain.
+     - minor
+     - None in the RTL. The interface states the spacing and the drop.
+     - Bench run tap, part "MBIST_CTRL commands closer together than the
+       handshake allows", which fails with
+       tests/cases/bench/command_sent_in_open_handshake.patch (a start at
+       spacing 5 runs).

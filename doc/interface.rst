@@ -511,7 +511,18 @@ is 4'b0101. The block has no pads and therefore no boundary register.
      - macro whose log MBIST_STATUS shows (numbering below)
 
 The DR captures the last value written since the last Test-Logic-Reset, or 0 if
-none. Every Update-DR sends a command, which also sets the pause and the select.
+none, whether or not that value was sent. An Update-DR sends a command, which
+also sets the pause and the select, when at least 6 tck cycles have passed since
+the Update-DR of the last command sent, counted between the rising edges of tck
+that end them. The command's handshake is open until then. Its acknowledge
+reaches the TAP side through the two-flop synchronizer at the second edge, the
+request falls at the third, and the acknowledge's fall arrives at the fifth,
+because the clk side answers each change within 3 clk cycles, which is less than
+one tck period. An Update-DR that ends sooner is dropped and changes nothing in
+the clk domain. A dropped start never runs, and MBIST_STATUS keeps the select
+of the command before it. Only a path without a shift or with a one-bit shift is
+that short. The shortest, Select-DR-Scan, Capture-DR, Exit1-DR and Update-DR, is 4
+cycles, and a full 33-bit shift takes at least 37.
 
 .. list-table:: MBIST_STATUS (captured at Capture-DR, bit 0 shifts out first)
    :header-rows: 1
