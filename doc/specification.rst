@@ -317,15 +317,17 @@ instead of the macro data, so a write that has not yet reached the macro is
 never missed. The copy is dropped when its set has neither an entry nor a
 pending write.
 
-A row write takes the macro port in the cycle after the table's answer arrives,
-and a request due to read in cycle 3 waits one cycle. Tag and pointer rows of
-one update are written in the same cycle. Pseudo-LRU updates on hits are written
-in cycle 5 only if the pointer macro is idle in that cycle, and are dropped
-otherwise, because replacement state is a hint. A row write that leaves its way
-valid (an allocation, or the update of a hit) also points the tree away from
-that way. The tree spans both pointer macros, with its root in pointer macro 0,
-so such a write reads and writes both. Tag and pointer writes are never
-dropped.
+A row write is a read-modify-write. With no other row write ahead of it, it
+reads the row 2 cycles after the table's answer is at tbl_rsp_valid and writes
+it 4 cycles after the answer. It takes the macro port before a cycle-3 read in
+both cycles, so a request due to read in cycle 3 then waits one cycle each time.
+Tag and pointer rows of one update are written in the same cycle. Pseudo-LRU
+updates on hits are written in cycle 5 only if the pointer macro is idle in that
+cycle, and are dropped otherwise, because replacement state is a hint. A row
+write that leaves its way valid (an allocation, or the update of a hit) also
+points the tree away from that way. The tree spans both pointer macros, with
+its root in pointer macro 0, so such a write reads and writes both. Tag and
+pointer writes are never dropped.
 
 Tracker and hold queue
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -499,14 +501,15 @@ Patterns in one table way
    run and not in every window.
 
 Tracker
-   An entry is held from cycle 3 until the row write, about 13 cycles for an
-   update (cycles 3 to 7, the engine's five stages, the answer to the slice,
-   the merge and the write) and about 7 cycles for a request that changes
-   nothing. At one request in four updating, a request holds an entry for
-   0.75 x 7 + 0.25 x 13 = 8.5 cycles on average. Four slices at one request a
-   cycle in total keep about two entries a slice busy, and a stream to one slice
-   about 6. At 17 entries neither limits the rate. At 8 entries, bursts of
-   updates to one slice stall cycle 3.
+   An entry is held from cycle 3 until the row write, about 17 cycles for an
+   update and about 7 cycles for a request that changes nothing. Without
+   waits, an update's answer is at tbl_rsp_valid in cycle 15 and its row write
+   follows 4 cycles later, in cycle 19. At one request in four updating, a
+   request holds an entry for 0.75 x 7 + 0.25 x 17 = 9.5 cycles on average.
+   Four slices at one request a cycle in total keep between two and three
+   entries a slice busy, and a stream to one slice about 6. At 17 entries
+   neither limits the rate. At 8 entries, bursts of updates to one slice stall
+   cycle 3.
 
 Stream to one slice
    A stream to one slice alone is limited by the slice's macro ports. Every
@@ -1275,9 +1278,10 @@ The plan left these points open, and the models fix them as follows. The RTL
 and the bench follow the same rules.
 
 * Results leave in the order the table produced them (message model finding).
-* A row write takes the port before a cycle-3 read. A cycle-3 read stalls one
-  cycle instead of the write waiting for an idle cycle, which could starve
-  under a stream to one slice.
+* A row write takes the port before a cycle-3 read, in the RTL in both its read
+  and its write cycle. A cycle-3 read stalls one cycle each time instead of the
+  write waiting for an idle cycle, which could starve under a stream to one
+  slice.
 * The row buffer keeps the newest copy of a set's rows while the set has a
   tracker entry or a pending write, and a pseudo-LRU write uses that copy when
   it exists.
