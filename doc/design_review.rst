@@ -29,11 +29,14 @@ requires each of them to fail.
        read. The macros have no write mask, so the second write restores a stale
        tag or pointer, a line is lost, and a later eviction underflows a count.
      - serious
-     - Every row write merges its field into the newest copy of the row, which
-       the row buffer forwards to later reads of the set.
+     - Every row write reads its row again 2 cycles before it writes it and
+       merges its field into that row. The row buffer forwards the row written
+       in the cycle between, so writes to one set in consecutive cycles keep
+       each other's fields.
      - Bench run of back-to-back misses and updates to one set, with every
        vector and count checked against the model. Pipeline model (two lines in
-       one row).
+       one row), which keeps the plan's copy of the row instead of the RTL's
+       read-modify-write.
    * - R2
      - The tracker held only the requested line. Two misses to one set chose
        the same victim, which was snooped and decremented twice, and a request

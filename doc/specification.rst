@@ -47,9 +47,9 @@ Units
      - two 256x128 macros, 8 pointers of 10 bits and the pseudo-LRU bits in a row
      -
    * - slice
-     - row buffer
-     - newest copy of the rows of every set with a line in flight, forwarded to
-       later reads of that set
+     - row merge
+     - register of the rows read for a row write, field and pseudo-LRU merge,
+       row buffer of the last row written, forwarded to the next cycle's write
      -
    * - slice
      - tracker
@@ -274,8 +274,8 @@ stage that placement may need.
        address
    * - 4
      - slice
-     - tag read with 32-bit way compare, row buffer forwarding, victim choice,
-       second victim compare, pointer select, output register
+     - tag read with 32-bit way compare, victim choice, second victim compare,
+       pointer select, output register, rows registered for the row merge
    * - 5
      - top
      - crossbar arbitration, access register (grant, request, vector macro
@@ -308,26 +308,49 @@ Slice rows and the row buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros have no write mask, so a tag or pointer write replaces a whole row of
-four tags or eight pointers. Every row write therefore merges its own field into
-the newest copy of the row. The row buffer keeps that copy for each set that has
-a tracker entry or a pending write. The copy is loaded by the cycle-4 read of the
-request that takes the set's first entry, and every row write to the set updates
-it before the macro is written. A read of the same set in cycle 4 takes the copy
-instead of the macro data, so a write that has not yet reached the macro is
-never missed. The copy is dropped when its set has neither an entry nor a
-pending write.
+four tags or eight pointers. A row write is therefore a read-modify-write that
+goes down the lookup pipeline. It reads its rows in the cycle-3 slot, the row
+merge registers them at the end of cycle 4, and in cycle 5 the merge puts the
+tracker entry's tag, state and pointer into them and writes them back. With no
+other row write ahead of it, the read comes 2 cycles and the write 4 cycles
+after the table's answer is at tbl_rsp_valid. The macro port goes first to the
+sweep, then to the write of a row write, the read of a row write, a cycle-3
+read and last a pseudo-LRU write. A request due to read in cycle 3 therefore
+waits one cycle for each of the two accesses of a row write.
 
-A row write is a read-modify-write. With no other row write ahead of it, it
-reads the row 2 cycles after the table's answer is at tbl_rsp_valid and writes
-it 4 cycles after the answer. It takes the macro port before a cycle-3 read in
-both cycles, so a request due to read in cycle 3 then waits one cycle each time.
-Tag and pointer rows of one update are written in the same cycle. Pseudo-LRU
-updates on hits are written in cycle 5 only if the pointer macro is idle in that
-cycle, and are dropped otherwise, because replacement state is a hint. A row
-write that leaves its way valid (an allocation, or the update of a hit) also
-points the tree away from that way. The tree spans both pointer macros, with
-its root in pointer macro 0, so such a write reads and writes both. Tag and
-pointer writes are never dropped.
+One update reads and writes the tag macro that holds its way and both pointer
+macros, at one address and in the same two cycles. Both pointer macros take
+part because the pseudo-LRU tree spans them, with its root in pointer macro 0.
+A row write that leaves its way valid (an allocation, or the update of a hit)
+also points the tree away from that way. An invalidation leaves the tree as it
+was.
+
+Every row write and pseudo-LRU write reaches the macros 2 cycles after its own
+read, so only a write in the cycle between can be missing from the rows read.
+The row buffer holds the rows of the last write, with their set, for the next
+cycle only. When that write went to the same set, the merge takes every row
+that the write replaced from the row buffer instead of the registered read data
+(the tag row only if it was the same tag macro). Writes to one set in
+consecutive cycles therefore keep each other's fields. The forward mux lies in
+cycle 5, between these registers and the macros' write data, and not on the tag
+compare path.
+
+The cycle-4 compare and victim choice use the macro data read in cycle 3,
+without forwarding, so a lookup can read a row that a write in flight will still
+change. A row write changes only its entry's way and the tree, and the entry
+holds the line and the victim and reserves the way until the end of the write
+cycle. Until then a request to either line waits in the hold queue and a miss in
+the set does not take the way, so no lookup acts on the stale field. Victim
+choice can read a pseudo-LRU tree that such a write will still change, which is
+harmless because the tree is only a hint.
+
+A pseudo-LRU update on a hit is written in cycle 5 of the hit, only when the
+port has nothing else to do in that cycle. There must be no sweep, no row write
+due to read or write, and no request ready for a cycle-3 read. Otherwise the
+update is dropped, because replacement state is a hint. It merges into the
+pointer rows that its lookup read in cycle 3, with the row buffer forwarded as
+for a row write. It writes pointer macro 0, and pointer macro 1 too for a way of
+the upper half (ways 8 to 15). Tag and pointer writes are never dropped.
 
 Tracker and hold queue
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -810,8 +833,6 @@ estimates from the typical view with the 10% derate.
      - 240
    * - wire from macro pins to the compare, up to 60 um
      - 40
-   * - row buffer forward mux
-     - 45
    * - 32-bit compare (XNOR and a four-level AND tree)
      - 140
    * - 16-way hit OR, way encode and victim mux
@@ -821,13 +842,13 @@ estimates from the typical view with the 10% derate.
    * - clock skew and OCV
      - 105
    * - total, of 1,078
-     - 750
+     - 705
 
 The BIST collar's address and data muxes sit on the macro's input pins, in the
 cycle-3 path that ends at the macro's 55 ps derated setup. In cycle 4 the
-collar's compare only taps the read data, so this path carries its load but no
-mux. The margin of about 330 ps covers the hold buffers that the macro inputs
-need and a longer wire if the macros move.
+collar's compare and the row merge's register only tap the read data, so this
+path carries their load but no mux. The margin of about 370 ps covers the hold
+buffers that the macro inputs need and a longer wire if the macros move.
 
 .. list-table:: Count read-increment-write loop (update engine)
    :header-rows: 1
@@ -1154,9 +1175,9 @@ slice's row write, and it follows the frozen RTL of the top stage by stage. One
 rule is one clock of the whole slice and table, with the home agent's request
 as the only input. On the slice side it contains the hold queue and its
 one-cycle wake-up, the tracker, the tag and pointer rows of one set in the macro
-and in the row buffer, the row write and its port priority over cycle-3 reads,
-the pseudo-LRU write in idle cycles, and the cycle-4 compare and victim choice
-with the second victim compare.
+and in the plan's copy of the set's rows, the row write and its port priority
+over cycle-3 reads, the pseudo-LRU write in idle cycles, and the cycle-4 compare
+and victim choice with the second victim compare.
 
 On the top side it contains these registers, each at the cycle at which the RTL
 loads it:
@@ -1244,11 +1265,16 @@ What the models leave out
   queue still growing, so it was cut down. Three requests to one line (a held
   request overtaken by a third) are covered only by the variant run, which
   finds its counterexample with three requests before the state space grows.
-* The slice side is the plan's slice. The RTL's row write is a
-  read-modify-write through the cycle-4 and cycle-5 registers, and its hold
-  queue wakes through one bit. The model keeps the row buffer and the
-  per-request wake-up of the plan, so these two RTL mechanisms are checked
-  only by the bench.
+* The slice side is the plan's slice. The model keeps a copy of the set's
+  rows from the first cycle-4 read while the set has a tracker entry or a
+  pending write. Cycle-4 reads take that copy instead of the macro data, and a
+  row write merges its field into the copy when the answer arrives and writes
+  the macro in the next cycle, in one port cycle. The RTL keeps no such copy.
+  Its row write is a read-modify-write through the cycle-4 and cycle-5
+  registers that forwards only the row written in the cycle before, and its
+  cycle-4 reads take the macro data (section "Slice rows and the row buffer").
+  Its hold queue also wakes through one bit, where the model wakes each request.
+  These RTL mechanisms are checked only by the bench.
 * The top's input and dispatch registers (cycles 1 and 2) and the response and
   snoop pin registers (cycle 8) are not in the pipeline model. The message
   model has the pin registers and req_ready without a result credit, as built
@@ -1282,9 +1308,10 @@ and the bench follow the same rules.
   and its write cycle. A cycle-3 read stalls one cycle each time instead of the
   write waiting for an idle cycle, which could starve under a stream to one
   slice.
-* The row buffer keeps the newest copy of a set's rows while the set has a
-  tracker entry or a pending write, and a pseudo-LRU write uses that copy when
-  it exists.
+* In the model a pseudo-LRU write takes its pointer rows from the copy of
+  the set's rows when that copy exists. The RTL keeps no copy, and its
+  pseudo-LRU write, like a row write, merges into the rows that it read 2
+  cycles before, with the row written in the cycle between forwarded.
 * A request sent back from cycle 4 goes to the hold queue ahead of every held
   request to its line, since it is older than all of them.
 * The engine issues one count operation a cycle. A count operation reads the
