@@ -69,12 +69,13 @@ set_output_delay {*}$outside -max 555 $snoop_outputs
 set_output_delay {*}$outside -min 0 $snoop_outputs
 
 # Scan ports
-# The tester drives and samples the scan ports at half the clk period.
+# The tester drives scan_en and scan_in at half the clk period. It samples scan_out only in shift, at
+# 100 MHz against 5 ns, so at speed scan_out has only to settle within the period.
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max 555 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 555 $scan_outputs
+set_output_delay {*}$outside -max 0 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # TAP ports

@@ -36,12 +36,13 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# At speed the scan ports keep half the clk period.
+# At speed the scan inputs keep half the clk period. scan_out is sampled only in shift, so at speed it has only
+# to settle within the period.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "mbist", "tap"]
 input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.555]
+output_ns = [0.0, 0.0]
 
 # Throughput with few distinct patterns
 # The patterns run reads three vectors that lie in three table ways, with one update in four, and prints its
