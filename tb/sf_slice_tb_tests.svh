@@ -599,11 +599,29 @@
   endtask
 
   // Victim choice under way masks and pseudo-LRU
+  // +part=two_way, mask, tree or fill runs one part alone. A fault that reaches the error limit in one part
+  // would otherwise hide what the later parts check.
   task automatic test_replace();
-    two_way_rounds();
-    mask_rounds();
-    tree_rounds();
-    fill_rounds();
+    string part;
+    if (!$value$plusargs("part=%s", part)) begin
+      part = "all";
+    end
+    if (part != "all" && part != "two_way" && part != "mask" && part != "tree" && part != "fill") begin
+      fail($sformatf("unknown part %s of test replace", part));
+      return;
+    end
+    if (part == "all" || part == "two_way") begin
+      two_way_rounds();
+    end
+    if (part == "all" || part == "mask") begin
+      mask_rounds();
+    end
+    if (part == "all" || part == "tree") begin
+      tree_rounds();
+    end
+    if (part == "all" || part == "fill") begin
+      fill_rounds();
+    end
   endtask
 
   // Resets in mid-traffic and the sweep after BIST mode
