@@ -25,7 +25,7 @@ CLUSTER_SYNTH := $(FLOW_BUILD)/sf_cluster/synth.v
 TEST_LOG = set -o pipefail; mkdir -p $(TEST_BUILD); $(1) 2>&1 | tee $(TEST_BUILD)/$(2).log
 TEST_RECORD ?= runs/test_final.rst
 
-.PHONY: test test-rtl test-netlist test-bad-inputs test-record
+.PHONY: test test-rtl test-netlist test-bad-inputs test-bad-inputs-slow test-record
 .PHONY: chain-check shift-sim reset-x reset-x-netlist bist-sim bist-sim-netlist slvt-check
 
 # Write a netlist from a database
@@ -79,16 +79,30 @@ slvt-check: $(SLICE_SCAN_DB) $(CLUSTER_SCAN_DB)
 	scripts/check_slvt $(SLICE_SCAN_DB) --top sf_slice
 	scripts/check_slvt $(CLUSTER_SCAN_DB) --top sf_cluster
 
+# Shell function that runs a check on a bad input
+# It fails when the check passes or fails without the expected reason, and shows the reason's first line.
+# The argument is the log of the last check.
+EXPECT_FAIL = expect_fail() { reason=$$1; shift; echo "test: expecting $$1 to fail with '$$reason'"; \
+	  if "$$@" > $(1) 2>&1; then cat $(1); \
+	    echo "test: FAIL $$1 passed a bad input"; exit 1; fi; \
+	  if ! grep -q "$$reason" $(1); then tail -5 $(1); \
+	    echo "test: FAIL $$1 failed for another reason"; exit 1; fi; \
+	  grep -E ': (FAIL|error)' $(1) | head -3; \
+	  grep -m 1 "$$reason" $(1) | sed 's/^/test: seen: /'; }
+
+# Copy of the RTL with one patch applied
+# Arguments: the copy's folder and the patch.
+PATCHED_RTL = rm -rf $(1); mkdir -p $(1); cp -rL $(RTL_ROOT)/rtl $(1)/; patch -s --batch -p1 -d $(1) < $(2)
+
+# Bench run on such a copy, with one thread
+# Arguments: the design and the copy's folder. Every run of one copy reuses its build.
+BENCH_CASE = scripts/bench_run --design designs/$(1).json --rtl-root $(2) --build $(2)/bench --threads 1
+
 # Every check must fail on its bad input
 # Each command below is expected to fail, and the target fails if one of them passes.
 test-bad-inputs:
 	@set -e; mkdir -p $(TEST_BUILD)/bad; exec > >(tee $(TEST_BUILD)/bad_inputs.log) 2>&1; \
-	expect_fail() { reason=$$1; shift; echo "test: expecting $$1 to fail with '$$reason'"; \
-	  if "$$@" > $(TEST_BUILD)/bad/last.log 2>&1; then cat $(TEST_BUILD)/bad/last.log; \
-	    echo "test: FAIL $$1 passed a bad input"; exit 1; fi; \
-	  if ! grep -q "$$reason" $(TEST_BUILD)/bad/last.log; then tail -5 $(TEST_BUILD)/bad/last.log; \
-	    echo "test: FAIL $$1 failed for another reason"; exit 1; fi; \
-	  grep -E ': (FAIL|error)' $(TEST_BUILD)/bad/last.log | head -3; }; \
+	$(call EXPECT_FAIL,$(TEST_BUILD)/bad/last.log); \
 	scripts/check_chains $(TEST_CASES)/chains/tiny.chains $(TEST_CASES)/chains/tiny.v > /dev/null; \
 	scripts/check_chains $(TEST_CASES)/chains/with_lockup.chains $(TEST_CASES)/chains/with_lockup.v \
 	  --block-dir $(TEST_CASES)/chains/blocks > /dev/null; \
@@ -120,7 +134,29 @@ test-bad-inputs:
 	expect_fail 'the summary is not a valid, finished and accepted run' scripts/bist_sim --rtl-root $(RTL_ROOT) \
 	  --cases $(TEST_CASES)/bist/good_only.txt --sequence $(TEST_CASES)/bist/short_wait.svf \
 	  --build $(TEST_BUILD)/bad/bist_short --threads 1; \
+	$(call PATCHED_RTL,$(TEST_BUILD)/bad/victim,$(TEST_CASES)/bench/victim_flag_from_hit.patch); \
+	expect_fail 'a third line in set 100 with two allowed ways displaced no victim' \
+	  $(call BENCH_CASE,sf_slice,$(TEST_BUILD)/bad/victim) --run '+test=replace +part=two_way'; \
+	expect_fail 'a miss to the full set 120 displaced no victim' \
+	  $(call BENCH_CASE,sf_slice,$(TEST_BUILD)/bad/victim) --run '+test=replace +part=mask'; \
+	expect_fail 'a miss to a full set displaced no victim' \
+	  $(call BENCH_CASE,sf_slice,$(TEST_BUILD)/bad/victim) --run '+test=replace +part=tree'; \
+	expect_fail 'miss 1 of line [0-9a-f]* to the full set 140 displaced no victim' \
+	  $(call BENCH_CASE,sf_slice,$(TEST_BUILD)/bad/victim) --run '+test=replace +part=fill'; \
 	echo "test: every check failed on its bad input"
+
+# Bad inputs whose bench build takes more than two minutes with one thread
+# The top's bench alone takes about 100 s to build.
+test-bad-inputs-slow:
+	@set -e; mkdir -p $(TEST_BUILD)/bad_slow; exec > >(tee $(TEST_BUILD)/bad_inputs_slow.log) 2>&1; \
+	$(call EXPECT_FAIL,$(TEST_BUILD)/bad_slow/last.log); \
+	$(call PATCHED_RTL,$(TEST_BUILD)/bad_slow/hold,$(TEST_CASES)/bench/bist_hold_first_cycle.patch); \
+	expect_fail 'req_ready is high at E3 of a BIST hold' \
+	  $(call BENCH_CASE,sf_cluster,$(TEST_BUILD)/bad_slow/hold) --run '+test=mbist'; \
+	grep -q 'req_ready is high at E4 of a BIST hold' $(TEST_BUILD)/bad_slow/last.log || \
+	  { echo "test: FAIL the same run never reported req_ready high at E4"; exit 1; }; \
+	grep -m 1 'req_ready is high at E4 of a BIST hold' $(TEST_BUILD)/bad_slow/last.log | sed 's/^/test: seen: /'; \
+	echo "test: every slow check failed on its bad input"
 
 # Record of the test checks
 # Written from the logs above, whatever their verdicts, into runs/ and next to the logs.
@@ -130,4 +166,4 @@ test-record:
 
 test-rtl: reset-x bist-sim
 test-netlist: chain-check shift-sim slvt-check reset-x-netlist bist-sim-netlist
-test: test-bad-inputs test-rtl test-netlist
+test: test-bad-inputs test-bad-inputs-slow test-rtl test-netlist
