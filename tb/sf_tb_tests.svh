@@ -2129,22 +2129,44 @@
   endtask
 
   // BIST start with one request offered in its hold
-  // E0 is the clk edge at which the controller enters its hold. It is found from the port as two edges
-  // before the first edge that samples req_ready low. The controller watches req_valid at E2, E3 and
-  // E4, where req_ready is low, and decides at E5. A query offered at exactly one of those edges and
-  // withdrawn at the next must refuse the start: req_ready low at E5 and E6 and high from E7, the refused
-  // bit set, and every line still present. The query is offered again once req_ready is high. The last
-  // trial keeps req_valid low throughout, and its start must run.
+  // E0, the clk edge at which the controller enters its hold, is found from the start's Update-DR and not
+  // from req_ready. The interface counts the command delay from the falling edge of tck in Update-DR, and
+  // the TAP raises its request half a tck period later, at the rising edge that ends Update-DR. The first clk
+  // edge at or after that request edge loads the synchronizer's first flop, the next its second flop and the
+  // next the controller, so E0 is the third of those edges. The interface allows up to half a tck period
+  // plus 4 clk cycles from the falling edge, one edge more, so req_ready must first be sampled low at E2 of
+  // one of those two edges. Only a synchronizer that misses the request at the first edge can use the later
+  // one. That cannot happen here, because at a 1.111 ns period the bench's clk edges (odd multiples of
+  // 556 ps) never meet tck's (whole nanoseconds) and a simulation has no metastability, so the pattern is
+  // checked from the earlier edge.
+  // The controller watches req_valid at E2, E3 and E4 and decides at E5. A query offered at exactly one of
+  // those edges and withdrawn at the next must refuse the start: req_ready low from E2 to E6 and high from
+  // E7, the refused bit set, and every line still present. The query is offered again once req_ready is
+  // high. The last trial keeps req_valid low throughout, and its start must run, with req_ready low from E2
+  // until the run ends.
   task automatic bist_hold_offers();
     bit [39:0] lines[$];
     bist_status_t status;
     request_t query;
     bit ready_at[longint];
+    realtime rise_time;
+    realtime last_rise_time;
+    realtime request_time;
+    realtime first_time;
+    realtime clk_period;
+    real fall_edge;
+    string trial_name;
     string pattern;
+    string expected;
+    longint first_edge;
+    longint earliest;
+    longint latest;
+    longint first_low;
     longint edge_zero;
     longint next_edge;
-    longint start;
-    bit found;
+    longint run_least;
+    longint run_limit;
+    bit request_seen;
     bit ran;
     int offer;
     for (int index = 0; index < 8; index++) begin
@@ -2152,6 +2174,7 @@
     end
     for (int trial = 0; trial < 4; trial++) begin
       offer = (trial < 3) ? trial + 2 : 0;
+      trial_name = (offer > 0) ? $sformatf("with a query offered at E%0d", offer) : "with req_valid low throughout";
 
       // Lines in the filter, port idle
       foreach (lines[index]) begin
@@ -2160,50 +2183,59 @@
         end
       end
       drain("lines before the start");
-      if (offer > 0) begin
-        $display("[%0d] BIST start with a query offered at E%0d of the hold", cycle, offer);
-      end
-      else begin
-        $display("[%0d] BIST start with req_valid low throughout", cycle);
-      end
+      $display("[%0d] BIST start %s", cycle, trial_name);
       query = make_request(OP_QUERY, 6'd1, lines[trial]);
       query.txid = next_txid;
       driver_enable = 0;
       port_manual = 1;
       req_valid = 1'b0;
       ready_at.delete();
-      found = 0;
+      request_seen = 0;
+      earliest = 0;
+      latest = 0;
+      first_low = 0;
       edge_zero = 0;
-      start = cycle;
+      next_edge = 0;
 
-      // Find E0 and offer the query at one edge
+      // Send the start, find E0 from its request edge and offer the query at one edge
       fork
         bist_command(1'b1, 27'd0, 5'd0);
         begin
-          while (!found || next_edge < edge_zero + 12) begin
+          @(tap_update_edge);
+          request_time = $realtime;
+          request_seen = 1;
+        end
+        begin
+          while (edge_zero == 0 || next_edge < edge_zero + 12) begin
+            @(posedge clk);
+            rise_time = $realtime;
             @(negedge clk);
             next_edge = cycle + 1;
             req_valid = 1'b0;
             req_data = {$urandom, $urandom};
             ready_at[next_edge] = req_ready === 1'b1;
-            if (!found && req_ready !== 1'b1) begin
-              found = 1;
-              edge_zero = next_edge - 2;
-              $display("[%0d] req_ready first low as edge %0d samples it, so E0 is edge %0d", cycle, next_edge,
-                       edge_zero);
+            if (first_low == 0 && req_ready !== 1'b1) begin
+              first_low = next_edge;
             end
-            if (found && offer > 0 && next_edge == edge_zero + offer) begin
-              if (req_ready !== 1'b0) begin
-                fail($sformatf("req_ready is high at E%0d of a BIST hold", offer));
-              end
-              else begin
-                req_valid = 1'b1;
-                req_data = pack(query);
-              end
+
+            // Edges that the command delay allows
+            // The falling edge of tck in Update-DR gets a fractional edge number from the measured clk period.
+            if (request_seen && earliest == 0) begin
+              clk_period = rise_time - last_rise_time;
+              first_edge = (rise_time >= request_time) ? cycle : cycle + 1;
+              first_time = (rise_time >= request_time) ? rise_time : rise_time + clk_period;
+              fall_edge = real'(first_edge) - (first_time - request_time + tck_period_ns / 2.0) / clk_period;
+              earliest = first_edge + 2;
+              latest = longint'($floor(fall_edge + tck_period_ns / 2.0 / clk_period + 4.0 + 1.0e-6));
+              edge_zero = earliest;
+              $display("[%0d] request edge of Update-DR %0.3f ns before edge %0d, so E0 is edge %0d (at most %0d)",
+                       cycle, first_time - request_time, first_edge, edge_zero, latest);
             end
-            if (!found && cycle - start > 3000) begin
-              fail("req_ready never fell after a BIST start command");
-              break;
+            last_rise_time = rise_time;
+
+            if (edge_zero > 0 && offer > 0 && next_edge == edge_zero + offer && req_ready === 1'b0) begin
+              req_valid = 1'b1;
+              req_data = pack(query);
             end
           end
           req_valid = 1'b0;
@@ -2211,41 +2243,62 @@
       join
       port_manual = 0;
       driver_enable = 1;
-      if (!found) begin
-        continue;
+
+      // First low req_ready against the command delay
+      if (first_low == 0) begin
+        fail($sformatf("req_ready was not sampled low by edge %0d after a BIST start's Update-DR", edge_zero + 12));
       end
+      else if (first_low < earliest + 2 || first_low > latest + 2) begin
+        fail($sformatf("req_ready first sampled low at edge %0d, outside edges %0d to %0d of the command delay",
+                       first_low, earliest + 2, latest + 2));
+      end
+
+      // req_ready from E0 to E12
       pattern = "";
       for (longint edge_index = edge_zero; edge_index <= edge_zero + 12; edge_index++) begin
         pattern = {pattern, ready_at[edge_index] ? "1" : "0"};
       end
+      expected = (offer > 0) ? "1100000111111" : "1100000000000";
       $display("[%0d] req_ready at E0 to E12: %s", cycle, pattern);
+      for (int index = 0; index < expected.len(); index++) begin
+        if (pattern[index] != expected[index]) begin
+          fail($sformatf("req_ready is %s at E%0d of a BIST hold %s (E0 to E12 %s, expected %s)",
+                         (pattern[index] == "1") ? "high" : "low", index, trial_name, pattern, expected));
+          break;
+        end
+      end
       ran = !ready_at[edge_zero + 12];
 
       // Start with req_valid low throughout
+      // req_ready stays low from E2 until the run ends. Its first rise comes no earlier than the march and
+      // the sweep after the decision at E5, and no later than the interface's bound of 3,072 + 2P + 256 + 34
+      // cycles from the falling edge of tck in Update-DR, with P = 0.
       if (offer == 0) begin
         if (!ran) begin
-          fail($sformatf("BIST start with req_valid low throughout did not run (req_ready at E0 to E12 %s)",
-                         pattern));
           continue;
         end
         send(query);
         check_first_access = 1;
         follow_bist(edge_zero, 0);
+        run_least = edge_zero + 5 + 3072 + SWEEP_CYCLES;
+        run_limit = longint'($floor(fall_edge + 3072 + SWEEP_CYCLES + 34 + 1.0e-6));
+        $display("[%0d] req_ready rose at edge %0d, %0.1f cycles after Update-DR's falling tck edge (edges %0d to %0d)",
+                 cycle, first_ready_cycle, real'(first_ready_cycle) - fall_edge, run_least, run_limit);
+        if (first_ready_cycle < run_least || first_ready_cycle > run_limit) begin
+          fail($sformatf("req_ready rose at edge %0d after a BIST run, outside edges %0d to %0d", first_ready_cycle,
+                         run_least, run_limit));
+        end
         continue;
       end
 
       // Start refused by a query in the hold
       if (ran) begin
-        fail($sformatf("BIST start with a query offered at E%0d was not refused: req_ready still low at E12 (E0 to E12 %s)",
+        fail($sformatf("BIST start with a query offered at E%0d was not refused: req_ready still low at E12 (%s)",
                        offer, pattern));
-        while (req_ready !== 1'b1 && cycle - start < BIST_CYCLE_LIMIT) begin
+        while (req_ready !== 1'b1 && cycle - edge_zero < BIST_CYCLE_LIMIT) begin
           @(negedge clk);
         end
         $display("[%0d] req_ready high again %0d cycles after E0", cycle, cycle - edge_zero);
-      end
-      else if (pattern != "1100000111111") begin
-        fail($sformatf("BIST start refused by a query at E%0d: req_ready at E0 to E12 %s, expected 1100000111111",
-                       offer, pattern));
       end
       send(query);
       drain("query after the hold");
