@@ -2299,12 +2299,12 @@
           @(negedge clk);
         end
         $display("[%0d] req_ready high again %0d cycles after E0", cycle, cycle - edge_zero);
+        $display("[%0d] the run erased the filter, so the bench drops its lines", cycle);
+        forget_traffic();
       end
       send(query);
       drain("query after the hold");
       if (ran) begin
-        $display("[%0d] the run erased the filter, so the bench drops its lines", cycle);
-        forget_traffic();
         continue;
       end
       bist_read(status, STATUS_SHORT);
