@@ -146,16 +146,20 @@ test-bad-inputs:
 	echo "test: every check failed on its bad input"
 
 # Bad inputs whose bench build takes more than two minutes with one thread
-# The top's bench alone takes about 100 s to build.
+# The top's bench alone takes about 100 s to build, once for each patch.
 test-bad-inputs-slow:
 	@set -e; mkdir -p $(TEST_BUILD)/bad_slow; exec > >(tee $(TEST_BUILD)/bad_inputs_slow.log) 2>&1; \
 	$(call EXPECT_FAIL,$(TEST_BUILD)/bad_slow/last.log); \
 	$(call PATCHED_RTL,$(TEST_BUILD)/bad_slow/hold,$(TEST_CASES)/bench/bist_hold_first_cycle.patch); \
-	expect_fail 'req_ready is high at E3 of a BIST hold' \
+	expect_fail 'req_ready is high at E3 of a BIST hold with a query offered at E2' \
 	  $(call BENCH_CASE,sf_cluster,$(TEST_BUILD)/bad_slow/hold) --run '+test=mbist'; \
-	grep -q 'req_ready is high at E4 of a BIST hold' $(TEST_BUILD)/bad_slow/last.log || \
-	  { echo "test: FAIL the same run never reported req_ready high at E4"; exit 1; }; \
-	grep -m 1 'req_ready is high at E4 of a BIST hold' $(TEST_BUILD)/bad_slow/last.log | sed 's/^/test: seen: /'; \
+	grep -q 'req_ready is high at E3 of a BIST hold with req_valid low throughout' $(TEST_BUILD)/bad_slow/last.log || \
+	  { echo "test: FAIL the same run never reported req_ready high at E3 of the start without a query"; exit 1; }; \
+	grep -m 1 'req_ready is high at E3 of a BIST hold with req_valid low throughout' $(TEST_BUILD)/bad_slow/last.log | \
+	  sed 's/^/test: seen: /'; \
+	$(call PATCHED_RTL,$(TEST_BUILD)/bad_slow/ready_late,$(TEST_CASES)/bench/bist_ready_late.patch); \
+	expect_fail 'req_ready is high at E2 of a BIST hold with a query offered at E2' \
+	  $(call BENCH_CASE,sf_cluster,$(TEST_BUILD)/bad_slow/ready_late) --run '+test=mbist'; \
 	echo "test: every slow check failed on its bad input"
 
 # Record of the test checks
