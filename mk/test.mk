@@ -163,6 +163,9 @@ test-bad-inputs-slow:
 	$(call PATCHED_RTL,$(TEST_BUILD)/bad_slow/request_late,$(TEST_CASES)/bench/command_request_late.patch); \
 	expect_fail 'req_ready first sampled low at edge [0-9]*, outside edges [0-9]* to [0-9]* of the command delay' \
 	  $(call BENCH_CASE,sf_cluster,$(TEST_BUILD)/bad_slow/request_late) --run '+test=mbist'; \
+	$(call PATCHED_RTL,$(TEST_BUILD)/bad_slow/drain_long,$(TEST_CASES)/bench/bist_drain_long.patch); \
+	expect_fail 'req_ready rose at edge [0-9]* after a BIST run, outside edges' \
+	  $(call BENCH_CASE,sf_cluster,$(TEST_BUILD)/bad_slow/drain_long) --run '+test=mbist'; \
 	echo "test: every slow check failed on its bad input"
 
 # Record of the test checks
