@@ -166,6 +166,9 @@ test-bad-inputs-slow:
 	$(call PATCHED_RTL,$(TEST_BUILD)/bad_slow/drain_long,$(TEST_CASES)/bench/bist_drain_long.patch); \
 	expect_fail 'req_ready rose at edge [0-9]* after a BIST run, outside edges' \
 	  $(call BENCH_CASE,sf_cluster,$(TEST_BUILD)/bad_slow/drain_long) --run '+test=mbist'; \
+	$(call PATCHED_RTL,$(TEST_BUILD)/bad_slow/open_handshake,$(TEST_CASES)/bench/command_sent_in_open_handshake.patch); \
+	expect_fail 'start at spacing 5 not dropped' \
+	  $(call BENCH_CASE,sf_cluster,$(TEST_BUILD)/bad_slow/open_handshake) --run '+test=tap'; \
 	echo "test: every slow check failed on its bad input"
 
 # Record of the test checks

@@ -53,6 +53,17 @@ from E7. Before the mend:
 
 A run from Update-DR is 2 cycles longer, 3,072 + 2P + 256 + 34 clk cycles.
 
+The mbist run first took E0 to be two edges before the first edge that samples
+req_ready low, so its check of req_ready at E2 held by construction and could
+not fail. Since e6a8506 it takes E0 from the start's Update-DR instead. The
+command request rises at the rising tck edge R that ends Update-DR, two clk
+edges load the synchronizer and the next one enters the hold, so E0 is the
+second clk edge after the first edge at or after R. The run requires req_ready
+to fall inside the window that the interface gives for the command delay,
+compares req_ready at E0 to E12 edge by edge in every trial, the one without a
+query too, and bounds the end of the run from Update-DR. It takes 18 to 21 s
+instead of 18.
+
 req_ready in reset (top)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -107,6 +118,54 @@ settling time from the tester's drive to the latest pin, failing when no path
 leaves scan_en or fewer pins are timed than connected (b074d46). Read on the
 stitched slice database of R15 alone, with the functional constraints that hold
 scan_en at 0, it failed with "no path from scan_en".
+
+Bench checks on bad inputs
+--------------------------
+
+Three groups of bench checks had never been seen to fail. Each now fails on a
+patched copy of the RTL in the build folder. ``scripts/bench_run`` builds a
+level's bench with Verilator on any RTL tree (one thread, no optimization) and
+runs the named items, and ``make test-bad-inputs`` and ``make
+test-bad-inputs-slow`` expect each failure with its message. The slow target
+holds the top's cases, whose bench takes about 100 s to build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input (tests/cases/bench)
+     - failure seen
+   * - slice run replace, the four "displaced no victim" checks, one part of
+       the run each (``+part=two_way``, ``mask``, ``tree``, ``fill``)
+     - victim_flag_from_hit.patch: the victim flag tests the hit's state
+     - "a third line in set 100 with two allowed ways displaced no victim",
+       "a miss to the full set 120 displaced no victim", "a miss to a full set
+       displaced no victim", "miss 1 of line 240000118c to the full set 140
+       displaced no victim"
+   * - top run mbist, req_ready in the hold
+     - bist_hold_first_cycle.patch: the hold covers its first cycle only
+     - "req_ready is high at E3 of a BIST hold with a query offered at E2"
+   * - top run mbist, req_ready at E2
+     - bist_ready_late.patch: req_ready falls one cycle late
+     - "req_ready is high at E2 of a BIST hold with a query offered at E2"
+   * - top run mbist, the command delay
+     - command_request_late.patch: the request crosses two synchronizers
+     - "req_ready first sampled low at edge 1444, outside edges 1442 to 1443
+       of the command delay"
+   * - top run mbist, the end of a run
+     - bist_drain_long.patch: the drain lasts 11 cycles instead of 8
+     - "req_ready rose at edge 10511 after a BIST run, outside edges 10492 to
+       10509"
+   * - top run tap, commands closer together than the handshake allows
+     - command_sent_in_open_handshake.patch: the TAP side sends while the
+       previous acknowledge is high
+     - "start at spacing 5 not dropped"
+
+The slice's four checks always come second. The per-lookup check reports the
+same fault first ("takes a way in state N without a victim"), since a miss that
+names no victim in a full set breaks both, so they add no detection of their
+own. They are kept. Without ``+part`` the first part reaches the bench's limit
+of 20 errors and the later parts never run.
 
 Layout (runs R15 and T16)
 -------------------------
