@@ -2,7 +2,7 @@ Repairs: pseudo-LRU on allocation, BIST hold, req_ready in reset, TAP flops, sca
 ===========================================================================================
 
 Four faults of the design and one gap in the constraints were mended together,
-and both levels were laid out again from the RTL in one make (runs R15 and T16).
+and both levels were laid out again (runs R15, R16 and T16).
 Each fault got a test of the project's own that failed before the mend and
 passes after it.
 
@@ -167,8 +167,8 @@ names no victim in a full set breaks both, so they add no detection of their
 own. They are kept. Without ``+part`` the first part reaches the bench's limit
 of 20 errors and the later parts never run.
 
-Layout (runs R15 and T16)
--------------------------
+Layout, first make (run R15)
+----------------------------
 
 The repairs were laid out by ``make signoff HANDOFF_RUNS="sf_slice=R15
 sf_cluster=T16"`` in a clean checkout with an empty build folder, 8 threads,
@@ -180,7 +180,8 @@ scripts outside the make first and wrote the same ``scan.odb``,
 ``stitched.odb`` and chain description byte for byte, so no slice stage that
 had run was affected. The make built the slice to GDS and its views, ran the
 slice's sign-off and was stopped in the top's global route, which could not
-have reached sign-off in the time left.
+have reached sign-off in the time left. That top has no run of its own. T16
+below is the top of the next make.
 
 .. list-table:: Slice
    :header-rows: 1
@@ -304,3 +305,60 @@ built on its views.
 6b095f2 makes that step part of the ECO stage at both levels; on R15's filled
 database it writes the trial's input byte for byte, so the next make's slice
 should repeat the trial up to the second round.
+
+Layout, second make (runs R16 and T16)
+--------------------------------------
+
+``make signoff HANDOFF_RUNS="sf_slice=R16 sf_cluster=T16"`` ran in a clean
+checkout of f801122, 8 threads, in a copy of R15's build folder. Each stage is
+redone when the content of its inputs changes, so the slice's stages up to fill
+were kept from R15, which had built them from the RTL in an empty folder. The
+scan and stitch stages read the new ``scan_clock.tcl`` and ran again, wrote the
+same databases, and the stages after them were kept. The ECO stage ran from
+R15's filled database:
+
+::
+
+    eco rules: non-default rules taken off 205 nets
+    eco before: WNS -33.6 ps, TNS -5446.5 ps, hold WNS -7.2 ps
+    eco: 14 nets routed again, 0 DRC violations, 886 s
+    flow: sf_slice eco done in 1360 s
+    eco: 0 swaps applied to eco2_in.odb
+    eco: 0 new cells, hold buffers ahead of 0 endpoints
+    final: 28637 standard cells (4117 um2), 63279 filler and tap cells, 6 macros
+
+Its final netlist equals trial R15a's, and its sign-off passed:
+
+::
+
+    PASS  slack        72 of 72 items passed, 560 s
+    PASS  clocks       20 of 20 items passed, 1024 s
+    figures: ... cell_area_um2=4117.2 wire_length_um=3.3603e+05 power_mw=29.685 period_ns=1.111 setup_slack_ns=0.005486 hold_slack_ns=0.003476 timed_endpoints=37847 exceptions=11 excepted_endpoints=0
+    SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Port skew read 29.5 ps at SS (at most 55.55) and clock slew 42.9 ps at TT.
+
+The top's global route then read -300.6 ps at ``scan_out[4]``, the end of a
+chain that leaves through slice 1's chain 0:
+
+::
+
+    global route repair_design: WNS -300.6 ps, TNS -16384.4 ps, hold WNS -33.1 ps
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -300.558 |    -4579.6 |   -16384.4 |    556 | scan_out[4]
+
+R16's slow view gives the slice's ``scan_out[0]`` 540 ps after clk, against
+435 ps in R15, whose first ECO round had routed every net again. In R16 the
+route stage's wires stand: the clock leaf of the chain's last flop
+(``u_row_merge/_7867_``) takes 120.3 ps against 61.4, and the first buffer
+after it drives 27.3 fF against 8.8 (a report on each final database with the
+shift constraints at SS). The top's constraints gave scan_out half the clk
+period at speed, more than the specification asks: the tester samples scan_out
+only while shifting at 100 MHz, where it has 5 ns. 5a018c2 gives scan_out the
+whole period at speed in the top's func, capture, mbist and tap constraints and
+in the sign-off configuration, and the integration notes give both budgets. An
+early sign-off of the top's synthesized netlist at 5a018c2 passed sdc,
+constrained and exceptions. The make was stopped at 03:59 and started again
+at 5a018c2 in the same folder. It kept every slice stage, ran the slice's
+sign-off again (SIGNOFF PASS, the same figures) and built the top from
+synthesis. After the tree the top read -62.6 ps (R15's make -77.4 ps), no
+longer at a scan port.

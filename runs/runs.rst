@@ -569,3 +569,14 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 28,637 (4,117)
      - defect_repairs
+   * - R16
+     - f801122, R15's build folder (make signoff, 8 threads)
+     - sf_slice
+     - R15's stages up to fill kept by their content hashes (scan and stitch ran again and wrote the same databases); ECO round 1 with the clock nets on the default rule routed 14 nets incrementally (0 DRC, 886 s), round 2 found nothing to do; GDS, views and sign-off (SIGNOFF PASS, twice: at f801122 and at 5a018c2)
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +3.5 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 28,637 (4,117)
+     - defect_repairs
