@@ -165,7 +165,7 @@ Debian's `rumur`, and `make proofs` needs SymbiYosys (`sby`) with Yices.
 | `make model` | the Murphi models (outside CI, about 15 minutes) |
 | `make model-long` | the message model with three outstanding transactions (outside CI, about 30 minutes) |
 | `make proofs` | SymbiYosys proofs of the answer queue bound and the tracker invariants, with their failing cases (outside CI, about 25 minutes; two tracker proofs do not close) |
-| `make test` | the project's own test checks (chains, shift, reset X, BIST faults, SLVT) |
+| `make test` | the project's own test checks (chains, shift, reset X, BIST faults, SLVT) and each check's bad inputs, the bench checks among them (`test-bad-inputs`, and `test-bad-inputs-slow` for the top's bench, about 10 minutes) |
 | `make power-functional` | functional power at TT of both levels' final netlists from the bench's sustained workload (outside CI, about 35 minutes; `POWER_DIR` keeps a release build read-only) |
 
 Build results go to `build/`, which may be a link to a cache folder.
