@@ -353,7 +353,9 @@ route stage's wires stand: the clock leaf of the chain's last flop
 after it drives 27.3 fF against 8.8 (a report on each final database with the
 shift constraints at SS). The top's constraints gave scan_out half the clk
 period at speed, more than the specification asks: the tester samples scan_out
-only while shifting at 100 MHz, where it has 5 ns. 5a018c2 gives scan_out the
+only while shifting at 100 MHz, where it has 5 ns. T14 had read -185.4 ps at
+the same port at global route, which its ECO stage's port repeaters mended, but
+the 105 ps more from the slice left little room for them. 5a018c2 gives scan_out the
 whole period at speed in the top's func, capture, mbist and tap constraints and
 in the sign-off configuration, and the integration notes give both budgets. An
 early sign-off of the top's synthesized netlist at 5a018c2 passed sdc,
