@@ -335,9 +335,16 @@ set ::env(ECO_OUT) $eco_out
 set ::env(ECO_PHYSICAL) $physical
 file delete -force $out/$eco_out.reroute
 exec openroad -threads $threads -no_init -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
-# A route that eco_apply.tcl could not finish incrementally is done again in full from its database
-# before routing, in a session of its own.
+# A route that eco_apply.tcl could not finish incrementally runs again from its database before routing,
+# with the wires of the nets at the pins that its error names taken off, and where that stops too, every
+# net is routed again; each in a session of its own.
+foreach attempt {1 2} {
+    if {[file exists $out/$eco_out.reroute]} {
+        set ::env(ECO_REROUTE) $attempt
+        exec openroad -threads $threads -no_init -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
+    }
+}
+unset -nocomplain ::env(ECO_REROUTE)
 if {[file exists $out/$eco_out.reroute]} {
-    set ::env(ECO_REROUTE) 1
-    exec openroad -threads $threads -no_init -exit flow/common/eco_apply.tcl >@ stdout 2>@ stderr
+    error "eco: $out/$eco_out.reroute is left after the full route"
 }

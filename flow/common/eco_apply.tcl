@@ -5,12 +5,110 @@ set eco_in $::env(ECO_IN)
 set eco_out $::env(ECO_OUT)
 set physical $::env(ECO_PHYSICAL)
 
-# Full route of a pass whose incremental route did not finish (ECO_REROUTE = 1)
+# Detailed route whose error lines are kept
+# OpenROAD raises an error with its code alone (DRT-1231); the pin that it names is only in the log, so the
+# route's log is copied to ECO_OUT.route.log and its error lines are returned with the code.
+proc eco_detailed_route {out eco_out} {
+    set log $out/$eco_out.route.log
+    if {![catch {tee -file $log [list detailed_route -output_drc $out/eco_drc.rpt -verbose 1]} message]} {
+        return ""
+    }
+    set lines {}
+    if {[file exists $log]} {
+        set handle [open $log]
+        foreach line [split [read $handle] "\n"] {
+            if {[string match {*\[ERROR*} $line]} {
+                lappend lines [string trim $line]
+            }
+        }
+        close $handle
+    }
+    return [string trim "$message [join $lines { }]"]
+}
+
+# Second and third sessions of a pass whose incremental route did not finish
 # The incremental route below writes ECO_OUT.preroute.odb (edits made, cells legalized, fillers out) and
-# ECO_OUT.reroute (why it stopped) and ends its session; eco.tcl then starts this one. Every signal and
-# clock net loses its wires and is routed as the route stage routes groute.odb: pin access, global route,
-# detailed route from the guides. Supply nets keep their special wiring.
-if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+# ECO_OUT.reroute (why it stopped) and ends its session; eco.tcl then starts this file again.
+# ECO_REROUTE = 1: the pins that the reason names (DRT-1231 names a pin without an access point, on a net
+# that the ECO may not have touched) lose the wires of every net on their cells, beside the nets that the
+# edits made dirty, and the incremental route runs again from the same database. Where it stops again, or
+# the reason names no pin of the database, it writes the new reason and ends.
+# ECO_REROUTE = 2: every signal and clock net loses its wires and is routed as the route stage routes
+# groute.odb: pin access, global route, detailed route from the guides. Supply nets keep their special
+# wiring. Trial R13's slice and runs R14, R15 and T16 took this path at once after DRT-1231 at an SE pin, and
+# setup read worse after it: R15's slice -49.6 ps against -33.6 ps before the edits, T16's top -118.7 ps
+# against -64.5 ps.
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == 1} {
+    set handle [open $out/$eco_out.reroute]
+    set reason [string trim [read $handle]]
+    close $handle
+    load_design $out/$eco_out.preroute.odb
+    set block [ord::get_db_block]
+    source flow/common/eco_names.tcl
+    set start [clock seconds]
+    set cells [dict create]
+    foreach token [split $reason " 	
+'"(),;"] {
+        set slash [string last "/" $token]
+        if {$slash <= 0} {
+            continue
+        }
+        set inst [eco_find_inst [string range $token 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL" && [$inst findITerm [string range $token [expr {$slash + 1}] end]] ne "NULL"} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    if {[dict size $cells] == 0} {
+        set handle [open $out/$eco_out.reroute w]
+        puts $handle "$reason; the reason names no pin of the database"
+        close $handle
+        puts "eco reroute: the incremental route $reason; it names no pin of the database, so every net is routed again in a new session"
+        exit 0
+    }
+    set cleared 0
+    dict for {name inst} $cells {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr cleared
+            }
+        }
+    }
+    puts [format "eco reroute: the incremental route %s; %d nets on %s lose their wires, and it runs again" \
+        $reason $cleared [join [dict keys $cells] ", "]]
+    set_global_routing_layers
+    global_route -allow_congestion
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+        -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+    set message [eco_detailed_route $out $eco_out]
+    if {$message ne ""} {
+        set again "stopped again: $message"
+    } else {
+        set violations [count_route_violations $out/eco_drc.rpt]
+        set again [expr {$violations > 0 ? "ended again with $violations DRC violations" : ""}]
+    }
+    if {$again ne ""} {
+        set handle [open $out/$eco_out.reroute w]
+        puts $handle "$reason; with the wires of its pins' nets taken off, $again"
+        close $handle
+        puts [format "eco reroute: the incremental route %s after %d s; every net is routed again in a new session" \
+            $again [expr {[clock seconds] - $start}]]
+        exit 0
+    }
+    fill_rows
+    check_placement
+    puts [format "eco reroute: incremental route again, %d DRC violations, %d s" $violations \
+        [expr {[clock seconds] - $start}]]
+    save_stage $eco_out
+    file delete -force $out/$eco_out.preroute.odb $out/$eco_out.reroute
+    exit 0
+}
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == 2} {
     set handle [open $out/$eco_out.reroute]
     set reason [string trim [read $handle]]
     close $handle
@@ -340,7 +438,8 @@ if {[llength $new_cells] > 0 || [llength $clock_dirty] > 0} {
     global_route -allow_congestion
     set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
         -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-    if {[catch {detailed_route -output_drc $out/eco_drc.rpt -verbose 1} message]} {
+    set message [eco_detailed_route $out $eco_out]
+    if {$message ne ""} {
         set reason "stopped: $message"
     } else {
         set violations [count_route_violations $out/eco_drc.rpt]
