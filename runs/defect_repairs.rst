@@ -364,3 +364,37 @@ at 5a018c2 in the same folder. It kept every slice stage, ran the slice's
 sign-off again (SIGNOFF PASS, the same figures) and built the top from
 synthesis. After the tree the top read -62.6 ps (R15's make -77.4 ps), no
 longer at a scan port.
+
+The top T16 then ran to its second ECO round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T16
+   * - tree repair: WNS
+     - -62.6 ps
+   * - global route: standard cells, end WNS, overflow, run time
+     - 39,190; -100.7 ps (clock-gate enable of ``u_table/u_update/u_read_gate``); none; 2,014 s
+   * - detailed route: DRC, run time
+     - 0, 1,974 s
+   * - ECO round 1, before: WNS / hold WNS
+     - -64.5 / -14.6 ps
+   * - ECO round 1: clock edits, hold endpoints, new cells
+     - 65, 1,708, 3,873
+   * - ECO round 1: incremental route
+     - stopped with DRT-1231 after 1,602 s, at ``u_table/u_xbar/g_queue[2].u_queue/_2798_/SE``
+   * - ECO round 1: full route
+     - 37,582 nets, 0 DRC, 2,411 s (the ECO stage 4,712 s)
+   * - ECO round 1, swaps pass: WNS before / after, hold WNS
+     - -118.7 / -101.8 ps, -35.5 ps
+   * - ECO round 2
+     - started; the machine that ran the make was shut down during it, so T16 has no final database and no sign-off
+
+After the full route the top read 54 ps of setup worse than before its edits,
+as R15's slice had after its own. 4cdc371 therefore tries the incremental
+route once more before it routes every net: the route's log is kept, since
+OpenROAD raises DRT-1231 with its code alone, the nets on the cells of the
+pins that its error lines name lose their wires, and the incremental route
+runs again from the same database in a new session. Only where that stops
+too are all nets routed again.

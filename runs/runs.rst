@@ -580,3 +580,14 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 28,637 (4,117)
      - defect_repairs
+   * - T16
+     - 5a018c2, in R16's make (8 threads)
+     - sf_cluster
+     - synthesis to ECO round 1 on R16's views: the incremental route stopped with DRT-1231 and every net was routed again (0 DRC); the machine was shut down in ECO round 2, so no final database and no sign-off
+     - -101.8 (ECO round 1, swaps pass)
+     - not read
+     - -35.5 (ECO round 1, swaps pass)
+     - 0 at global route
+     - 0 (router)
+     - 39,190 at global route
+     - defect_repairs
