@@ -411,7 +411,8 @@ requires each of them to fail.
        write register in every one of its cycles. That flag feeds only the
        port's empty count. No held packet can wait during a run, because the
        start needs an empty input register, req_ready falls in the second hold
-       cycle and a request taken in the first refuses the start. The
+       cycle, and a request taken before that is still in the cluster at the
+       end of the hold, which refuses the start. The
        controller acts on a start only in its idle state, which it leaves for
        the whole run. After a reset the controller is
        idle, but the flag is high for one cycle, the port needs it for three

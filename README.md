@@ -46,16 +46,17 @@ flop clocked by tck stays off the core chains (the shift simulation now runs wit
 shift constraints time scan_en against its 5 ns. Releases 1.0 and 1.1 carry these faults. The repairs change the
 RTL of both levels (00d2397), the scan swap and stitching (b3fd093) and the constraints (ace1c20, bcdbe2f), so
 neither release's layout is a layout of this design.
-Their layout, one `make signoff` in a clean checkout with an empty build folder started at ace1c20 and brought to
-bcdbe2f before any stage read the changed files (runs R15 and T16), gave `SIGNOFF FAIL sf_slice`: the slice's
-first ECO round stopped its incremental route with DRT-1231 and routed every net again, after which setup read
--49.6 ps at SS, and its second round left one endpoint at -17.4 ps, port skew at 61.8 ps and 36 pins over the slew
-limit. The make was stopped in the top's global route. The same first round on R15's filled database with the clock
-nets on the default rule (trial R15a, outside the make) routed incrementally, and the slice's sign-off on its final
-views passed every check of the design (setup +5.5 ps, hold +3.5 ps) and failed only the comparison with release
-1.0's recorded figures, which a make's `--record` run replaces; 6b095f2 makes that step part of the ECO stage, and
-the next make starts from it. Every figure in the table below is release 1.0's unless its run
-is R14, T14, R15 or R15a.
+Their first layout, one `make signoff` in a clean checkout with an empty build folder started at ace1c20 (run R15),
+gave `SIGNOFF FAIL sf_slice`: the slice's first ECO round stopped its incremental route with DRT-1231 and routed
+every net again, after which setup read -49.6 ps, and was stopped in the top's global route. 6b095f2 takes the clock
+nets to the default rule before the first ECO round too. A second `make signoff` (runs R16 and T16) ran at f801122
+and, from the top's synthesis on, at 5a018c2, in a copy of R15's build folder, so the slice's stages up to fill
+were kept by their content hashes from R15. R16's first ECO round routed 14 nets incrementally, and R16 is
+**signed off**: `SIGNOFF PASS sf_slice` (setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps, 28,637 cells,
+29.69 mW). 5a018c2 gives scan_out the whole clk period at speed instead of half, since the tester samples it only
+while shifting; R16's slice drives `scan_out[0]` 540 ps after clk, which put the top's `scan_out[4]` at -300.6 ps
+at global route. T16_STATUS
+Every figure in the table below is release 1.0's unless its run is named otherwise.
 
 ## Targets and measured results
 
@@ -92,9 +93,8 @@ is R14, T14, R15 or R15a.
 | release 1.1: top sign-off | SIGNOFF PASS | FAIL: hold -7.8 ps at FF at one crossbar scan hop; port skew 55.65 ps against 55.55 ps | T14, sign-off in the release make |
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
 | repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
-| repairs: slice sign-off | SIGNOFF PASS | FAIL: setup -17.4 ps at one endpoint, port skew 61.8 ps against 55.55, slew over 320 ps on 36 pins; hold +2.2 ps | R15, sign-off in its make |
-| repairs: slice sign-off, first ECO round on the default clock rule | SIGNOFF PASS | every design check passes (setup +5.5 ps, hold +3.5 ps, 28,637 cells, 29.69 mW); record against release 1.0's figures fails, as outside a make it compares instead of writing | trial R15a, sign-off at df044a7 |
-| repairs: top sign-off | SIGNOFF PASS | not reached: the make was stopped in the top's global route | T16 |
+| repairs: slice sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps at SS, clock slew 42.9 ps, IR drop 0.169%, 28,637 cells (4,117 um2), 29.69 mW (R15 failed: setup -17.4 ps, port skew 61.8 ps, slew on 36 pins) | R16, sign-off in its make |
+| repairs: top sign-off | SIGNOFF PASS | T16_ROW | T16, sign-off in its make |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
 ## What is closed and what is open
@@ -131,21 +131,17 @@ Open, with the reasons:
   new release make is still to run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps in release 1.0 (T14 misses by 0.1 ps), on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); no top has been built with it.
-- The repairs' layout (R15, T16) is not signed off. The slice's ECO round 1 hit DRT-1231 in its incremental route
-  after 2,006 s, as in R13 and R14, and its full route (4,263 s, 0 DRC) lengthened wires enough to leave setup at
-  -49.6 ps (tag macro 1's `rd_out[96]` now drives 54 fF, through the hit compare into `u_pipeline`) and hold at
-  -17.5 ps at FF; round 2 brought them to -17.4 ps and +2.2 ps, but its clock moves put port skew at 61.8 ps and 36
-  pins stayed over 320 ps of slew. Trial R15a, the first round with the clock nets on the default rule, routed 14
-  nets incrementally, and the slice's sign-off on its views passed every design check (`runs/defect_repairs.rst`);
-  6b095f2 adopts it, and no make has run with it yet. The top of the repairs was stopped in global route, so the scan_en settling time of a routed
-  cluster, which the integration notes should give, is not measured yet.
+- T16_OPEN
 - The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
   full scan holds for the clk domain only. With tck running during shift, scan_en opens the TAP's clock gates and its
   data and command registers change; the integration notes tell you to load MBIST_CTRL again after such a shift.
-- Seen and not checked: the TAP bridge drops a command whose Update-DR comes while the previous one's handshake is
-  still open, while the interface says that every Update-DR sends a command; the specification's "a row write takes
-  the macro port in the cycle after the table's answer arrives" may be one cycle early; the floorplan's area estimate
-  counts the plain tck flops at the scan cell's size.
+- The TAP bridge sends an MBIST_CTRL command only 6 or more tck cycles after the last one sent and drops a sooner
+  one, which only an Update-DR without a shift or with a one-bit shift can be. The interface now says so, and bench
+  run tap checks both sides of that spacing. The specification's row-write timing and its row buffer were the plan's;
+  they now describe the RTL (a read 2 cycles and a write 4 cycles after the table's answer, with one cycle of
+  forwarding). The floorplan's area estimate still counts the plain tck flops at the scan cell's size.
+- The slice bench's four "displaced no victim" checks fail on a bad input, but always after the per-lookup check has
+  reported the same fault, so they add no detection of their own (`runs/defect_repairs.rst`, bench checks).
 
 ## Tools
 
