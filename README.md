@@ -55,7 +55,11 @@ were kept by their content hashes from R15. R16's first ECO round routed 14 nets
 **signed off**: `SIGNOFF PASS sf_slice` (setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps, 28,637 cells,
 29.69 mW). 5a018c2 gives scan_out the whole clk period at speed instead of half, since the tester samples it only
 while shifting; R16's slice drives `scan_out[0]` 540 ps after clk, which put the top's `scan_out[4]` at -300.6 ps
-at global route. T16_STATUS
+at global route. The top of that make (T16) stopped its first ECO round's incremental route with DRT-1231, routed
+every net again and read -101.8 ps of setup after the round's swaps; the machine that ran the make was shut down in
+its second ECO round, so T16 has no sign-off. 4cdc371 routes incrementally once more, with the wires of the nets at
+the pins that the error names taken off, before it routes every net again. **The top of the repairs is not signed
+off.**
 Every figure in the table below is release 1.0's unless its run is named otherwise.
 
 ## Targets and measured results
@@ -94,7 +98,7 @@ Every figure in the table below is release 1.0's unless its run is named otherwi
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
 | repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
 | repairs: slice sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps at SS, clock slew 42.9 ps, IR drop 0.169%, 28,637 cells (4,117 um2), 29.69 mW (R15 failed: setup -17.4 ps, port skew 61.8 ps, slew on 36 pins) | R16, sign-off in its make |
-| repairs: top sign-off | SIGNOFF PASS | T16_ROW | T16, sign-off in its make |
+| repairs: top sign-off | SIGNOFF PASS | not reached: T16 read setup -101.8 ps after its first ECO round's full route and swaps, and its make was cut off in the second round | T16, sign-off in its make |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
 ## What is closed and what is open
@@ -131,7 +135,9 @@ Open, with the reasons:
   new release make is still to run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps in release 1.0 (T14 misses by 0.1 ps), on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); no top has been built with it.
-- T16_OPEN
+- The top of the repairs is not signed off (T16, `runs/defect_repairs.rst`). Flat timing, the tests on the final
+  netlists (shift with tck stopped and running, BIST, four-state reset, SLVT), the hand-off and the scan_en settling
+  time of a routed cluster, which the integration notes should give, wait for a top that reaches sign-off.
 - The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
   full scan holds for the clk domain only. With tck running during shift, scan_en opens the TAP's clock gates and its
   data and command registers change; the integration notes tell you to load MBIST_CTRL again after such a shift.
