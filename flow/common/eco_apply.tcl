@@ -47,8 +47,7 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) == 1} {
     source flow/common/eco_names.tcl
     set start [clock seconds]
     set cells [dict create]
-    foreach token [split $reason " 	
-'"(),;"] {
+    foreach token [split $reason " \t\n'\"(),;"] {
         set slash [string last "/" $token]
         if {$slash <= 0} {
             continue
