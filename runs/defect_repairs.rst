@@ -398,3 +398,40 @@ OpenROAD raises DRT-1231 with its code alone, the nets on the cells of the
 pins that its error lines name lose their wires, and the incremental route
 runs again from the same database in a new session. Only where that stops
 too are all nets routed again.
+
+Layout, third make (runs R17 and T17)
+-------------------------------------
+
+The build machine was replaced before the next session, so the third make,
+``make signoff HANDOFF_RUNS="sf_slice=R17 sf_cluster=T17"``, started from an
+empty build folder in a clean checkout of ee59a6d, at 8 threads; 4cdc371,
+which changes only the ECO stage's files, was pulled in during the slice's
+placement. The slice's
+stages repeated R15's figures: 27,308 cells after the tree, 28,635 cells and
+-82.6 ps at the end of global route (no overflow), 0 DRC after the route.
+
+The new reroute session was tried outside the make on a copy of R17's routed
+slice, with a made-up reason naming ``_0981_/SE``. It took the wires off the 5
+nets of that cell and routed again; that route, on a database whose clock nets
+still had their non-default rule, stopped with DRT-1231 at another pin
+(``_1070_/SI``) after 3,241 s, and the session wrote both reasons and ended as
+it should, leaving the full route to the next session. The trial had first
+stopped at a Tcl parse error in that branch, whose token split had lost its
+escapes; e8c427c mends it. The make was stopped as the slice's ECO stage began
+and started again at e8c427c, so the ECO stage ran with the mended file, and
+once more, at 10 threads, in the slice's second ECO round, so that the top
+would build on 10 threads beside the slice's sign-off on 5. The thread count
+is not part of a stage's inputs.
+
+The slice's ECO stage repeated R16's: ``eco before: WNS -33.6 ps, TNS -5446.5
+ps, hold WNS -7.2 ps``, 14 nets routed again incrementally with 0 DRC
+violations (923 s), and a second round with no new cells. Its sign-off in the
+make:
+
+::
+
+    figures: ... cell_area_um2=4117.2 wire_length_um=3.3603e+05 power_mw=29.685 period_ns=1.111 setup_slack_ns=0.005486 hold_slack_ns=0.003476 timed_endpoints=37847 exceptions=11 excepted_endpoints=0
+    SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The top T17 was built on R17's views. After the tree it read -62.6 ps with
+38,195 cells, as T16 did.

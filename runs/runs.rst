@@ -591,3 +591,14 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router)
      - 39,190 at global route
      - defect_repairs
+   * - R17
+     - ee59a6d to e8c427c, empty build folder (make signoff; 8 threads up to ECO round 1, 10 from round 2 on)
+     - sf_slice
+     - every stage from the RTL, with the same cell counts and slack as R15 at each stage up to the route and as R16 from the ECO stage on (ECO round 1 routed 14 nets incrementally, 0 DRC, 923 s); GDS, views and sign-off (SIGNOFF PASS)
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +3.5 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 28,637 (4,117)
+     - defect_repairs
