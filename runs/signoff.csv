@@ -21,15 +21,15 @@ sf_cluster,wire_length_um,403740
 sf_slice,bench_slice_lookup_cycles,3
 sf_slice,bench_slice_req_per_cycle,0.666
 sf_slice,bench_slice_update_share,0.246
-sf_slice,cell_area_um2,4394.11
+sf_slice,cell_area_um2,4117.23
 sf_slice,core_area_um2,24873.2
 sf_slice,die_area_um2,25194.2
 sf_slice,excepted_endpoints,0
-sf_slice,exceptions,12
-sf_slice,hold_slack_ns,0.013324
+sf_slice,exceptions,11
+sf_slice,hold_slack_ns,0.003476
 sf_slice,period_ns,1.111
-sf_slice,power_mw,29.8019
-sf_slice,setup_slack_ns,0.0055
-sf_slice,synth_cells,25573
-sf_slice,timed_endpoints,34024
-sf_slice,wire_length_um,330734
+sf_slice,power_mw,29.6846
+sf_slice,setup_slack_ns,0.005486
+sf_slice,synth_cells,25687
+sf_slice,timed_endpoints,37847
+sf_slice,wire_length_um,336034
