@@ -435,3 +435,31 @@ make:
 
 The top T17 was built on R17's views. After the tree it read -62.6 ps with
 38,195 cells, as T16 did.
+Global route ended at -100.7 ps with 39,190 cells and no overflow (1,642 s),
+and the route with 0 DRC violations (1,901 s), at 10 threads. Its first ECO
+round read the same figures as T16's:
+
+::
+
+    eco before: WNS -64.5 ps, TNS -921.8 ps, hold WNS -14.6 ps
+    eco: 53 setup, 8 hold and 54 slew flavour swaps, setup WNS -64.5 to -57.9 ps, hold WNS -14.6 to -12.4 ps, 512 s
+    eco skew: 65 clock edits, 1669 hold endpoints to repair with them
+    eco hold: 1708 endpoints get 3774 buffers, 0 kept for their setup slack, test controls free
+    eco: 3873 new cells, hold buffers ahead of 1708 endpoints
+    eco: 4188 cells moved by legalization
+    eco: the incremental route stopped: DRT-1231 [ERROR DRT-1231] Pin u_table/u_xbar/g_queue\[2\].u_queue/_2798_/SE does not have access point after 1376 s
+    eco reroute: ... 3 nets on u_table/u_xbar/g_queue\[2\].u_queue/_2798_ lose their wires, and it runs again
+
+The route stopped at the start of its third pass, at the same pin as in T16.
+Most of the round's hold endpoints come from its own clock edits (1,669 of
+1,708), and its 3,873 new cells moved 4,188 placed cells in legalization, so
+the incremental route had most of the top's wires to mend. The first incremental
+route's log line still says that every net is routed again next, which since
+4cdc371 is the third session, not the second.
+
+T17 was not finished: at the end of the working session the second
+incremental route was in its first pass, and a top that had still to finish
+that route, its second ECO round, its GDS and its sign-off could not end in
+the time left. The make was stopped there; T17 has no sign-off, and the
+flat timing, the tests on the final netlists, the hand-off and the scan_en
+settling time of a routed cluster are still to come.

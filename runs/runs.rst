@@ -602,3 +602,14 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 28,637 (4,117)
      - defect_repairs
+   * - T17
+     - e8c427c, in R17's make (10 threads)
+     - sf_cluster
+     - synthesis to ECO round 1 on R17's views, with T16's figures up to the ECO's edits; the incremental route stopped with DRT-1231 at T16's pin and was running again without that cell's wires when the make was stopped; no sign-off
+     - -57.9 (ECO round 1, swaps before its route)
+     - -0.92 (ECO round 1, before)
+     - -12.4 (ECO round 1, swaps before its route)
+     - 0 at global route
+     - 0 (router)
+     - 39,190 at global route; 3,873 added by ECO round 1
+     - defect_repairs
