@@ -433,6 +433,9 @@ make:
     figures: ... cell_area_um2=4117.2 wire_length_um=3.3603e+05 power_mw=29.685 period_ns=1.111 setup_slack_ns=0.005486 hold_slack_ns=0.003476 timed_endpoints=37847 exceptions=11 excepted_endpoints=0
     SIGNOFF PASS sf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+``runs/slice_r17_routed.png`` shows R17's routed slice, drawn by
+``flow/common/picture.tcl`` from its final database.
+
 The top T17 was built on R17's views. After the tree it read -62.6 ps with
 38,195 cells, as T16 did.
 Global route ended at -100.7 ps with 39,190 cells and no overflow (1,642 s),
