@@ -456,13 +456,24 @@ round read the same figures as T16's:
 The route stopped at the start of its third pass, at the same pin as in T16.
 Most of the round's hold endpoints come from its own clock edits (1,669 of
 1,708), and its 3,873 new cells moved 4,188 placed cells in legalization, so
-the incremental route had most of the top's wires to mend. The first incremental
-route's log line still says that every net is routed again next, which since
-4cdc371 is the third session, not the second.
+the incremental route had most of the top's wires to mend. The second
+incremental route, without the wires of that cell's three nets, stopped the
+same way at another scan-enable pin after 1,414 s:
 
-T17 was not finished: at the end of the working session the second
-incremental route was in its first pass, and a top that had still to finish
-that route, its second ECO round, its GDS and its sign-off could not end in
-the time left. The make was stopped there; T17 has no sign-off, and the
-flat timing, the tests on the final netlists, the hand-off and the scan_en
-settling time of a routed cluster are still to come.
+::
+
+    eco reroute: the incremental route stopped again: DRT-1231 [ERROR DRT-1231] Pin u_table/u_update/u_free/_8684_/SE does not have access point after 1414 s
+    eco reroute: ... 37582 nets lose their wires
+
+and the full route began. The new session thus cost the top 24 minutes
+without getting past the error; each stop was at the SE pin of a scan flop in
+the table, at a different cell each time. The first incremental route's log
+line still says that every net is routed again next, which since 4cdc371 is
+the third session, not the second.
+
+T17 was not finished: at the end of the working session its full route was
+in its first pass, and a top that had still to finish that route, its second
+ECO round, its GDS and its sign-off could not end in the time left. The make
+was stopped there; T17 has no sign-off, and the flat timing, the tests on the
+final netlists, the hand-off and the scan_en settling time of a routed
+cluster are still to come.

@@ -605,7 +605,7 @@ rest on the typical-only SRAM views are estimates.
    * - T17
      - e8c427c, in R17's make (10 threads)
      - sf_cluster
-     - synthesis to ECO round 1 on R17's views, with T16's figures up to the ECO's edits; the incremental route stopped with DRT-1231 at T16's pin and was running again without that cell's wires when the make was stopped; no sign-off
+     - synthesis to ECO round 1 on R17's views, with T16's figures up to the ECO's edits; the incremental route stopped with DRT-1231 at T16's pin, the second incremental route (without that cell's wires) at another SE pin, and the full route was running when the make was stopped; no sign-off
      - -57.9 (ECO round 1, swaps before its route)
      - -0.92 (ECO round 1, before)
      - -12.4 (ECO round 1, swaps before its route)

@@ -61,8 +61,8 @@ its second ECO round. A third `make signoff` from an empty build folder (runs R1
 ECO stage on) repeated R15's slice stage by stage and R16's from the ECO stage, and R17 is **signed off** with R16's
 figures. Its top T17 repeated T16 up to the first ECO round, whose incremental route stopped with DRT-1231 at the same
 pin; 4cdc371 and e8c427c make the ECO stage route incrementally once more, without the wires of the nets at the pins
-that the error names, before it routes every net again, and that second route was running when the make had to be
-stopped. **The top of the repairs is not signed off.**
+that the error names, before it routes every net again, but that second route stopped with DRT-1231 at another
+scan-enable pin, and the full route was running when the make had to be stopped. **The top of the repairs is not signed off.**
 Every figure in the table below is release 1.0's unless its run is named otherwise.
 
 ## Targets and measured results
@@ -101,7 +101,7 @@ Every figure in the table below is release 1.0's unless its run is named otherwi
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
 | repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
 | repairs: slice sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps at SS, clock slew 42.9 ps, IR drop 0.169%, 28,637 cells (4,117 um2), 29.69 mW (R15 failed: setup -17.4 ps, port skew 61.8 ps, slew on 36 pins) | R16 and R17, sign-off in each make (R17 from an empty build folder) |
-| repairs: top sign-off | SIGNOFF PASS | not reached: T16 read setup -101.8 ps after its first ECO round's full route and swaps, and its make was cut off in the second round; T17 was stopped in its first ECO round's second incremental route | T16, T17 |
+| repairs: top sign-off | SIGNOFF PASS | not reached: T16 read setup -101.8 ps after its first ECO round's full route and swaps, and its make was cut off in the second round; T17 was stopped in its first ECO round's full route, after two incremental routes stopped with DRT-1231 | T16, T17 |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
 ## What is closed and what is open
@@ -143,7 +143,8 @@ Open, with the reasons:
   settling time of a routed cluster, which the integration notes should give, wait for a top that reaches sign-off.
   In T16 and T17 the first ECO round's clock edits left 1,669 hold endpoints of its own making, 3,873 new cells moved
   4,188 placed cells, and the incremental route stopped with DRT-1231 at `u_table/u_xbar/g_queue[2].u_queue/_2798_/SE`
-  both times; whether the second incremental route of 4cdc371 gets past it is not known. From an empty build folder
+  both times, and T17's second incremental route (4cdc371) at another SE pin (`u_table/u_update/u_free/_8684_`).
+  The ECO's incremental path also runs a full global route rather than an incremental one. From an empty build folder
   the make takes longer than a working session: in R17 and T17 the slice's stages took 2 h 56 min at 8 threads (its
   route 5,434 s) and the top's 1 h 20 min to its ECO stage at 10 threads, before two ECO rounds and the sign-offs.
 - The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
