@@ -141,9 +141,10 @@ Open, with the reasons:
 - The top of the repairs is not signed off (T16, T17, `runs/defect_repairs.rst`). Flat timing, the tests on the
   final netlists (shift with tck stopped and running, BIST, four-state reset, SLVT), the hand-off and the scan_en
   settling time of a routed cluster, which the integration notes should give, wait for a top that reaches sign-off.
-  In T16 and T17 the first ECO round's clock edits left 1,669 hold endpoints of its own making, 3,873 new cells moved
-  4,188 placed cells, and the incremental route stopped with DRT-1231 at `u_table/u_xbar/g_queue[2].u_queue/_2798_/SE`
-  both times, and T17's second incremental route (4cdc371) at another SE pin (`u_table/u_update/u_free/_8684_`).
+  In T17 the first ECO round's 65 clock edits left 1,669 of its 1,708 hold endpoints, and its 3,873 new cells moved
+  4,188 placed cells (T16's round read the same edits, endpoints and new cells). The incremental route stopped with
+  DRT-1231 at `u_table/u_xbar/g_queue[2].u_queue/_2798_/SE` in both, and T17's second incremental route (4cdc371) at
+  another SE pin (`u_table/u_update/u_free/_8684_`).
   The ECO's incremental path also runs a full global route rather than an incremental one. From an empty build folder
   the make takes longer than a working session: in R17 and T17 the slice's stages took 2 h 56 min at 8 threads (its
   route 5,434 s) and the top's 1 h 20 min to its ECO stage at 10 threads, before two ECO rounds and the sign-offs.
