@@ -448,7 +448,7 @@ if {[llength $new_cells] > 0 || [llength $clock_dirty] > 0} {
         set handle [open $out/$eco_out.reroute w]
         puts $handle $reason
         close $handle
-        puts [format "eco: the incremental route %s after %d s; every net is routed again in a new session" \
+        puts [format "eco: the incremental route %s after %d s; it runs again in a new session" \
             $reason [expr {[clock seconds] - $start}]]
         exit 0
     }

@@ -12,7 +12,8 @@
 # A move shifts every register, clock gate and macro below the changed pin (its cone). It is made only
 # where each of them keeps, on its data inputs and outputs, the setup guard and the hold target plus a
 # margin after the shift, with clock arrivals read at SS (setup) and FF (hold) from this session. A pin
-# that would then miss hold takes hold buffers (ECO_HOLD_BUFFER) where its setup allows.
+# that would then miss hold takes hold buffers (ECO_HOLD_BUFFER) where its setup allows, and a move that
+# would leave more than ECO_SKEW_HOLD_ENDS such pins is not made.
 # The edits go to eco.clocks; eco_apply.tcl makes them, legalizes the new cells and routes the changed nets.
 #
 # Run R8's slice: the hold queue's pointer registers were clocked 80 ps late behind two delay buffers
@@ -251,6 +252,10 @@ proc skew_hold_repairs {cone direction shift shift_fast {failing_pin ""}} {
         }
         lappend repairs [list $pin_name $count]
     }
+    if {[llength $repairs] > $::skew_hold_ends} {
+        return [list 0 {} [format "%d pins would take hold buffers, more than %d" [llength $repairs] \
+            $::skew_hold_ends]]
+    }
     return [list 1 $repairs ""]
 }
 
@@ -288,6 +293,12 @@ proc skew_in_cone {cone inst} {
 set skew_edits {}
 set skew_hold_inserts {}
 set skew_hold_margin [optional_setting ECO_SKEW_HOLD_MARGIN 5]
+# Hold endpoints that one move may leave to hold buffers. In run T17's first round the top clocked 13
+# crossbar clock gates 24 to 48 ps later and took two delay buffers out of macro branches, at 49 to 116 hold
+# endpoints a move, nearly all scan inputs of the shifted registers: 1,669 of the round's 1,708 hold
+# endpoints, 3,774 buffers, 4,188 placed cells moved by legalization, and an incremental route that stopped
+# with DRT-1231 (as in T16). Its other 50 moves cost 3 endpoints or fewer, and R17's slice moves 1 or none.
+set skew_hold_ends [optional_setting ECO_SKEW_HOLD_ENDS 16]
 set skew_buffer_cell [optional_setting ECO_SKEW_BUFFER BUFx12_ASAP7_75t_$primary_tag]
 # Delay of one skew buffer with its short wire, ps: run R9's BUFx12 LVT ahead of a stage 5 register took
 # 24.2 ps at SS and 14.7 ps at FF at sign-off.
