@@ -477,3 +477,128 @@ ECO round, its GDS and its sign-off could not end in the time left. The make
 was stopped there; T17 has no sign-off, and the flat timing, the tests on the
 final netlists, the hand-off and the scan_en settling time of a routed
 cluster are still to come.
+
+Layout, fourth make (runs R18, T18 and T19)
+-------------------------------------------
+
+T17's first ECO round had made most of its own hold work. Its log gives each
+clock move's hold endpoints: 43 of its 65 moves cost one endpoint, six none and
+one three, while 15 moves cost 49 to 116 each: 13 crossbar clock gates clocked
+24 to 48 ps later and two delay buffers taken out of macro branches. Nearly all
+of those endpoints were scan inputs of the shifted registers (1,652 of the
+round's 1,708 hold endpoints are SI pins). 676bff4 makes no move that would
+leave more than ECO_SKEW_HOLD_ENDS (16) pins to hold buffers. Every move of
+R17's slice rounds cost one endpoint or none, so the slice's ECO makes the same
+edits as before. The two cells whose SE pins DRT-1231 named in T16 and T17
+(``_2798_`` and ``_8684_``) had not moved in legalization; new hold buffers
+stood in the rows next to the first.
+
+The fourth make, ``make signoff FLOW_THREADS=8 HANDOFF_RUNS="sf_slice=R18
+sf_cluster=T18"``, ran at 676bff4 in a copy of R17's build folder. The slice's
+ECO stages ran again, since their inputs had changed, and made R17's edits:
+R18's ECO database, final database, GDS, netlist, SPEF, LEF and three Liberty
+views are byte for byte R17's, and its sign-off in the make gave ``SIGNOFF PASS
+sf_slice: 28 passed`` with R17's figures (``--record`` left the slice's rows of
+``runs/signoff.csv`` unchanged). The top kept T17's stages up to fill by their
+hashes and ran both ECO rounds with the bound (run T18):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - T17
+     - T18
+   * - 1, before / after swaps: WNS
+     - -64.5 / -57.9 ps
+     - -64.5 / -57.9 ps
+   * - 1: clock moves, their hold endpoints
+     - 65, 1,669
+     - 56, 52
+   * - 1: hold buffers, endpoints, new cells, cells moved
+     - 3,774 at 1,708, 3,873, 4,188
+     - 122 at 91, 207, 298
+   * - 1: route
+     - DRT-1231 twice (1,376 s, 1,414 s), then every net
+     - 516 nets incrementally, 0 DRC, 1,534 s
+   * - 1, swaps pass: WNS before / after, hold WNS
+     - not reached
+     - -109.8 / -93.1 ps, -26.8 ps
+   * - 2: clock moves, hold buffers, new cells, route
+     - not reached
+     - 5, 11 at 5 endpoints, 14, 32 nets incrementally, 0 DRC, 1,451 s
+   * - 2, swaps pass: WNS, hold WNS
+     - not reached
+     - -107.4 ps, 0.0 ps
+
+The bound took the round's hold work from 1,708 endpoints to 91 and its route
+from a stop to 25 minutes, but the moves that it kept did not give the setup
+that they promised. Before the edits the worst path ran from the flag register
+``u_table/u_update/_13643_`` into the enable of the update engine's read gate
+(-57.9 ps); 18 flag registers were clocked 37 to 74 ps earlier by joining their
+gate's output net (7) or its first tree net (11). After the route the worst path
+ran from another flag register, ``_13678_``, which the ECO had left on its
+branch (its inputs had 60.5 ps of setup slack for a 75.4 ps move), into the same
+enable, at -109.8 ps. In the final database the flag gate's clock-to-output
+takes 93 ps, against 34 ps on T17's global routes, with seven registers' clock
+pins now on its output net, so ``_13678_`` and the other registers that stayed
+on the gate's tree are clocked later than the round counted. A move's load on
+the net that it joins is not counted against the other sinks of that net, and
+the second round found no move for ``_13678_``.
+
+T18 reached GDS and sign-off, the first top of the repairs to do so (39,410
+cells, 5,810 um2):
+
+::
+
+    FAIL  slack        101 of 105 items passed
+            fail setup/func/SS: -0.10742 ns (at least 0), u_table/u_update/_13678_/QN to u_table/u_update/u_read_gate.u_icg/ENA; 19 of 14335 endpoints miss, by 0.4664 ns in all
+    FAIL  clocks       23 of 40 items passed
+            fail port_skew/func/SS/clk: 0.097502 ns (at most 0.05555), u_table/u_update/_14949_/CLK at 0.5405, mean 0.443; 1 of 213 port registers over
+            fail slew/func/TT: 94.212 ps (at most 60), u_table/u_update/_13663_/CLK; 9 of 6590 pins over
+    FAIL  sdc          44 of 48 items passed
+            fail output_delay/func: scan_out[0], scan_out[10], scan_out[11] and 13 more: [0, 0] ns against the mean clock arrival at SS (max above 0)
+    SIGNOFF FAIL sf_cluster (not signed off): 26 passed; failed: slack, clocks, sdc; not applicable: frozen, antenna, rebuilt, faults, record
+
+The other 26 checks passed, drc, lvs, equiv, bench, gatesim, crossings,
+mutants, coverage, ir and power among them; hold passed at every corner
+(+5.0 ps). The 19 setup endpoints are the read and flag gates' enables from
+``_13678_`` (-107.4 and -91.0 ps) and crossbar entry gates fed from
+``u_slice0/tbl_req_op[1]`` (-36.4 ps and less). The clock-slew pins are flag
+registers that the ECO moved to the flag gate's first tree net, whose new
+wires the move did not time at TT. The port-skew register, ``_14949_``, was
+already 118.7 ps from the port mean in T17's ECO, where no buffer of its tree
+was within reach. The sdc failure is the at-speed scan_out budget of 5a018c2:
+its output delay of 0 gives the outside the whole period, and the sign-off wants
+a -max above 0 there. An early sign-off cannot see it, since it leaves the
+stitched scan ports out.
+
+The rest of the make ran on T18 and R18. Flat timing (both final netlists, one
+stitched SPEF) fails as the top's sign-off does, at -107.4 ps at SS in func,
+capture and mbist, and at FF it finds a hold miss that neither level's own
+sign-off sees: ``rsp_data[17]`` at -4.5 ps (-5.5 ps in mbist), an output whose
+budget counts, in the flat netlist, from a register inside slice 3
+(``u_slice3/u_row_merge/_7946_/CLK``, 285.1 ps at FF) that stands at the
+mean arrival of every register, while the top's port registers are clocked at
+about 233 ps. In shift the flat run gives scan_en's settling time, which
+the integration notes now state:
+
+::
+
+    flat: scan_en times 22093 of 22093 scan-enable pins and settles in 832.0 ps at SS (u_slice1/u_row_merge/_8020_/SE), setup slack 3985.8 ps
+    flat: PASS shift at SS
+    flat: scan_en times 22093 of 22093 scan-enable pins and settles in 531.0 ps at FF (u_slice1/u_row_merge/_8020_/SE), setup slack 4369.8 ps
+    flat: FAIL shift at FF, hold -4.5 ps (paths in build/flat/flat.shift.FF.timing)
+
+The flat run with the slices' parasitics left out failed as it should (115,680
+drivers without parasitics). The tests on the final netlists all pass
+(``runs/test_final.rst``, written by ``make test-record SCAN_STAGE=final`` in
+the make): the 16 chains of the top shift as described with tck stopped low and
+with tck running at 49.985 MHz, asynchronous to clk, the 4 chains of the
+slice shift, BIST runs 36,120 cycles from the start's Update-DR to req_ready
+and finds its 130 faults in 9 runs on the netlist, reset leaves no control
+output unknown, and every check fails on its bad input. SLVT is 27.4% of the
+slice's cells and 24.9% of the top's. The make wrote the hand-off views from
+T18 into the build folder; since T18 is not signed off, ``doc/handoff`` keeps
+release 1.0's tables. The cluster holds 4 x 28,637 + 39,410 = 153,958 placed
+instances, over release 1.1's 152,500. ``runs/top_t18_routed.png`` shows the
+routed top, drawn by ``flow/common/picture.tcl`` from its final database.

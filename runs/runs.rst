@@ -613,3 +613,25 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router)
      - 39,190 at global route; 3,873 added by ECO round 1
      - defect_repairs
+   * - R18
+     - 676bff4, R17's build folder (make signoff, 8 threads)
+     - sf_slice
+     - R17's stages up to fill kept by their hashes; both ECO rounds ran again with the ECO stage's new move bound and made R17's edits (14 nets routed incrementally, 0 DRC, 850 s), so every database and view is byte for byte R17's; GDS, views and sign-off (SIGNOFF PASS)
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +3.5 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 28,637 (4,117)
+     - defect_repairs
+   * - T18
+     - 676bff4, in R18's make (8 threads)
+     - sf_cluster
+     - T17's stages up to fill kept by their hashes on R18's views (R17's); two ECO rounds with the move bound, both routed incrementally (516 and 32 nets, 0 DRC); GDS, sign-off (SIGNOFF FAIL: setup -107.4 ps at the update engine's read-gate enable, clock slew and port skew, the at-speed scan_out budget), flat timing (fails setup and, at FF, port hold by 4.5 ps), tests on the final netlists (pass), hand-off
+     - -107.4 (sign-off)
+     - -0.47 (sign-off, 19 endpoints)
+     - +5.0 (FF, sign-off)
+     - 0 at global route
+     - 0 (router and sign-off)
+     - 39,410 (5,810)
+     - defect_repairs

@@ -62,7 +62,23 @@ ECO stage on) repeated R15's slice stage by stage and R16's from the ECO stage, 
 figures. Its top T17 repeated T16 up to the first ECO round, whose incremental route stopped with DRT-1231 at the same
 pin; 4cdc371 and e8c427c make the ECO stage route incrementally once more, without the wires of the nets at the pins
 that the error names, before it routes every net again, but that second route stopped with DRT-1231 at another
-scan-enable pin, and the full route was running when the make had to be stopped. **The top of the repairs is not signed off.**
+scan-enable pin, and the full route was running when the make had to be stopped.
+Most of that round's hold work came from 15 of its clock moves (49 to 116 hold endpoints each), so 676bff4 makes no
+move that would leave more than 16 pins to hold buffers. A fourth `make signoff` at 676bff4, in a copy of R17's build
+folder (runs R18 and T18), rebuilt the slice's ECO stages byte for byte as R17's, and R18 is **signed off** with
+R17's figures. Its top T18, on T17's stages up to fill, routed both ECO rounds incrementally (516 and 32 nets, 0 DRC)
+and is the first top of the repairs to reach GDS and sign-off: `SIGNOFF FAIL sf_cluster`, 26 checks passed (drc,
+lvs, equiv, bench, gatesim, crossings, mutants, coverage, ir and power among them, hold +5.0 ps at FF) and three
+failed: setup -107.4 ps at 19 endpoints (the update engine's read and flag gates' enables, and crossbar entry gates
+fed from slice 0), clocks (clock slew 94.2 ps at TT on 9 flag-register clock pins that the ECO moved, and port skew
+97.5 ps, against 55.6 ps, on one port register of the update engine) and sdc (the at-speed scan_out budget of 0 that 5a018c2 set, where the
+sign-off wants a -max above 0). Flat timing fails the same setup and, at FF, an output hold by 4.5 ps. The tests on
+T18's and R18's final netlists pass: every chain shifts with tck stopped and with tck running at 49.985 MHz, BIST
+finds its 130 faults in 36,120 cycles, reset leaves no control output unknown (`runs/test_final.rst`). In shift,
+scan_en settles at all 22,093 scan-enable pins within 832 ps at SS, against its 5 ns (integration notes).
+48d8677 clocks slices 0 and 2 about 85 ps earlier, from the tap nearest 40 ps ahead of their balance point, since
+T17's failing setup paths started at slice outputs while the slice inputs had 86 ps or more to spare; its top, T19, is
+described in `runs/defect_repairs.rst`. **The top of the repairs is not signed off.**
 Every figure in the table below is release 1.0's unless its run is named otherwise.
 
 ## Targets and measured results
@@ -90,7 +106,7 @@ Every figure in the table below is release 1.0's unless its run is named otherwi
 | scan chains | lengths within 2% | slice 930 to 931, top 1,339 to 1,341 (the longest 1,341), lockup latches as described | R12, T12 |
 | coverage | 90% of lines and branches | slice 100.0% / 99.1%, top 100.0% / 99.1% | R12 sign-off, T12 release run at 6ed0139 |
 | mutants | 85% of all, 70% in control, by the level's own bench | slice 28 / 30, 20 / 20; top 29 / 30, 19 / 20 | R12 sign-off, T12 release run at 6ed0139 |
-| scan shift on final netlists | every chain | slice 4 and top 16 chains pass with tck tied to clk; with tck stopped or running at 50 MHz, as the integration notes allow, the top's chains 0 and 8 fail (mended by b3fd093, on no final netlist yet) | R12, T12, `runs/test_final.rst`; `runs/defect_repairs.rst` |
+| scan shift on final netlists | every chain | slice 4 and top 16 chains pass with tck tied to clk; with tck stopped or running at 50 MHz, as the integration notes allow, the top's chains 0 and 8 fail (mended by b3fd093: on T18's final netlist all 16 chains pass with tck stopped and running) | R12, T12; T18 and R18 in `runs/test_final.rst`; `runs/defect_repairs.rst` |
 | four-state reset on final netlists | no control output unknown | passes | R12, T12 |
 | BIST on the final top netlist, played from the delivered sequence | under 50,000 cycles, every covered fault class found | 36,118 cycles; 130 faults in 9 runs found in their own macro's log or missed as expected | T12, `runs/test_final.rst` |
 | release bars (`signoff run --release`) | nothing open | slice PASS (29 passed); top PASS (30 passed) | R12 at bc5d581, T12 at 6ed0139 |
@@ -100,8 +116,12 @@ Every figure in the table below is release 1.0's unless its run is named otherwi
 | release 1.1: top sign-off | SIGNOFF PASS | FAIL: hold -7.8 ps at FF at one crossbar scan hop; port skew 55.65 ps against 55.55 ps | T14, sign-off in the release make |
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
 | repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
-| repairs: slice sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps at SS, clock slew 42.9 ps, IR drop 0.169%, 28,637 cells (4,117 um2), 29.69 mW (R15 failed: setup -17.4 ps, port skew 61.8 ps, slew on 36 pins) | R16 and R17, sign-off in each make (R17 from an empty build folder) |
-| repairs: top sign-off | SIGNOFF PASS | not reached: T16 read setup -101.8 ps after its first ECO round's full route and swaps, and its make was cut off in the second round; T17 was stopped in its first ECO round's full route, after two incremental routes stopped with DRT-1231 | T16, T17 |
+| repairs: slice sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps at SS, clock slew 42.9 ps, IR drop 0.169%, 28,637 cells (4,117 um2), 29.69 mW (R15 failed: setup -17.4 ps, port skew 61.8 ps, slew on 36 pins) | R16, R17 and R18, sign-off in each make (R17 from an empty build folder; R18's databases are R17's byte for byte) |
+| repairs: top sign-off | SIGNOFF PASS | FAIL, 26 passed: setup -107.4 ps (19 endpoints, the update engine's read-gate enable the worst); clock slew 94.2 ps at TT on 9 pins; port skew 97.5 ps against 55.6 ps; sdc: scan_out's at-speed output delay of 0. Hold +5.0 ps at FF; drc, lvs, equiv, bench, gatesim, crossings, mutants pass. (T16 and T17 did not reach sign-off.) | T18, sign-off in the make |
+| repairs: flat timing | WNS >= 0 | FAIL: setup -107.4 ps at SS (func, capture, mbist); hold -4.5 ps at FF (-5.5 in mbist) at rsp_data outputs, against a reference register inside slice 3 | T18 with R18, `make signoff` |
+| repairs: scan_en settling in shift | within the 5 ns budget, figure in the integration notes | 832 ps at SS, 531 ps at FF, at all 22,093 scan-enable pins (flat) | T18 with R18, flat timing (not a signed-off layout) |
+| repairs: tests on the final netlists | every chain shifts by the documented protocol; BIST; four-state reset; SLVT | pass: 16 top chains with tck stopped and running at 49.985 MHz, 4 slice chains; BIST 36,120 cycles, 130 faults in 9 runs; no control output unknown; SLVT 27.4% slice, 24.9% top | T18 and R18, `runs/test_final.rst` |
+| repairs: placed instances | at most 152,500 | 4 x 28,637 + 39,410 = 153,958 | R18, T18 |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
 ## What is closed and what is open
@@ -138,16 +158,22 @@ Open, with the reasons:
   new release make is still to run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps in release 1.0 (T14 misses by 0.1 ps), on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); no top has been built with it.
-- The top of the repairs is not signed off (T16, T17, `runs/defect_repairs.rst`). Flat timing, the tests on the
-  final netlists (shift with tck stopped and running, BIST, four-state reset, SLVT), the hand-off and the scan_en
-  settling time of a routed cluster, which the integration notes should give, wait for a top that reaches sign-off.
-  In T17 the first ECO round's 65 clock edits left 1,669 of its 1,708 hold endpoints, and its 3,873 new cells moved
-  4,188 placed cells (T16's round read the same edits, endpoints and new cells). The incremental route stopped with
-  DRT-1231 at `u_table/u_xbar/g_queue[2].u_queue/_2798_/SE` in both, and T17's second incremental route (4cdc371) at
-  another SE pin (`u_table/u_update/u_free/_8684_`).
-  The ECO's incremental path also runs a full global route rather than an incremental one. From an empty build folder
-  the make takes longer than a working session: in R17 and T17 the slice's stages took 2 h 56 min at 8 threads (its
-  route 5,434 s) and the top's 1 h 20 min to its ECO stage at 10 threads, before two ECO rounds and the sign-offs.
+- The top of the repairs is not signed off (T18, `runs/defect_repairs.rst`). Its setup misses are the enables of the
+  update engine's read and flag gates from the flag register `u_table/u_update/_13678_` (-107.4 and -91.0 ps), whose
+  cone of about 25 gates runs from a register about 236 ps down the flag gate's tree into a gate clocked ahead of
+  it, and crossbar entry gates fed from `u_slice0/tbl_req_op[1]` (-36.4 ps and less). The ECO's clock moves of 18
+  flag registers up their gate's tree made the gate's clock-to-output 93 ps (34 ps before), because a move's load
+  on the net that it joins is not counted against that net's other sinks, and their new clock wires broke the clock
+  slew limit at TT on 9 pins; the port-skew register `u_table/u_update/_14949_` had no tree buffer within the move's
+  reach. The at-speed scan_out budget needs a -max above 0 in func, capture, mbist and tap, which the constraints
+  and the sign-off configuration do not yet give; an early sign-off leaves stitched scan ports out, so only a routed
+  top shows it. Flat timing's output budgets count from the mean arrival of every register, slice registers
+  included, so at FF the top's port registers (about 233 ps) miss output hold against a slice register at 285 ps by
+  up to 5.5 ps, which neither level's own sign-off sees. The cluster holds 153,958 placed instances, over release
+  1.1's 152,500. The hand-off views of T18 stay in the build folder; `doc/handoff` keeps release 1.0's tables.
+  From an empty build folder the make takes longer than a working session: in R17 and T17 the slice's stages took
+  2 h 56 min at 8 threads (its route 5,434 s) and the top's 1 h 20 min to its ECO stage at 10 threads; T18's two ECO
+  rounds took about 1 h 12 min, and its sign-off 57 min, drc ending last.
 - The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
   full scan holds for the clk domain only. With tck running during shift, scan_en opens the TAP's clock gates and its
   data and command registers change; the integration notes tell you to load MBIST_CTRL again after such a shift.
