@@ -200,10 +200,14 @@ proc skew_hold_repairs {cone direction shift shift_fast {failing_pin ""}} {
                 lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
             }
         }
+        # A path may end at an output port (run T19's top: rsp_data[17], which get_pins does not find).
         foreach end $ends {
             lassign $end pin_name slack
-            lappend candidates [list $pin_name [expr {$slack - $shift_fast}] \
-                [get_property [get_pins $pin_name] slack_max]]
+            set object [get_pins -quiet $pin_name]
+            if {$object eq ""} {
+                set object [get_ports -quiet $pin_name]
+            }
+            lappend candidates [list $pin_name [expr {$slack - $shift_fast}] [get_property $object slack_max]]
         }
     } else {
         foreach entry $cone {
@@ -240,6 +244,8 @@ proc skew_hold_repairs {cone direction shift shift_fast {failing_pin ""}} {
         set reason ""
         if {$pin_name eq $failing_pin} {
             set reason "its failing pin"
+        } elseif {[get_ports -quiet $pin_name] ne ""} {
+            set reason "an output port, which takes no hold buffer here"
         } elseif {$::hold_buffer eq ""} {
             set reason "no hold buffer is set"
         } elseif {[eco_find_inst [regsub {/[^/]+$} $pin_name ""]] eq "NULL"} {
