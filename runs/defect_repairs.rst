@@ -602,3 +602,72 @@ T18 into the build folder; since T18 is not signed off, ``doc/handoff`` keeps
 release 1.0's tables. The cluster holds 4 x 28,637 + 39,410 = 153,958 placed
 instances, over release 1.1's 152,500. ``runs/top_t18_routed.png`` shows the
 routed top, drawn by ``flow/common/picture.tcl`` from its final database.
+
+The top's clock tree: slices ahead of their balance point (run T19)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On T17's global routes 93 of the top's 101 failing setup endpoints started at
+slice outputs, the worst at ``u_slice0/tbl_req_op[1]`` (-100.7 ps, into the
+crossbar's entry clock gates; the worst from slices 1 to 3 -39.4, -38.0 and
+-10.5 ps), while every slice input kept 86 ps or more of setup slack at SS and
+the paths from the slices' outputs 20 ps or more of hold slack at FF. The tree
+builder clocks a slice at the registers' mean arrival less the slice's mean
+insertion delay (252.7 ps), but a slice's insertion spreads from 177 to 344 ps
+(its Liberty's minimum and maximum clock-tree paths), and ``tbl_req_op`` leaves
+the slice 512 ps after its clock pin. 48d8677 adds to the top's ``cts_repair`` hook a step
+that hangs each slice's branch on every tap that arrives no later than its own
+(the nets between the clock port and the root buffer count as taps here too),
+and keeps the one that brings its clock pin nearest 40 ps ahead of that target,
+if that is earlier than where it stands.
+
+The hook was tried on the CTS stage alone, on T17's stitched database (three
+threads, outside the make): slices 0 and 2 moved from 261 and 258 ps to 174 ps,
+slice 3 from 287 to 265 ps, and slice 1 stayed at 272 ps, since every earlier
+tap stands in the die's west half and a branch from there to the east slices
+is longer than it gains; after the tree's repair TNS was -154.8 ps against
+T17's -576.1 ps, with the same WNS (-62.6 ps, the read gate's enable), and
+38,544 cells against 38,195. The make that followed, ``make cluster-gds
+FLOW_THREADS=7`` at 48d8677 in a copy of R18's build folder (run T19), ran
+placement again (its database came out as T17's, so stitching was kept) and
+built the rest of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T17
+     - T19
+   * - tree repair: WNS, TNS, cells
+     - -62.6 ps, -0.58 ns, 38,195
+     - -62.6 ps, -0.15 ns, 38,544
+   * - global route: end WNS, TNS, cells, overflow
+     - -100.7 ps, -3.58 ns, 39,190, none
+     - -96.4 ps, -1.40 ns, 39,457, none
+   * - detailed route
+     - 0 DRC, 1,901 s (10 threads)
+     - 0 DRC, 2,713 s (7 threads)
+   * - ECO round 1, before: WNS, TNS, hold WNS
+     - -64.5 ps, -0.92 ns, -14.6 ps
+     - -70.7 ps, -0.34 ns, -22.1 ps
+
+The slices' outputs no longer lead: after the round's swaps (-68.1 ps, TNS
+-0.30 ns) the ECO's failing start points were the update engine's flag
+registers and the table ways' vector macros into the assembly registers. The
+ECO stage then stopped in its clock moves with STA-2200: a launch move's hold
+paths reached ``rsp_data[17]``, an output port, which the move's lookup took for
+an instance pin. d82d50c counts such an end with its port's slack and refuses
+the move, since no hold buffer goes at a port; T17's, T18's and the slices'
+rounds met no such end. The make stopped there, so T19 has no final database.
+
+Trial T19a ran T19's first ECO round at d82d50c outside the make (eight
+threads), from T19's filled database: 17 clock moves with 14 hold endpoints
+(eight of them flag registers joining their gate's tree higher up), 69 hold
+buffers at 52 endpoints, 118 new cells, 151 cells moved by legalization, and 266
+nets routed incrementally with 0 DRC violations in 1,759 s. The port end now
+refuses its move (``rsp_data[17] would hold at 5.2 ps against 10.0 (an output
+port, which takes no hold buffer here)``). After the route the round's swaps
+pass read -118.8 ps and, after 29 swaps, -102.2 ps (TNS -0.36 ns), again at the read gate's
+enable from ``_13678_`` (clocked at 490.8 ps, the gate at 268.6 ps), with hold
+at -34.1 ps. No slice output is among the failing start points. What stands
+between the top and its setup is thus the update engine's gate enables and the
+ECO's moves of the flag registers, as in T18; the trial went no further.

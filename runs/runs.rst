@@ -635,3 +635,25 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router and sign-off)
      - 39,410 (5,810)
      - defect_repairs
+   * - T19
+     - 48d8677, a copy of R18's build folder (make cluster-gds, 7 threads)
+     - sf_cluster
+     - placement to ECO round 1 on R18's views, with the slices' clock branches moved ahead of their balance point by the tree's hook; the ECO's clock moves stopped with STA-2200 at an output port (mended by d82d50c); no final database
+     - -70.7 (ECO round 1, before)
+     - -0.34 (ECO round 1, before)
+     - -22.1 (ECO round 1, before)
+     - 0 at global route
+     - 0 (router)
+     - 39,457 at global route
+     - defect_repairs
+   * - T19a
+     - d82d50c (trial, outside the make, 8 threads)
+     - sf_cluster
+     - T19's filled database through ECO round 1 and its swaps: 17 clock moves, 118 new cells, 266 nets routed incrementally (0 DRC, 1,759 s); not carried further
+     - -102.2 (ECO round 1, swaps pass)
+     - -0.36 (ECO round 1, swaps pass)
+     - -34.1 (ECO round 1, swaps pass)
+     - 0 at global route
+     - 0 (router)
+     - 39,457 at global route; 118 added by ECO round 1
+     - defect_repairs

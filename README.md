@@ -77,8 +77,11 @@ T18's and R18's final netlists pass: every chain shifts with tck stopped and wit
 finds its 130 faults in 36,120 cycles, reset leaves no control output unknown (`runs/test_final.rst`). In shift,
 scan_en settles at all 22,093 scan-enable pins within 832 ps at SS, against its 5 ns (integration notes).
 48d8677 clocks slices 0 and 2 about 85 ps earlier, from the tap nearest 40 ps ahead of their balance point, since
-T17's failing setup paths started at slice outputs while the slice inputs had 86 ps or more to spare; its top, T19, is
-described in `runs/defect_repairs.rst`. **The top of the repairs is not signed off.**
+T17's failing setup paths started at slice outputs while the slice inputs had 86 ps or more to spare. Its top, T19
+(`make cluster-gds` at 48d8677), took global route from -100.7 ps and -3.58 ns TNS to -96.4 ps and -1.40 ns, and no
+slice output fails any more; its ECO stage stopped at an output port in a clock move's hold paths (mended by
+d82d50c), and trial T19a, its first ECO round outside the make, ended at -102.2 ps at the same read-gate enable as
+T18. **The top of the repairs is not signed off.**
 Every figure in the table below is release 1.0's unless its run is named otherwise.
 
 ## Targets and measured results
@@ -130,7 +133,7 @@ Closed: the specification, interface and review documents, the two Murphi models
 pipeline), the RTL of both levels, the top-level bench with its reference model and a slice bench that is the slice's
 own main bench, the constraints of every mode, and the flow from synthesis to GDS at both levels with scan swap and
 stitching, clock trees, global and detailed routing, fill, an ECO stage in two rounds (flavour swaps and hold buffers, with the new
-cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, clock-slew and port-skew moves, and port repeaters),
+cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, each leaving at most 16 pins to hold buffers, clock-slew and port-skew moves, and port repeaters),
 the final views and the GDS. Release 1.0's layout meets every sign-off check and goal, and its flat timing is met.
 `make signoff` builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan
 and test checks on the final databases and writes the hand-off views. `signoff/pending` is empty: its row for T14's
@@ -158,10 +161,13 @@ Open, with the reasons:
   new release make is still to run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps in release 1.0 (T14 misses by 0.1 ps), on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
   inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); no top has been built with it.
-- The top of the repairs is not signed off (T18, `runs/defect_repairs.rst`). Its setup misses are the enables of the
+- The top of the repairs is not signed off (T18, T19, trial T19a, `runs/defect_repairs.rst`). Its setup misses are the enables of the
   update engine's read and flag gates from the flag register `u_table/u_update/_13678_` (-107.4 and -91.0 ps), whose
   cone of about 25 gates runs from a register about 236 ps down the flag gate's tree into a gate clocked ahead of
-  it, and crossbar entry gates fed from `u_slice0/tbl_req_op[1]` (-36.4 ps and less). The ECO's clock moves of 18
+  it, and, in T18, crossbar entry gates fed from `u_slice0/tbl_req_op[1]` (-36.4 ps and less), which T19's slice clocking
+  removes. A faster flag gate (ICGx1 has 55 to 60 ps of enable setup at SS in RVT, 34 to 41 in SLVT), an ECO move
+  that takes delay from below a clock gate to above it, or a shorter enable in `rtl/top/sf_update.sv` are the ways
+  left; none is made. The ECO's clock moves of 18
   flag registers up their gate's tree made the gate's clock-to-output 93 ps (34 ps before), because a move's load
   on the net that it joins is not counted against that net's other sinks, and their new clock wires broke the clock
   slew limit at TT on 9 pins; the port-skew register `u_table/u_update/_14949_` had no tree buffer within the move's
