@@ -79,7 +79,7 @@ scan_en settles at all 22,093 scan-enable pins within 832 ps at SS, against its 
 48d8677 clocks slices 0 and 2 about 85 ps earlier, from the tap nearest 40 ps ahead of their balance point, since
 T17's failing setup paths started at slice outputs while the slice inputs had 86 ps or more to spare. Its top, T19
 (`make cluster-gds` at 48d8677), took global route from -100.7 ps and -3.58 ns TNS to -96.4 ps and -1.40 ns, and no
-slice output fails any more; its ECO stage stopped at an output port in a clock move's hold paths (mended by
+slice output was among the failing start points of its first ECO round; its ECO stage stopped at an output port in a clock move's hold paths (mended by
 d82d50c), and trial T19a, its first ECO round outside the make, ended at -102.2 ps at the same read-gate enable as
 T18. **The top of the repairs is not signed off.**
 Every figure in the table below is release 1.0's unless its run is named otherwise.
