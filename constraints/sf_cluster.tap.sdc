@@ -70,12 +70,13 @@ set_output_delay {*}$outside -min 0 $snoop_outputs
 
 # Scan ports
 # The tester drives scan_en and scan_in at half the clk period. It samples scan_out only in shift, at
-# 100 MHz against 5 ns, so at speed scan_out has only to settle within the period.
+# 100 MHz against 5 ns, so at speed scan_out has only to settle within the period. The sign-off wants an output
+# budget above 0, so the outside gets a tenth of the period (111 ps).
 set scan_inputs [get_ports {scan_en scan_in*}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$outside -max 555 $scan_inputs
 set_input_delay {*}$outside -min 0 $scan_inputs
-set_output_delay {*}$outside -max 0 $scan_outputs
+set_output_delay {*}$outside -max 111 $scan_outputs
 set_output_delay {*}$outside -min 0 $scan_outputs
 
 # TAP ports

@@ -37,12 +37,12 @@ input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
 # At speed the scan inputs keep half the clk period. scan_out is sampled only in shift, so at speed it has only
-# to settle within the period.
+# to settle within the period; its output budget is a tenth of the period, since a budget of 0 fails the sdc check.
 [[timing.port]]
 name = "scan_*"
 modes = ["func", "capture", "mbist", "tap"]
 input_ns = [0.0, 0.555]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.111]
 
 # Throughput with few distinct patterns
 # The patterns run reads three vectors that lie in three table ways, with one update in four, and prints its

@@ -171,9 +171,10 @@ Open, with the reasons:
   flag registers up their gate's tree made the gate's clock-to-output 93 ps (34 ps before), because a move's load
   on the net that it joins is not counted against that net's other sinks, and their new clock wires broke the clock
   slew limit at TT on 9 pins; the port-skew register `u_table/u_update/_14949_` had no tree buffer within the move's
-  reach. The at-speed scan_out budget needs a -max above 0 in func, capture, mbist and tap, which the constraints
-  and the sign-off configuration do not yet give; an early sign-off leaves stitched scan ports out, so only a routed
-  top shows it. Flat timing's output budgets count from the mean arrival of every register, slice registers
+  reach. The at-speed scan_out budget needs a -max above 0 in func, capture, mbist and tap; an early sign-off leaves
+  stitched scan ports out, so only a routed top showed it. The constraints now give the outside 111 ps there (a
+  tenth of the period); `signoff run --only sdc,slack` with them on T18's databases passed sdc (48 of 48 items) with
+  the same slack, but no top has been built with them. Flat timing's output budgets count from the mean arrival of every register, slice registers
   included, so at FF the top's port registers (about 233 ps) miss output hold against a slice register at 285 ps by
   up to 5.5 ps, which neither level's own sign-off sees. The cluster holds 153,958 placed instances, over release
   1.1's 152,500. The hand-off views of T18 stay in the build folder; `doc/handoff` keeps release 1.0's tables.
