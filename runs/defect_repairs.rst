@@ -671,3 +671,22 @@ enable from ``_13678_`` (clocked at 490.8 ps, the gate at 268.6 ps), with hold
 at -34.1 ps. No slice output is among the failing start points. What stands
 between the top and its setup is thus the update engine's gate enables and the
 ECO's moves of the flag registers, as in T18; the trial went no further.
+
+The at-speed scan_out budget
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+T18's sdc failure is the at-speed scan_out budget: an output delay of 0 gives
+the outside the whole period, and the sign-off wants a -max above 0. b8148ad
+gives the outside 111 ps, a tenth of the period, in func, capture, mbist and
+tap, and the scan ports' at-speed entry of the sign-off configuration the same
+bound. ``signoff run signoff/sf_cluster.toml --only sdc,slack`` with those files,
+in a clone on T18's databases and with its own ``--out``, gave:
+
+::
+
+    FAIL  slack        101 of 105 items passed, 204 s
+            fail setup/func/SS: -0.10742 ns (at least 0), u_table/u_update/_13678_/QN to u_table/u_update/u_read_gate.u_icg/ENA; 19 of 14335 endpoints miss, by 0.4664 ns in all
+    PASS  sdc          48 of 48 items passed, 475 s
+
+The slack is T18's own, so scan_out meets the new budget in T18's layout. No top
+has been built with these constraints.
