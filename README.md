@@ -72,7 +72,7 @@ lvs, equiv, bench, gatesim, crossings, mutants, coverage, ir and power among the
 failed: setup -107.4 ps at 19 endpoints (the update engine's read and flag gates' enables, and crossbar entry gates
 fed from slice 0), clocks (clock slew 94.2 ps at TT on 9 flag-register clock pins that the ECO moved, and port skew
 97.5 ps, against 55.6 ps, on one port register of the update engine) and sdc (the at-speed scan_out budget of 0 that 5a018c2 set, where the
-sign-off wants a -max above 0). Flat timing fails the same setup and, at FF, an output hold by 4.5 ps. The tests on
+sign-off wants a -max above 0; b8148ad gives it 111 ps). Flat timing fails the same setup and, at FF, an output hold by 4.5 ps. The tests on
 T18's and R18's final netlists pass: every chain shifts with tck stopped and with tck running at 49.985 MHz, BIST
 finds its 130 faults in 36,120 cycles, reset leaves no control output unknown (`runs/test_final.rst`). In shift,
 scan_en settles at all 22,093 scan-enable pins within 832 ps at SS, against its 5 ns (integration notes).
