@@ -136,9 +136,9 @@ stitching, clock trees, global and detailed routing, fill, an ECO stage in two r
 cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, each leaving at most 16 pins to hold buffers, clock-slew and port-skew moves, and port repeaters),
 the final views and the GDS. Release 1.0's layout meets every sign-off check and goal, and its flat timing is met.
 `make signoff` builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan
-and test checks on the final databases and writes the hand-off views. `signoff/pending` is empty: its row for T14's
-port skew was removed at acc82ed, since the next layout decides whether the lower bound of the ECO's port-skew step
-(ace1c20) mends it.
+and test checks on the final databases and writes the hand-off views. `signoff/pending` lists T18's open misses with their figures: the top's setup (-107.4 ps), clock slew (94.2 ps at
+TT) and port skew (97.5 ps), and flat timing (setup -107.4 ps, output hold -5.5 ps at FF). T18's sdc miss has no row,
+since with the constraints of b8148ad its databases pass the sdc check. `tb/pending` is absent: no bench item fails.
 
 The RTL change of 3093ea8 took the table-way rotation from every folded hash bit, which put the few-patterns run's
 three patterns in three table ways (0.996 requests a cycle in its worst window, 0.880 before), and removed the output
