@@ -428,7 +428,14 @@ module sf_update
   end
 
   // Read stage register
-  assign read_enable = rst | issue_any | read_valid;
+  // The clock gate opens whenever an operation could issue: a replay needs
+  // count_valid, a find or a decrement a pending slot. That superset of
+  // issue_any is a few gates from the flag registers instead of the whole
+  // issue choice, which missed the gate's enable setup. In a cycle that it
+  // opens without an issue, read_valid, read_ports, read_find and read_risky
+  // load the zeros that they hold already, and the other fields are read only
+  // behind read_valid or count_valid.
+  assign read_enable = rst | read_valid | count_valid | (|find_pending) | (|decrement_pending);
 
   sf_clock_gate u_read_gate (
     .clk    (clk),
@@ -739,7 +746,10 @@ module sf_update
   assign head_done = slot_valid[head] & ~find_pending[head] & ~find_busy[head] & ~decrement_pending[head] &
                      ~decrement_busy[head];
 
-  assign flag_enable = rst | new_valid | issue_any | count_valid | compare_valid | head_done;
+  // An issue or a retirement needs a valid slot, so a non-zero fill stands for
+  // both in the clock gate's enable; in a cycle that it opens without either,
+  // every flag register loads its own value.
+  assign flag_enable = rst | new_valid | count_valid | compare_valid | (fill != '0);
 
   sf_clock_gate u_flag_gate (
     .clk    (clk),
