@@ -61,7 +61,7 @@ sf_cluster_STITCH := $(CLUSTER_DIR)/placed.odb $(SLICE_DIR)/sf_slice.chains $(SL
   flow/sf_cluster/config.mk flow/common/scan_stitch.tcl flow/common/scan_clock.tcl
 sf_cluster_CTS := $(CLUSTER_DIR)/stitched.odb $(CLUSTER_DIR)/sf_cluster.stitched.chains $(SLICE_VIEWS) $(FLOW_FLOORPLAN) \
   flow/sf_cluster/config.mk flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/hold_census.tcl \
-  constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
+  flow/sf_cluster/port_skew.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_GROUTE := $(CLUSTER_DIR)/cts.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/global_route.tcl flow/sf_cluster/global_route.tcl constraints/sf_cluster.func.sdc $(CLUSTER_HOOKS)
 sf_cluster_ROUTE := $(CLUSTER_DIR)/groute.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \

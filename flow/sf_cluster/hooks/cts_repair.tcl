@@ -95,6 +95,8 @@ foreach branch $branches {
     }
 }
 
+# Port registers near their mean arrival (port_skew.tcl)
+source flow/sf_cluster/port_skew.tcl
 
 # Split the wide macro branches
 # A branch buffer that drives three table macros over 51 um left their clock pins at 71.5 ps at TT, over
