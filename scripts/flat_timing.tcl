@@ -106,6 +106,53 @@ foreach {reference slice port} [regexp -all -inline {\[get_pins (u_slice\d+)/(\w
     set constraints [string map [list $reference $flat_pins] $constraints]
     puts "flat: $slice/$port found through net $net"
 }
+
+# Port budgets against the top's registers
+# The constraints count each port budget from the register nearest the mean clock arrival (at_mean_arrival).
+# The top's sign-off reads the slices by their views, so its mean is that of the top's own registers; linked
+# flat, the slices' registers join it, and on T18 with R18 the reference became a register inside slice 3 and
+# output hold failed at FF by up to 5.5 ps on ports that the top's sign-off passed. Here the reference is the
+# top register, rising-edge and not a clock gate or macro, nearest the mean of the top's registers of that
+# clock at the loaded corner, with the same budgets.
+proc flat_mean_arrival {clock} {
+    # Both levels' trees are built, so every clock is propagated, as at_mean_arrival would have set it.
+    set_propagated_clock [all_clocks]
+    set latencies {}
+    foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+        set name [get_full_name $pin]
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match u_slice* $name] || [string match ICG* $master] || [string match fakeram* $master]
+                || [string match DFFL* $master]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late [get_property $pin arrival_max_rise]
+        if {$early eq "" || $late eq "" || [string match *INF* "$early $late"]} {
+            continue
+        }
+        lappend latencies [list $name [expr {($early + $late) / 2.0}]]
+    }
+    if {[llength $latencies] == 0} {
+        puts "flat: FAIL, no top register of $clock for the port budgets"
+        exit 1
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $latencies {lindex $entry 1}]] / [llength $latencies]}]
+    set best ""
+    foreach entry $latencies {
+        set off [expr {abs([lindex $entry 1] - $mean)}]
+        if {$best eq "" || $off < [lindex $best 1]} {
+            set best [list [lindex $entry 0] $off]
+        }
+    }
+    puts [format "flat: %s budgets from %s, %.1f ps from the mean of %d top registers (%.1f ps)" $clock \
+        [lindex $best 0] [lindex $best 1] [llength $latencies] $mean]
+    return [list -clock $clock -reference_pin [get_pins [lindex $best 0]]]
+}
+set references [regexp -all {\[at_mean_arrival } $constraints]
+set constraints [string map {{[at_mean_arrival } {[flat_mean_arrival }} $constraints]
+puts "flat: $references port budget references taken from the top's registers"
+
 set flat_sdc $::env(OUT)/flat.$mode.$corner.sdc
 set handle [open $flat_sdc w]
 puts -nonewline $handle $constraints
