@@ -189,12 +189,12 @@ dict for {name inst} $port_registers {
     if {[$clock getNet] eq "NULL"} {
         continue
     }
-    lassign [port_tree_top [$clock getNet]] top port
+    lassign [port_tree_top [$clock getNet]] tree_top port
     if {$port ne $::clock_port} {
         continue
     }
     dict set port_arrivals $name [arrival $name/CLK]
-    dict set port_tops $name $top
+    dict set port_tops $name $tree_top
 }
 set port_count [dict size $port_arrivals]
 if {$port_count == 0} {
@@ -257,24 +257,24 @@ dict for {name value} $port_arrivals {
     }
 
     # A buffer of its own at the top of its tree
-    set top [dict get $port_tops $name]
-    if {$kept eq "" && $deviation > 0 && [llength [$top getBTerms]] == 0} {
+    set tree_top [dict get $port_tops $name]
+    if {$kept eq "" && $deviation > 0 && [llength [$tree_top getBTerms]] == 0} {
         incr port_buffers
-        lassign [[port_net_driver $top] getLocation] top_x top_y
+        lassign [[port_net_driver $tree_top] getLocation] top_x top_y
         # insert_buffer buffers the load pin's own net, so the pin joins the top first.
         $clock disconnect
-        $clock connect $top
+        $clock connect $tree_top
         estimate_parasitics -placement
-        insert_buffer -buffer_cell $port_buffer_cell -net [$top getName] -load_pins [get_pins $name/CLK] \
+        insert_buffer -buffer_cell $port_buffer_cell -net [$tree_top getName] -load_pins [get_pins $name/CLK] \
             -location [list [um $top_x] [um $top_y]] \
             -buffer_name port_clock_$port_buffers -net_name port_clock_$port_buffers
         set net [$clock getNet]
         set buffer [port_net_driver $net]
         estimate_parasitics -placement
         lassign [port_fits $name $net] fits moved slew
-        set top_slew [port_net_slew $top]
+        set top_slew [port_net_slew $tree_top]
         puts [format "cts: port register %s on buffer %s at %s: clock at %.1f ps against mean %.1f ps, slew %.1f ps, %.1f ps at the top" \
-            $name [$buffer getName] [$top getName] $moved $port_mean $slew $top_slew]
+            $name [$buffer getName] [$tree_top getName] $moved $port_mean $slew $top_slew]
         if {$fits && $top_slew <= $port_slew_bound} {
             set kept [list $net $moved]
         } else {
