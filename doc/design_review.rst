@@ -5,7 +5,7 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and who worked concrete cases through it to break
 it. The plan in the specification is the fixed version. Cases R1 to R15 are the
 findings of that review. Cases L1 to L4 were found later by reading the plan
-again, and cases M1 to M3 by the protocol models. Cases V1 to V13 were found in
+again, and cases M1 to M3 by the protocol models. Cases V1 to V14 were found in
 verification, by bench runs on copies of the RTL with one fault planted, by the
 sign-off checks and by a proof. A case is serious when it loses or corrupts
 filter state, breaks an ordering rule, hangs the cluster or misses a target, and
@@ -528,3 +528,18 @@ requires each of them to fail.
        handshake allows", which fails with
        tests/cases/bench/command_sent_in_open_handshake.patch (a start at
        spacing 5 runs).
+   * - V14
+     - In the mutant draw at sf_cluster that followed V13, mutant 0 survived
+       the top's bench. In tracker entry 3 of slice 1, a release set the
+       entry's way-valid bit instead of clearing it.
+     - minor
+     - None in the RTL or the bench, because the mutant changes no output.
+       The way-valid bit is read only where the entry reserves its way in its
+       set, and only together with the entry's valid bit. A release clears the
+       valid bit at the same edge. The valid bit rises again only on a claim,
+       which clears the way-valid bit at the same edge, so while the entry is
+       valid both designs hold the same way-valid bit. They differ only while
+       the valid bit is low, where nothing reads the way-valid bit. The
+       sign-off's mutant check does not decide the mutant within its time and
+       counts it as a survivor.
+     - No test. The survivor is counted within the bars of the mutant check.

@@ -146,9 +146,9 @@ queues' storage, which was proven never to be written (specification, RTL freeze
 00d2397 for the repairs above.
 
 Open, with the reasons:
-- Mutant 8 of the top's draw (tracker entry 13 of slice 1 reloading its line) and 98 in control (the former 97, the
-  assembly's update gate without its reset term) survive within the bars. The design review (V11) argues that 98
-  changes no output. For 8, `make proofs` proves each slice's credit and engine-slot invariants, but the two proofs
+- Mutants 0 and 8 of the top's draw (a release of tracker entry 3 of slice 1 leaving its way-valid bit set, and
+  tracker entry 13 of slice 1 reloading its line) and 99 in control (the former 97, the assembly's update gate without
+  its reset term) survive within the bars. The design review argues that 0 (V14) and 99 (V11) change no output. For 8, `make proofs` proves each slice's credit and engine-slot invariants, but the two proofs
   that would keep tracker entries 13 to 16 free did not close (abc pdr and k-induction up to depth 20), so the target
   reports them as failed after 600 s each and exits non-zero. Mutant 2 (slice 0's answer queue always ready) is caught
   since 6ed0139 by a part of bench run table, after a proof showed that it overflows that queue.
