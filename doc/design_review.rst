@@ -474,7 +474,24 @@ requires each of them to fail.
        16 stay free) did not close with abc pdr or with k-induction at depths 2
        to 20, and ``make proofs`` reports both as failed after 600 s. When the
        tracker may take any free entry, the third part fails 14 cycles after
-       power-up.
+       power-up. In the draw after V13 the same mutant is number 8 and holds
+       the line's clock gate open. Counting credits and engine room bounds
+       what a claim can see. A slice's lookups from its cycle-4 register up to
+       the crossbar's lookup register hold at most its 4 credits, and the
+       engine's slots with the tracked lookups in the access, lookup and
+       assembly registers never exceed 8. A claim needs a credit, so when a
+       slice takes an entry at most 11 of its entries wait for the table's
+       answer. A pending row write or a write-back in the same cycle stops the
+       claim. Entry 13 is therefore taken only when, in the same cycle, two
+       more entries have their answers on the way back (in the answer port
+       register, the answer queue or the slice's response register), or one
+       has and another read its row in the previous cycle. A probe build
+       outside the bench, not kept, counted every tracker's valid entries in
+       every bench run and in 42 runs of 60 random bursts into slice 1, which
+       mixed engine updates of one pattern and of four patterns in one table
+       set, unchanged re-reads of precise and broadcast lines, evicts and
+       queries. No tracker held more than 13 entries, so no claim took entry
+       13, and no bench part reaches the mutant.
      - Bench run set_conflict, part "row writes that alternate between two
        full sets", where every line of both sets is read back (catches mutant 4,
        also with the change in slice 0 alone), and part "a miss behind a
