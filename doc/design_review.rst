@@ -390,7 +390,14 @@ requires each of them to fail.
        output. The gate of mutant 97 still opens on a lookup and
        while either valid bit is set, so a valid bit that is set at reset is
        still cleared and a clear one stays clear, and only the data registers
-       beside them load less often. Mutant 109 changes no output that the
+       beside them load less often. Nothing reads those data registers while
+       their valid bits are low. The engine loads a slot's payload and flags
+       only on a new update, the answer queue stores only a pushed answer, and
+       a slice takes an answer's entry, write bit, pointer and state into its
+       tracker only with tbl_rsp_valid. The answer port register also loads
+       the direct answer in a reset and in the cycle after it delivers one,
+       but its valid bit is low then. In the draw after V13 this mutant is
+       number 99 in control. Mutant 109 changes no output that the
        interface defines, for every core reset that holds rst for at least two
        cycles (the minimum rst_n of 4 cycles gives three). The table's
        init_done reaches three places. The port and the BIST controller read
