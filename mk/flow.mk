@@ -74,8 +74,13 @@ sf_cluster_ECO := $(CLUSTER_DIR)/filled.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow
 sf_cluster_ECO2 := $(CLUSTER_DIR)/eco.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/eco.tcl flow/common/eco_apply.tcl flow/common/eco_skew.tcl flow/common/eco_names.tcl flow/common/net_names.tcl flow/common/eco_rules.tcl \
   constraints/sf_cluster.func.sdc
-sf_cluster_FINAL := $(CLUSTER_DIR)/eco2.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
+sf_cluster_SLEW := $(CLUSTER_DIR)/eco2.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
+  flow/sf_cluster/slew_repair.tcl constraints/sf_cluster.func.sdc
+sf_cluster_FINAL := $(CLUSTER_DIR)/slew.odb $(SLICE_VIEWS) $(FLOW_OPENROAD) flow/sf_cluster/config.mk \
   flow/common/final.tcl flow/common/net_names.tcl
+# Database that each level's final stage reads: the top has a slew repair after its ECO rounds.
+sf_slice_FINAL_IN := eco2
+sf_cluster_FINAL_IN := slew
 sf_cluster_GDS := $(CLUSTER_DIR)/final.def $(SLICE_VIEWS) $(SLICE_DIR)/final.gds $(FLOW_COMMON) \
   flow/sf_cluster/config.mk flow/common/gds.tcl flow/common/gds.py
 
@@ -99,7 +104,8 @@ endef
 FLOW_STEPS := synth floorplan pdn scan placed abstract timing global+placement repair_design repair_timing \
   detailed+placement cts scan+order census clock+tree cts+repair global+route global+route+repair_design \
   global+route+repair_timing+1 global+route+repair_timing+2 global+route+final+repair_design route fill final gds \
-  eco eco+before eco+after eco+slew eco+after+slew eco+reroute eco+rules
+  eco eco+before eco+after eco+slew eco+after+slew eco+reroute eco+rules slew+repair slew+repair+before \
+  slew+repair+after
 empty :=
 space := $(empty) $(empty)
 FLOW_SUMMARY := ($(subst +,$(space),$(subst $(space),|,$(strip $(FLOW_STEPS)))))
@@ -173,7 +179,7 @@ $(FLOW_BUILD)/$(1)/eco2.hash: $(FLOW_BUILD)/$(1)/eco.odb
 
 $(FLOW_BUILD)/$(1)/final.odb $(FLOW_BUILD)/$(1)/final.def $(FLOW_BUILD)/$(1)/final.v \
   $(FLOW_BUILD)/$(1)/final.spef &: $(FLOW_BUILD)/$(1)/final.hash
-	$$(call flow_run,$(1),final,$(OPENROAD_RUN) flow/common/final.tcl)
+	$$(call flow_run,$(1),final,env FINAL_IN=$($(1)_FINAL_IN) $(OPENROAD_RUN) flow/common/final.tcl)
 
 $(FLOW_BUILD)/$(1)/final.gds: $(FLOW_BUILD)/$(1)/gds.hash
 	$$(call flow_run,$(1),gds,tclsh flow/common/gds.tcl)
@@ -182,7 +188,7 @@ $(FLOW_BUILD)/$(1)/cts.hash: $(FLOW_BUILD)/$(1)/stitched.odb $(FLOW_BUILD)/$(1)/
 $(FLOW_BUILD)/$(1)/groute.hash: $(FLOW_BUILD)/$(1)/cts.odb
 $(FLOW_BUILD)/$(1)/route.hash: $(FLOW_BUILD)/$(1)/groute.odb
 $(FLOW_BUILD)/$(1)/fill.hash: $(FLOW_BUILD)/$(1)/routed.odb
-$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/eco2.odb
+$(FLOW_BUILD)/$(1)/final.hash: $(FLOW_BUILD)/$(1)/$($(1)_FINAL_IN).odb
 $(FLOW_BUILD)/$(1)/gds.hash: $(FLOW_BUILD)/$(1)/final.def
 endef
 
@@ -190,6 +196,13 @@ $(eval $(call flow_level,sf_slice))
 $(eval $(call flow_level,sf_cluster))
 $(eval $(call flow_route_level,sf_slice))
 $(eval $(call flow_route_level,sf_cluster))
+
+# Slew repair of the top
+# Nets whose wire takes a load's slew over the bound get a buffer at their far loads (slew_repair.tcl).
+$(CLUSTER_DIR)/slew.odb: $(CLUSTER_DIR)/slew.hash
+	$(call flow_run,sf_cluster,slew,$(OPENROAD_RUN) flow/sf_cluster/slew_repair.tcl)
+
+$(CLUSTER_DIR)/slew.hash: $(CLUSTER_DIR)/eco2.odb
 
 # Upstream outputs come first
 $(SLICE_DIR)/synth.hash: $(SLICE_RTL)

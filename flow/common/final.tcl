@@ -1,7 +1,8 @@
 # Final views
 
 source flow/common/openroad.tcl
-load_design $out/eco2.odb
+# The last ECO round's database, or the stage named by FINAL_IN where a level has one after it
+load_design $out/[expr {[info exists ::env(FINAL_IN)] ? $::env(FINAL_IN) : "eco2"}].odb
 
 # Name nets apart from cells
 source flow/common/net_names.tcl

@@ -1,0 +1,235 @@
+# Slew repair on the routed top
+#
+# Run T20's sign-off failed the slew limit (320 ps) at one pin in every mode and corner: the net from
+# place4639 (BUFx5, output slew 70 ps) ran 105 um east to eight loads, and its far load,
+# u_table/u_way3/u_vector/_203_/A2, read 343.7 ps at SS. The ECO stage swaps flavours alone against slew, and
+# a faster driver does not shorten a wire. This stage reads the ECO's last database, extracts it afresh, and
+# gives each signal net whose wire makes a load's slew at SS exceed SLEW_REPAIR_BOUND ps (the load's slew
+# SLEW_REPAIR_WIRE ps or more above the driver's) a buffer at the centroid of its far loads, those more
+# than half the farthest load's distance from the driver, which then drives them. A net whose far loads
+# have less than SLEW_REPAIR_GUARD ps of setup slack is left and named, and so is a net whose driver makes
+# the slew; the stage fails if such a net is over the specification's 320 ps. Slews at the slices' pins are
+# counted and reported but not repaired. The new buffers are legalized, their
+# nets and those of any cell that legalization moved lose their wires and are routed again, and the rows
+# are filled. With SLEW_REPAIR_DRY_RUN = 1 the stage reports what it would do and writes nothing.
+source flow/common/openroad.tcl
+load_design $out/eco2.odb
+set ::clock_tree_built 1
+release_tied_gates
+set ::env(SF_TEST_FREE) 0
+read_sdc $::env(SDC)
+apply_dont_use
+set block [ord::get_db_block]
+set start [clock seconds]
+set bound [expr {[info exists ::env(SLEW_REPAIR_BOUND)] ? $::env(SLEW_REPAIR_BOUND) : 300.0}]
+set wire_part [expr {[info exists ::env(SLEW_REPAIR_WIRE)] ? $::env(SLEW_REPAIR_WIRE) : 100.0}]
+set guard [expr {[info exists ::env(SLEW_REPAIR_GUARD)] ? $::env(SLEW_REPAIR_GUARD) : 40.0}]
+# The specification's slew limit, ps
+set limit [expr {[info exists ::env(SLEW_REPAIR_LIMIT)] ? $::env(SLEW_REPAIR_LIMIT) : 320.0}]
+set dry_run [expr {[info exists ::env(SLEW_REPAIR_DRY_RUN)] && $::env(SLEW_REPAIR_DRY_RUN)}]
+set buffer_cell [format "BUFx4_ASAP7_75t_%s" $primary_tag]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extract
+define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/slew.spef
+read_spef $out/slew.spef
+report_slack "slew repair before"
+
+# Pin name of an instance terminal, and its slew at SS in ps
+proc iterm_name {iterm} {
+    return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+proc iterm_slew {iterm} {
+    set pin [get_pins -quiet [iterm_name $iterm]]
+    if {$pin eq ""} {
+        error "slew repair: OpenSTA finds no pin [iterm_name $iterm]"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || [string match *INF* $slew]} {
+        return 0.0
+    }
+    return $slew
+}
+
+# Find the nets
+# Every signal net with one driving cell and loads on cells; clock and supply nets are left to their own stages.
+set repairs {}
+set left 0
+set block_nets 0
+set block_slew 0.0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+        continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2 || [[[$driver getInst] getMaster] isBlock]} {
+        continue
+    }
+    set worst 0.0
+    set block_worst 0.0
+    foreach iterm $loads {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            set block_worst [expr {max($block_worst, [iterm_slew $iterm])}]
+        } else {
+            set worst [expr {max($worst, [iterm_slew $iterm])}]
+        }
+    }
+    if {$block_worst > $bound} {
+        incr block_nets
+        set block_slew [expr {max($block_slew, $block_worst)}]
+    }
+    if {$worst <= $bound} {
+        continue
+    }
+    set driver_slew [iterm_slew $driver]
+    if {$worst - $driver_slew < $wire_part} {
+        puts [format "slew repair: %s left, %.1f ps at its loads against %.1f ps at its driver %s (not the wire)" \
+            [$net getName] $worst $driver_slew [iterm_name $driver]]
+        if {$worst > $limit} {
+            incr left
+        }
+        continue
+    }
+
+    # Far loads and their centroid
+    lassign [$driver getAvgXY] found dx dy
+    set far_distance 0
+    set distances {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] found x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        lappend distances [list $iterm $distance $x $y]
+        set far_distance [expr {max($far_distance, $distance)}]
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    set slack_min 1e9
+    foreach entry $distances {
+        lassign $entry iterm distance x y
+        if {$distance > $far_distance / 2} {
+            lappend far $iterm
+            incr sum_x $x
+            incr sum_y $y
+            set slack [get_property [get_pins [iterm_name $iterm]] slack_max]
+            if {$slack ne "" && ![string match *INF* $slack]} {
+                set slack_min [expr {min($slack_min, $slack)}]
+            }
+        }
+    }
+    set cx [expr {$sum_x / [llength $far]}]
+    set cy [expr {$sum_y / [llength $far]}]
+    if {$slack_min < $guard} {
+        puts [format "slew repair: %s left, %.1f ps at a load, but its far loads have %.1f ps of setup slack" \
+            [$net getName] $worst $slack_min]
+        incr left
+        continue
+    }
+    puts [format "slew repair: %s from %s, %.1f ps at a load (%.1f ps at the driver), %d of %d loads beyond %.1f um, setup slack %.1f ps: buffer at (%.1f, %.1f) um" \
+        [$net getName] [iterm_name $driver] $worst $driver_slew [llength $far] [llength $loads] \
+        [expr {$far_distance / 2.0 / $dbu}] $slack_min [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]]
+    lappend repairs [list [$net getName] [lmap iterm $far {iterm_name $iterm}] $cx $cy]
+}
+puts [format "slew repair: %d nets over %.0f ps at SS to buffer, %d over %.0f ps left" [llength $repairs] $bound \
+    $left $limit]
+puts [format "slew repair: %d nets reach slice pins over %.0f ps, the worst at %.1f ps; the slices' views set no slew limit on their pins, and these nets are not buffered here" \
+    $block_nets $bound $block_slew]
+if {$left > 0} {
+    error "slew repair: $left nets over $limit ps cannot take a buffer here"
+}
+if {$dry_run} {
+    puts "slew repair: dry run, nothing written"
+    exit 0
+}
+
+# Insert the buffers
+# insert_buffer may name the buffer in its load's hierarchy and appends a number, so the new cells are found
+# as the drivers of the far loads' new nets.
+set new_cells {}
+set count 0
+foreach repair $repairs {
+    lassign $repair net_name pin_names cx cy
+    incr count
+    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins [get_pins $pin_names] \
+        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+        -buffer_name slew_repair_$count -net_name slew_repair_$count
+    set first [lindex $pin_names 0]
+    set iterm [[$block findInst [regsub {/[^/]+$} $first ""]] findITerm [regsub {^.*/} $first ""]]
+    foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+            lappend new_cells [[$other getInst] getName]
+        }
+    }
+}
+if {[llength $new_cells] != [llength $repairs]} {
+    error "slew repair: [llength $repairs] buffers inserted but [llength $new_cells] found"
+}
+
+# Legalize and route the new cells
+if {[llength $new_cells] > 0} {
+    remove_fillers
+    foreach inst [$block getInsts] {
+        set location([$inst getName]) [$inst getLocation]
+    }
+    detailed_placement
+    check_placement
+    set changed $new_cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists location($name)] && $location($name) ne [$inst getLocation] && $name ni $new_cells} {
+            lappend changed $name
+        }
+    }
+    set dirty [dict create]
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts [format "slew repair: %d cells moved by legalization, %d nets to route again" \
+        [expr {[llength $changed] - [llength $new_cells]}] [dict size $dirty]]
+    set_global_routing_layers
+    global_route -allow_congestion
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+        -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+    detailed_route -output_drc $out/slew_drc.rpt -verbose 1
+    set violations [count_route_violations $out/slew_drc.rpt]
+    if {$violations > 0} {
+        error "slew repair: the route ended with $violations DRC violations ($out/slew_drc.rpt)"
+    }
+    fill_rows
+    check_placement
+    puts [format "slew repair: %d nets routed again, 0 DRC violations, %d s" [dict size $dirty] \
+        [expr {[clock seconds] - $start}]]
+
+    # Time the result
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/slew.spef
+    read_spef $out/slew.spef
+    report_slack "slew repair after"
+    foreach repair $repairs {
+        foreach pin_name [lindex $repair 1] {
+            puts [format "slew repair: %s at %.1f ps" $pin_name [get_property [get_pins $pin_name] slew_max]]
+        }
+    }
+}
+save_stage slew
