@@ -176,7 +176,10 @@ if {[llength $new_cells] != [llength $repairs]} {
 }
 
 # Legalize and route the new cells
+# The tied clock gates take their tie nets back first: with an enable left free, the router finds a tie
+# pin that no guide visits (DRT-0222, seen on T20's database).
 if {[llength $new_cells] > 0} {
+    restore_tied_gates
     remove_fillers
     foreach inst [$block getInsts] {
         set location([$inst getName]) [$inst getLocation]
@@ -222,6 +225,7 @@ if {[llength $new_cells] > 0} {
         [expr {[clock seconds] - $start}]]
 
     # Time the result
+    release_tied_gates
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out/slew.spef
     read_spef $out/slew.spef
