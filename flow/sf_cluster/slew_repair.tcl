@@ -13,6 +13,111 @@
 # nets and those of any cell that legalization moved lose their wires and are routed again, and the rows
 # are filled. With SLEW_REPAIR_DRY_RUN = 1 the stage reports what it would do and writes nothing.
 source flow/common/openroad.tcl
+
+# Second session: make the repairs on the ECO's database and route them
+# The first try made the edits and routed them in the session that had extracted and timed the database,
+# and its detailed route took every net for unrouted (1,095,872 violations at 80% of its first iteration
+# on T20's database). As in the ECO stage (eco.tcl and eco_apply.tcl), a fresh session reads the
+# database, makes the listed edits and routes only the nets that lost their wires.
+if {[info exists ::env(SLEW_REPAIR_ROUTE)] && $::env(SLEW_REPAIR_ROUTE)} {
+    load_design $out/eco2.odb
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set buffer_cell [format "BUFx4_ASAP7_75t_%s" $primary_tag]
+    set start [clock seconds]
+    set handle [open $out/slew.repairs]
+    set repairs [split [string trim [read $handle]] "\n"]
+    close $handle
+
+    # Insert the buffers
+    # insert_buffer may name the buffer in its load's hierarchy and appends a number, so each new cell is
+    # found as the driver of its first far load's new net.
+    set new_cells {}
+    set count 0
+    foreach repair $repairs {
+        lassign $repair net_name pin_names cx cy
+        incr count
+        insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins [get_pins $pin_names] \
+            -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+            -buffer_name slew_repair_$count -net_name slew_repair_$count
+        set first [lindex $pin_names 0]
+        set iterm [[$block findInst [regsub {/[^/]+$} $first ""]] findITerm [regsub {^.*/} $first ""]]
+        foreach other [[$iterm getNet] getITerms] {
+            if {[$other isOutputSignal]} {
+                lappend new_cells [[$other getInst] getName]
+            }
+        }
+    }
+    if {[llength $new_cells] != [llength $repairs]} {
+        error "slew repair: [llength $repairs] buffers inserted but [llength $new_cells] found"
+    }
+
+    # Legalize the new cells and take the wires off their nets and those of any cell that moved
+    remove_fillers
+    foreach inst [$block getInsts] {
+        set location([$inst getName]) [$inst getLocation]
+    }
+    detailed_placement
+    check_placement
+    set changed $new_cells
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists location($name)] && $location($name) ne [$inst getLocation] && $name ni $new_cells} {
+            lappend changed $name
+        }
+    }
+    set dirty [dict create]
+    foreach name $changed {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts [format "slew repair: %d buffers, %d cells moved by legalization, %d nets to route again" \
+        [llength $new_cells] [expr {[llength $changed] - [llength $new_cells]}] [dict size $dirty]]
+
+    # Route
+    set_global_routing_layers
+    global_route -allow_congestion
+    set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
+        -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
+    detailed_route -output_drc $out/slew_drc.rpt -verbose 1
+    set violations [count_route_violations $out/slew_drc.rpt]
+    if {$violations > 0} {
+        error "slew repair: the route ended with $violations DRC violations ($out/slew_drc.rpt)"
+    }
+    fill_rows
+    check_placement
+    puts [format "slew repair: %d nets routed again, 0 DRC violations, %d s" [dict size $dirty] \
+        [expr {[clock seconds] - $start}]]
+
+    # Time the result
+    set ::clock_tree_built 1
+    release_tied_gates
+    set ::env(SF_TEST_FREE) 0
+    read_sdc $::env(SDC)
+    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/slew.spef
+    read_spef $out/slew.spef
+    report_slack "slew repair after"
+    foreach repair $repairs {
+        foreach pin_name [lindex $repair 1] {
+            puts [format "slew repair: %s at %.1f ps" $pin_name [get_property [get_pins $pin_name] slew_max]]
+        }
+    }
+    save_stage slew
+    exit 0
+}
+
 load_design $out/eco2.odb
 set ::clock_tree_built 1
 release_tied_gates
@@ -147,93 +252,22 @@ puts [format "slew repair: %d nets reach slice pins over %.0f ps, the worst at %
 if {$left > 0} {
     error "slew repair: $left nets over $limit ps cannot take a buffer here"
 }
+if {[llength $repairs] == 0 && !$dry_run} {
+    save_stage slew
+    exit 0
+}
 if {$dry_run} {
     puts "slew repair: dry run, nothing written"
     exit 0
 }
 
-# Insert the buffers
-# insert_buffer may name the buffer in its load's hierarchy and appends a number, so the new cells are found
-# as the drivers of the far loads' new nets.
-set new_cells {}
-set count 0
+# Hand the repairs to a session of its own
+set handle [open $out/slew.repairs w]
 foreach repair $repairs {
-    lassign $repair net_name pin_names cx cy
-    incr count
-    insert_buffer -buffer_cell $buffer_cell -net $net_name -load_pins [get_pins $pin_names] \
-        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
-        -buffer_name slew_repair_$count -net_name slew_repair_$count
-    set first [lindex $pin_names 0]
-    set iterm [[$block findInst [regsub {/[^/]+$} $first ""]] findITerm [regsub {^.*/} $first ""]]
-    foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-            lappend new_cells [[$other getInst] getName]
-        }
-    }
+    puts $handle $repair
 }
-if {[llength $new_cells] != [llength $repairs]} {
-    error "slew repair: [llength $repairs] buffers inserted but [llength $new_cells] found"
-}
+close $handle
+set ::env(SLEW_REPAIR_ROUTE) 1
+exec openroad -threads $threads -no_init -exit flow/sf_cluster/slew_repair.tcl >@ stdout 2>@ stderr
+exit 0
 
-# Legalize and route the new cells
-# The tied clock gates take their tie nets back first: with an enable left free, the router finds a tie
-# pin that no guide visits (DRT-0222, seen on T20's database).
-if {[llength $new_cells] > 0} {
-    restore_tied_gates
-    remove_fillers
-    foreach inst [$block getInsts] {
-        set location([$inst getName]) [$inst getLocation]
-    }
-    detailed_placement
-    check_placement
-    set changed $new_cells
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[info exists location($name)] && $location($name) ne [$inst getLocation] && $name ni $new_cells} {
-            lappend changed $name
-        }
-    }
-    set dirty [dict create]
-    foreach name $changed {
-        foreach iterm [[$block findInst $name] getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set dirty [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $dirty {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts [format "slew repair: %d cells moved by legalization, %d nets to route again" \
-        [expr {[llength $changed] - [llength $new_cells]}] [dict size $dirty]]
-    set_global_routing_layers
-    global_route -allow_congestion
-    set_routing_layers -signal [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER] \
-        -clock [setting MIN_CLOCK_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]
-    detailed_route -output_drc $out/slew_drc.rpt -verbose 1
-    set violations [count_route_violations $out/slew_drc.rpt]
-    if {$violations > 0} {
-        error "slew repair: the route ended with $violations DRC violations ($out/slew_drc.rpt)"
-    }
-    fill_rows
-    check_placement
-    puts [format "slew repair: %d nets routed again, 0 DRC violations, %d s" [dict size $dirty] \
-        [expr {[clock seconds] - $start}]]
-
-    # Time the result
-    release_tied_gates
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/slew.spef
-    read_spef $out/slew.spef
-    report_slack "slew repair after"
-    foreach repair $repairs {
-        foreach pin_name [lindex $repair 1] {
-            puts [format "slew repair: %s at %.1f ps" $pin_name [get_property [get_pins $pin_name] slew_max]]
-        }
-    }
-}
-save_stage slew
