@@ -99,21 +99,10 @@ if {[info exists ::env(SLEW_REPAIR_ROUTE)] && $::env(SLEW_REPAIR_ROUTE)} {
     puts [format "slew repair: %d nets routed again, 0 DRC violations, %d s" [dict size $dirty] \
         [expr {[clock seconds] - $start}]]
 
-    # Time the result
-    set ::clock_tree_built 1
-    release_tied_gates
-    set ::env(SF_TEST_FREE) 0
-    read_sdc $::env(SDC)
-    define_process_corner -ext_model_index 0 $platform/rcx_patterns.rules
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/slew.spef
-    read_spef $out/slew.spef
-    report_slack "slew repair after"
-    foreach repair $repairs {
-        foreach pin_name [lindex $repair 1] {
-            puts [format "slew repair: %s at %.1f ps" $pin_name [get_property [get_pins $pin_name] slew_max]]
-        }
-    }
+    # No timing here
+    # Timed in this session (the tied gates freed, extraction, the gates tied again), T21's first database
+    # lost the wire connections of the seven tie nets at their gates' enables, and sign-off's extraction read
+    # them as open. The final stage extracts the database and sign-off times it.
     save_stage slew
     exit 0
 }
