@@ -99,6 +99,41 @@ if {[info exists ::env(SLEW_REPAIR_ROUTE)] && $::env(SLEW_REPAIR_ROUTE)} {
     puts [format "slew repair: %d nets routed again, 0 DRC violations, %d s" [dict size $dirty] \
         [expr {[clock seconds] - $start}]]
 
+    # Lockup latches into the slices' scan inputs in the fastest flavour
+    # The top times a slice's scan input by the slice's view. Flat, run T20's lockup latch
+    # scan_lockup_13_14 (DLLx1 RVT, 226.5 ps of slew over 14.2 fF into slice 3) reached
+    # u_slice3/u_row_merge/_7865_/SI through the slice's port and hold buffers 2.2 ps after the half
+    # cycle, in every functional mode at SS, where the top's sign-off read the pin met. A flavour keeps the
+    # cell's outline and pins, so the swap needs no routing; the latch launches on the falling edge, so the
+    # faster output takes nothing from hold at the next rising edge.
+    set lockup_swaps 0
+    foreach inst [$block getInsts] {
+        if {![string match scan_lockup_* [$inst getName]] || ![string match DLL*_R [[$inst getMaster] getName]]} {
+            continue
+        }
+        set drives_slice 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+                    set drives_slice 1
+                }
+            }
+        }
+        if {!$drives_slice} {
+            continue
+        }
+        set faster [[ord::get_db] findMaster [regsub {_R$} [[$inst getMaster] getName] "_SL"]]
+        if {$faster eq "NULL"} {
+            error "slew repair: no SLVT flavour of [[$inst getMaster] getName]"
+        }
+        $inst swapMaster $faster
+        incr lockup_swaps
+    }
+    puts "slew repair: $lockup_swaps lockup latches into slice scan inputs swapped to SLVT"
+
     # No timing here
     # Timed in this session (the tied gates freed, extraction, the gates tied again), T21's first database
     # lost the wire connections of the seven tie nets at their gates' enables, and sign-off's extraction read
