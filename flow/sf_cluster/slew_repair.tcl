@@ -107,6 +107,7 @@ if {[info exists ::env(SLEW_REPAIR_ROUTE)] && $::env(SLEW_REPAIR_ROUTE)} {
     # cell's outline and pins, so the swap needs no routing; the latch launches on the falling edge, so the
     # faster output takes nothing from hold at the next rising edge.
     set lockup_swaps 0
+    set swapped [dict create]
     foreach inst [$block getInsts] {
         if {![string match scan_lockup_* [$inst getName]] || ![string match DLL*_R [[$inst getMaster] getName]]} {
             continue
@@ -129,10 +130,37 @@ if {[info exists ::env(SLEW_REPAIR_ROUTE)] && $::env(SLEW_REPAIR_ROUTE)} {
         if {$faster eq "NULL"} {
             error "slew repair: no SLVT flavour of [[$inst getMaster] getName]"
         }
+        dict set swapped [$inst getName] [list [[$inst getMaster] getName] [$faster getName]]
         $inst swapMaster $faster
         incr lockup_swaps
     }
     puts "slew repair: $lockup_swaps lockup latches into slice scan inputs swapped to SLVT"
+
+    # The chain description names each lockup latch's cell, so it follows the swaps.
+    set path $out/$top.chains
+    set handle [open $path]
+    set lines [split [read $handle] "\n"]
+    close $handle
+    set described 0
+    set lines [lmap line $lines {
+        if {[regexp {^lockup (\S+) (\S+)(.*)$} $line -> name master rest] && [dict exists $swapped $name]} {
+            lassign [dict get $swapped $name] old_master new_master
+            # A description that this stage wrote before already names the new cell.
+            if {$master ni [list $old_master $new_master]} {
+                error "slew repair: $path describes $name as $master, not $old_master"
+            }
+            incr described
+            set line "lockup $name $new_master$rest"
+        }
+        set line
+    }]
+    if {$described != $lockup_swaps} {
+        error "slew repair: $path describes $described of the $lockup_swaps swapped lockup latches"
+    }
+    set handle [open $path.tmp w]
+    puts -nonewline $handle [join $lines "\n"]
+    close $handle
+    file rename -force $path.tmp $path
 
     # No timing here
     # Timed in this session (the tied gates freed, extraction, the gates tied again), T21's first database
