@@ -690,3 +690,211 @@ in a clone on T18's databases and with its own ``--out``, gave:
 
 The slack is T18's own, so scan_out meets the new budget in T18's layout. No top
 has been built with these constraints.
+
+Layout, fifth make (runs R20 and T20)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three changes went into the fifth make, each aimed at a miss of T18 whose cause
+was read from its paths:
+
+- The update engine's read and flag gates (350cb5f). T18's worst setup path ran
+  from the flag register ``_13678_``, clocked 516 ps after the clock edge at the
+  end of the flag gate's tree, through 935 ps of issue choice (``issue_any``) into
+  the read gate's enable, whose gate is clocked at 391 ps, with 55.7 ps of enable
+  setup. The read gate now opens on ``read_valid``, ``count_valid`` or any pending
+  find or decrement, a superset of ``issue_any`` a few gates from the flag
+  registers; the flag gate on a non-zero fill in place of ``issue_any`` and
+  ``head_done``. In a cycle that a gate now opens without an issue or a
+  retirement, the flag registers load their own values, ``read_valid``,
+  ``read_ports``, ``read_find`` and ``read_risky`` load the zeros that they hold
+  already, and the read stage's other fields are read only behind ``read_valid``
+  or ``count_valid``. The top's bench (16 of 16 runs), coverage (3 of 3) and
+  mutants (2 of 2) pass with it (``signoff run --only lock,design,bench`` and
+  ``--only mutants,coverage`` at 350cb5f, own ``--out``).
+- Port registers at the tree stage (07df1bc, 46db0b4). T18's port-skew miss was
+  the head of chain 12, three levels down the compare gate's tree. The top's
+  ``cts_repair`` hook now sources ``flow/sf_cluster/port_skew.tcl``, which finds
+  the port registers by the ECO's walk, and moves each one more than 45 ps from
+  their mean arrival to another net of its own tree, or, when late and no net
+  takes it, onto a buffer of its own beside its clock gate; a move stands only
+  with the register inside the bound and the net's loads under 52 ps of slew at
+  SS. On T19's tree database (outside the make) the same chain head stood
+  87.0 ps after the mean of 213 port registers; joining the gate's own output
+  read 158.6 ps of slew and its first buffer's net 86.6 ps, and its own buffer
+  brought it to 32.2 ps.
+- Flat timing's port budgets (7f82835). Linked flat, the constraints' reference
+  register for the port budgets came from the mean of every register, slice
+  registers included. ``scripts/flat_timing.tcl`` now takes the top register
+  nearest the mean of the top's own registers, as the top's sign-off does with
+  the slices read by their views. On T18 with R18 (func at FF, outside the make)
+  the reference became a crossbar queue register 0.0 ps from the mean of 6,463
+  top registers (279.7 ps), and hold went from -4.5 ps to 0.0 ps (PASS).
+
+The make, ``make slice-views FLOW_THREADS=8`` beside ``make cluster-synth`` at
+350cb5f and then ``make signoff FLOW_THREADS=10 SIGNOFF_THREADS=8`` at 46db0b4,
+ran in a copy of R18's build folder (runs R20 and T20). The slice's ECO stages
+ran again, since d82d50c changed the ECO's clock moves, and wrote R18's
+databases byte for byte (``eco.odb`` and ``final.odb`` compared equal), so the
+slice's later stages and its views were kept by their hashes; the slice's
+sign-off in the make gave SIGNOFF PASS sf_slice with R17's figures. The top was
+built from synthesis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - T19
+     - T20
+   * - tree repair: WNS, TNS, cells
+     - -62.6 ps, -0.15 ns, 38,544
+     - -21.7 ps, -0.05 ns, 38,073
+   * - global route: end WNS, TNS, cells, overflow, time
+     - -96.4 ps, -1.40 ns, 39,457, none, 2,958 s
+     - -41.2 ps, -0.13 ns, 38,809, none, 1,111 s
+   * - detailed route
+     - 0 DRC, 2,713 s (7 threads)
+     - 0 DRC, 1,855 s (10 threads)
+   * - ECO round 1, before: WNS, TNS, hold WNS
+     - -70.7 ps, -0.34 ns, -22.1 ps
+     - -25.3 ps, -0.04 ns, -1.2 ps
+
+At the tree stage the port-skew step moved two registers: the head of a chain
+in the compare gate's tree (``u_table/u_update/_15233_``, 62.3 ps after the
+mean of 544.3 ps) onto a buffer of its own beside the gate (11.0 ps after it;
+the gate's first buffer's net read 116.2 ps of slew and was refused), and a
+register of the TAP bridge's status gate from 50.0 to 16.0 ps. The slices'
+branches stayed 0.7 to 15.7 ps ahead of their balance points, since no tap
+brought them nearer 40 ps ahead (T19 moved slices 0 and 2 to 174 ps). Global
+route ended at -41.2 ps with five failing endpoints, all from way 0's vector
+macro (clocked at 590.7 ps on the global-route estimate) into the assembly
+registers (at 493.3 ps); no update-engine gate enable was among them.
+
+The first ECO round made 40 flavour swaps (-25.3 to -16.6 ps), clocked three
+assembly registers later with one BUFx12 each, put hold buffers ahead of 33
+endpoints (73 new cells, 91 cells moved by legalization) and repeaters on the
+16 scan_out wires, and routed 167 nets incrementally with 0 DRC violations in
+1,441 s; after it setup and hold were met on the extraction. The second round
+clocked one assembly register later again (its expected slack 2.1 ps, under the
+5 ps target), buffered 4 hold endpoints (6 new cells) and routed 12 nets
+incrementally with 0 DRC violations in 1,520 s. Neither round moved a port
+register (the 213 port registers' mean at 498.4 ps, none over 37.5 ps from it)
+or a clock pin for slew. The final top holds 38,888 standard cells (5,724 um2).
+
+T20's sign-off in the make failed three checks, none of them on timing:
+
+::
+
+    FAIL  electrical   16 of 31 items passed
+            fail slew/func/SS: 1 pins over; worst u_table/u_way3/u_vector/_203_/A2 0.3437 ns (at most 0.32)
+    FAIL  slack        105 of 106 items passed
+            fail pending/*: nothing fails under the pending row sf_cluster:slack: remove the row
+    FAIL  clocks       40 of 42 items passed
+            fail pending/slew/*/TT: nothing fails under the pending row sf_cluster:clocks:slew/*/TT: remove the row
+            fail pending/port_skew/*/*/clk: nothing fails under the pending row sf_cluster:clocks:port_skew/*/*/clk: remove the row
+    SIGNOFF FAIL sf_cluster (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Setup was +9.5 ps at SS and hold +5.0 ps at FF in every mode, clock slew
+54.8 ps at TT, IR drop 1.61% and power 156.46 mW (151.94 mW of it the
+macros'); drc, lvs, equiv, bench, gatesim, crossings, mutants and coverage
+passed. 12640e1 removes the three rows. The slew miss is one net: place4639
+(BUFx5, 70.4 ps at its output) drives eight loads over 105 um, and its far
+load reads 343.7 ps. The ECO stage swaps flavours alone against slew, and a
+faster driver does not shorten the wire, so bbacfdd to ef28c06 add a slew
+repair stage to the top after its ECO rounds (``flow/sf_cluster/slew_repair.tcl``;
+the top's final stage reads its database). It extracts the ECO's last database,
+finds each net whose wire takes a cell load over 300 ps at SS, and gives it a
+BUFx4 at the centroid of its far loads; the edits and their incremental route
+run in a session of their own, as the ECO's do. A first version that routed
+in the session that had extracted the database took every net for unrouted
+(1,095,872 violations at 80% of the first iteration) and was stopped. On T20's
+database the stage buffered two nets (343.7 ps, and 300.9 ps at a load of
+place5673, whose far loads had 187.3 and 591.4 ps of setup slack). It also
+reports 17 nets that reach slice pins at over 300 ps (at most 470.5 ps, the
+slices' BIST and way-mask inputs); the slices' views give their pins no slew
+limit, sign-off does not judge them, and the stage leaves them.
+
+Flat timing of T20 with R20 passed shift at SS and FF and every mode at FF
+(output hold now counts from the top's registers), but missed setup by 2.2 ps
+at SS in func, capture and mbist (tap was running when the make was stopped):
+the lockup latch ``scan_lockup_13_14`` (DLLx1, clocked on the falling edge)
+drives 14.2 fF to slice 3's scan input with 226.5 ps of slew, and inside the
+slice the path runs through the port buffer and four hold buffers to
+``u_slice3/u_row_merge/_7865_/SI``. The top's sign-off times that pin by the
+slice's view and passes it; flat, the slice's wire and buffers at that input
+slew read 2.2 ps longer than the window. scan_en settled at all 22,093
+scan-enable pins in 775.0 ps at SS and 496.2 ps at FF.
+
+The slew repair stage itself needed three tries on T20's database, all
+outside a make's sign-off: the first stopped in its route with DRT-0222 (the
+tied clock gates' enables were still freed, so no guide reached their tie
+pins); the second routed in the session that had extracted and timed the
+database and took every net for unrouted, and was stopped; the third, with the
+edits and the route in a session of their own, routed 8 nets with 0 DRC
+violations in 1,363 s, but timing the result in that same session (the tied
+gates freed, extraction, the gates tied again) left the seven tie nets without
+their wire connections at the gates' enables, and the sign-off run on it
+stopped at its parasitics check (7 of 39,556 loaded nets open), so that run
+was stopped too. 788297c writes the database right after the route, as the
+ECO's route session does. 971f119 and 98cf29f add the lockup latches: each one
+that drives a slice's scan input takes the SLVT flavour in the same session,
+which needs no routing, and the chain description names the new cell (12 of
+the 16 latches on T20's database).
+
+Run T21 is that stage on T20's database (``make cluster-gds FLOW_THREADS=12`` at
+98cf29f in a copy of T20's build folder), then ``make signoff-cluster``,
+``make flat-timing``, ``make flat-timing-bad``, ``make floorplan-final``,
+``make test-final`` at 98cf29f side by side, and ``make handoff`` after the
+sign-off. The
+slice's final stage ran again, since ``flow/common/final.tcl`` now takes the
+database it reads from the make, and wrote R20's netlist, DEF and database
+byte for byte, so the slice's views and its sign-off (R20) stand.
+
+T21's sign-off (``make signoff-cluster``, ten threads):
+
+::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  size         2 of 2 items passed, 38 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  design       14 of 14 items passed, 61 s
+    PASS  grid         7 of 7 items passed, 72 s
+    PASS  equiv        6 of 6 items passed, 104 s
+    PASS  parasitics   3 of 3 items passed, 378 s
+    PASS  electrical   31 of 31 items passed, 380 s
+    PASS  crossings    16 of 16 items passed, 392 s
+    PASS  slack        105 of 105 items passed, 393 s
+    PASS  corners      20 of 20 items passed, 393 s
+    PASS  power        4 of 4 items passed, 428 s
+    PASS  coverage     3 of 3 items passed, 437 s
+    PASS  bench        16 of 16 items passed, 476 s
+    PASS  macros       15 of 15 items passed, 517 s
+    PASS  ir           2 of 2 items passed, 628 s
+    PASS  gatesim      24 of 24 items passed, 670 s
+    PASS  lvs          7 of 7 items passed, 672 s
+    PASS  constrained  40 of 40 items passed, 690 s
+    PASS  clocks       40 of 40 items passed, 690 s
+    PASS  exceptions   3 of 3 items passed, 690 s
+    PASS  sdc          48 of 48 items passed, 690 s
+    PASS  routing      5 of 5 items passed, 730 s
+    PASS  rtl          7 of 7 items passed, 1093 s
+    PASS  mutants      2 of 2 items passed, 1339 s
+    PASS  drc          3 of 3 items passed, 2102 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sf_cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup is +9.5 ps at SS and hold +5.1 ps at FF in every mode; clock slew is
+54.8 ps at TT (``u_table/u_update/_14380_/CLK``, limit 60); port skew is
+40.4 ps at SS in func (``u_table/u_update/_15034_``, limit 55.55); IR drop
+1.61%; 156.46 mW at the MBIST load, 151.94 mW of it the macros'. The record
+(``runs/signoff.csv``) holds its figures. Flat timing of T21 with R20 is met
+in func, shift, capture, mbist and tap at SS and FF with every driver
+annotated, and the bad input (the top's SPEF alone) fails on its 115,680
+unannotated drivers as it should; in shift scan_en settles at all 22,093
+scan-enable pins in 775.0 ps at SS and 496.2 ps at FF. TESTS_T21

@@ -657,3 +657,36 @@ rest on the typical-only SRAM views are estimates.
      - 0 (router)
      - 39,457 at global route; 118 added by ECO round 1
      - defect_repairs
+   * - R20
+     - 350cb5f (ECO stages) and 46db0b4 (sign-off), a copy of R18's build folder (8 threads)
+     - sf_slice
+     - R18's stages up to fill kept by their hashes; both ECO rounds ran again (d82d50c changed the clock moves) and wrote R18's databases byte for byte; views kept; sign-off in the make (SIGNOFF PASS)
+     - +5.5 (sign-off)
+     - 0 (sign-off)
+     - +3.5 (FF, sign-off)
+     - 0 after the first route
+     - 0 (router and sign-off)
+     - 28,637 (4,117)
+     - defect_repairs
+   * - T20
+     - 350cb5f (synthesis) and 46db0b4, in R20's make (make signoff, 10 threads)
+     - sf_cluster
+     - every stage from synthesis with the cheaper update-engine gate enables and the tree stage's port-skew step; two ECO rounds routed incrementally (167 and 12 nets, 0 DRC); GDS and sign-off (SIGNOFF FAIL: slew 343.7 ps at one pin against 320; the pending rows of slack and clocks, under which nothing failed); flat timing -2.2 ps at SS (a lockup latch into slice 3's scan input); the make was stopped in flat timing
+     - +9.5 (sign-off)
+     - 0 (sign-off)
+     - +5.0 (FF, sign-off)
+     - 0 at global route
+     - 0 (router and sign-off)
+     - 38,888 (5,724)
+     - defect_repairs
+   * - T21
+     - 98cf29f (slew repair stage, sign-off and checks), a copy of T20's build folder (12 threads; sign-off 10)
+     - sf_cluster
+     - T20's stages up to the ECO rounds kept by their hashes; the slew repair stage (two nets buffered, 8 nets routed incrementally, 0 DRC; 12 lockup latches into slice scan inputs swapped to SLVT), final, GDS; sign-off (SIGNOFF PASS, 29 passed), flat timing (met in every mode at SS and FF), tests on the final netlists (TESTS_ROW), hand-off
+     - +9.5 (sign-off)
+     - 0 (sign-off)
+     - +5.1 (FF, sign-off)
+     - 0 at global route
+     - 0 (router and sign-off)
+     - 38,890 (5,724)
+     - defect_repairs

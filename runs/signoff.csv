@@ -4,20 +4,20 @@ sf_cluster,bench_few_patterns_update_share,0.2502
 sf_cluster,bench_few_patterns_window_req_per_cycle,0.996
 sf_cluster,bench_lookup_latency_cycles,8
 sf_cluster,bench_req_per_cycle,0.9913
-sf_cluster,cell_area_um2,5810.44
+sf_cluster,cell_area_um2,5724.05
 sf_cluster,core_area_um2,135805
 sf_cluster,die_area_um2,136532
 sf_cluster,excepted_endpoints,1358
 sf_cluster,exceptions,63
-sf_cluster,hold_slack_ns,0.005007
+sf_cluster,hold_slack_ns,0.005089
 sf_cluster,max_delays_ns,11.111
 sf_cluster,multicycles,3
 sf_cluster,period_ns,1.111
-sf_cluster,power_mw,156.757
-sf_cluster,setup_slack_ns,-0.107422
-sf_cluster,synth_cells,33170
+sf_cluster,power_mw,156.462
+sf_cluster,setup_slack_ns,0.009511
+sf_cluster,synth_cells,33360
 sf_cluster,timed_endpoints,79310
-sf_cluster,wire_length_um,420102
+sf_cluster,wire_length_um,408292
 sf_slice,bench_slice_lookup_cycles,3
 sf_slice,bench_slice_req_per_cycle,0.666
 sf_slice,bench_slice_update_share,0.246

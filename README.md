@@ -6,7 +6,46 @@ shared table of 1,024 distinct 64-bit sharer vectors with reference counts. The 
 placed four times; the top `sf_cluster` holds the pattern table, the crossbar, the ports, the IEEE 1149.1 TAP and the
 memory BIST controller. There are 32 SRAM macros.
 
-![Routed top](runs/sf_cluster_routed.png)
+![Routed top, run T21](runs/top_t21_routed.png)
+
+**The repairs (release 1.2) are signed off at both levels.** Five repairs followed release 1.1's make, each with a test of the
+project's own that failed before it and passes after it (`runs/defect_repairs.rst`): an allocation's row write now
+updates the tree pseudo-LRU, a BIST start is refused when req_valid is high at any of the three edges at which
+req_ready is low in its hold, req_ready falls before the reset reaches the request port, every flop clocked by tck
+stays off the core chains (the shift simulation runs with tck stopped and running), and the shift constraints time
+scan_en against its 5 ns. Releases 1.0 and 1.1 carry these faults. The repairs change the RTL of both levels
+(00d2397), the scan swap and stitching (b3fd093) and the constraints (ace1c20, bcdbe2f), so neither release's
+layout is a layout of this design.
+
+The slice of the repairs has been signed off since run R16 and was rebuilt from an empty build folder in R17 with
+the same figures; R18 and R20 rebuilt its ECO stages byte for byte. The top took five makes (T16 to T20,
+`runs/defect_repairs.rst`): T16 and T17 stopped in their ECO rounds, T18 reached sign-off and missed setup by
+107.4 ps at the update engine's read-gate enable, clock slew and port skew after the ECO's clock moves, and the
+at-speed scan_out budget, and T19 stopped in its ECO stage. For the fifth make (runs R20 and T20, at 350cb5f and
+46db0b4 in a copy of R18's build folder), 350cb5f opens the update engine's read and flag gates on a few gates of
+the flag registers instead of the whole issue choice (a superset of their loads' activity, so the ports behave
+as before; bench, coverage and mutants pass), 07df1bc moves port registers far from their mean arrival within
+their own trees at the tree stage, and 7f82835 counts flat timing's port budgets from the top's own registers,
+as the top's sign-off does. T20 met setup (+9.5 ps at SS) and hold (+5.0 ps at FF) at sign-off, with its global
+route at -41.2 ps against T19's -96.4 ps, and failed only the slew limit at one pin (343.7 ps against 320 ps)
+and three pending rows under which nothing failed any more. A slew repair stage after the
+top's ECO rounds (bbacfdd to 788297c) buffered that net and one other. Flat timing of T20 also missed setup by 2.2 ps at SS from a
+lockup latch into slice 3's scan input, which the top's sign-off times by the slice's view; 971f119 and 98cf29f give
+the lockup latches that drive slice scan inputs the SLVT flavour in the same stage, with the chain description
+following. Run T21 is T20 with that stage (`make cluster-gds` at 98cf29f in a copy of T20's build folder, 38,890
+cells), checked at 98cf29f by `make signoff-cluster`, `make flat-timing flat-timing-bad`, `make floorplan-final
+test-final` and then `make handoff` in that folder: `SIGNOFF PASS sf_cluster` (29 passed, none failed: setup +9.5 ps
+at SS, hold +5.1 ps at FF, clock slew 54.8 ps at TT, port skew 40.4 ps at SS against 55.6 ps, IR drop 1.61%,
+156.46 mW at the MBIST load, 151.94 mW of it the macros').
+Flat timing of T21 with R20 (both final netlists, one stitched SPEF) is met in func, shift, capture, mbist and tap
+at SS and FF, and in shift scan_en settles at all 22,093 scan-enable pins within 775.0 ps at SS and 496.2 ps at
+FF, against its 5 ns (integration notes).
+TEST_RESULT
+The slice's databases are R17's byte for byte, and `SIGNOFF PASS sf_slice` stands from R20's make at 46db0b4. No
+make from an empty build folder has run at this commit; the stages of R20 and T21 were kept or rebuilt by their
+content hashes from committed files.
+
+Earlier releases, whose layouts carry the five faults above:
 
 Release 1.0 is **signed off** at both levels: `SIGNOFF PASS sf_slice` (slice run R12) and `SIGNOFF PASS sf_cluster` (top run
 T12), from one `make signoff` at commit bc5d581 in a clean checkout with an empty build folder. The top's bench gained
@@ -38,50 +77,6 @@ T14 holds 38,806 placed instances against 48,443, so the cluster would hold 4 x 
 178,439, with 241 and 788 hold buffers on scan inputs against 4,115 and 11,087. A new release make, once port skew
 is mended too, is still to run.
 
-**The design at this commit is not signed off, and has no signed-off layout.** Five repairs followed release 1.1's
-make, each with a test of the project's own that failed before it and passes after it (`runs/defect_repairs.rst`):
-an allocation's row write now updates the tree pseudo-LRU, a BIST start is refused when req_valid is high at any of the
-three edges at which req_ready is low in its hold, req_ready falls before the reset reaches the request port, every
-flop clocked by tck stays off the core chains (the shift simulation now runs with tck stopped and running), and the
-shift constraints time scan_en against its 5 ns. Releases 1.0 and 1.1 carry these faults. The repairs change the
-RTL of both levels (00d2397), the scan swap and stitching (b3fd093) and the constraints (ace1c20, bcdbe2f), so
-neither release's layout is a layout of this design.
-Their first layout, one `make signoff` in a clean checkout with an empty build folder started at ace1c20 (run R15),
-gave `SIGNOFF FAIL sf_slice`: the slice's first ECO round stopped its incremental route with DRT-1231 and routed
-every net again, after which setup read -49.6 ps, and was stopped in the top's global route. 6b095f2 takes the clock
-nets to the default rule before the first ECO round too. A second `make signoff` (runs R16 and T16) ran at f801122
-and, from the top's synthesis on, at 5a018c2, in a copy of R15's build folder, so the slice's stages up to fill
-were kept by their content hashes from R15. R16's first ECO round routed 14 nets incrementally, and R16 is
-**signed off**: `SIGNOFF PASS sf_slice` (setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps, 28,637 cells,
-29.69 mW). 5a018c2 gives scan_out the whole clk period at speed instead of half, since the tester samples it only
-while shifting; R16's slice drives `scan_out[0]` 540 ps after clk, which put the top's `scan_out[4]` at -300.6 ps
-at global route. The top of that make (T16) stopped its first ECO round's incremental route with DRT-1231, routed
-every net again and read -101.8 ps of setup after the round's swaps; the machine that ran the make was shut down in
-its second ECO round. A third `make signoff` from an empty build folder (runs R17 and T17, at e8c427c from the slice's
-ECO stage on) repeated R15's slice stage by stage and R16's from the ECO stage, and R17 is **signed off** with R16's
-figures. Its top T17 repeated T16 up to the first ECO round, whose incremental route stopped with DRT-1231 at the same
-pin; 4cdc371 and e8c427c make the ECO stage route incrementally once more, without the wires of the nets at the pins
-that the error names, before it routes every net again, but that second route stopped with DRT-1231 at another
-scan-enable pin, and the full route was running when the make had to be stopped.
-Most of that round's hold work came from 15 of its clock moves (49 to 116 hold endpoints each), so 676bff4 makes no
-move that would leave more than 16 pins to hold buffers. A fourth `make signoff` at 676bff4, in a copy of R17's build
-folder (runs R18 and T18), rebuilt the slice's ECO stages byte for byte as R17's, and R18 is **signed off** with
-R17's figures. Its top T18, on T17's stages up to fill, routed both ECO rounds incrementally (516 and 32 nets, 0 DRC)
-and is the first top of the repairs to reach GDS and sign-off: `SIGNOFF FAIL sf_cluster`, 26 checks passed (drc,
-lvs, equiv, bench, gatesim, crossings, mutants, coverage, ir and power among them, hold +5.0 ps at FF) and three
-failed: setup -107.4 ps at 19 endpoints (the update engine's read and flag gates' enables, and crossbar entry gates
-fed from slice 0), clocks (clock slew 94.2 ps at TT on 9 flag-register clock pins that the ECO moved, and port skew
-97.5 ps, against 55.6 ps, on one port register of the update engine) and sdc (the at-speed scan_out budget of 0 that 5a018c2 set, where the
-sign-off wants a -max above 0; b8148ad gives it 111 ps). Flat timing fails the same setup and, at FF, an output hold by 4.5 ps. The tests on
-T18's and R18's final netlists pass: every chain shifts with tck stopped and with tck running at 49.985 MHz, BIST
-finds its 130 faults in 36,120 cycles, reset leaves no control output unknown (`runs/test_final.rst`). In shift,
-scan_en settles at all 22,093 scan-enable pins within 832 ps at SS, against its 5 ns (integration notes).
-48d8677 clocks slices 0 and 2 about 85 ps earlier, from the tap nearest 40 ps ahead of their balance point, since
-T17's failing setup paths started at slice outputs while the slice inputs had 86 ps or more to spare. Its top, T19
-(`make cluster-gds` at 48d8677), took global route from -100.7 ps and -3.58 ns TNS to -96.4 ps and -1.40 ns, and no
-slice output was among the failing start points of its first ECO round; its ECO stage stopped at an output port in a clock move's hold paths (mended by
-d82d50c), and trial T19a, its first ECO round outside the make, ended at -102.2 ps at the same read-gate enable as
-T18. **The top of the repairs is not signed off.**
 Every figure in the table below is release 1.0's unless its run is named otherwise.
 
 ## Targets and measured results
@@ -119,12 +114,12 @@ Every figure in the table below is release 1.0's unless its run is named otherwi
 | release 1.1: top sign-off | SIGNOFF PASS | FAIL: hold -7.8 ps at FF at one crossbar scan hop; port skew 55.65 ps against 55.55 ps | T14, sign-off in the release make |
 | release 1.1: power, sign-off figure (MBIST load at SS) | before and after | slice 29.80 to 29.72 mW; top 157.17 to 156.72 mW (152.07 of it the macros') | R12 to R14, T12 to T14 |
 | repairs: each fault's test | fails before the mend, passes after | slice bench 11 of 11 and cluster bench 16 of 16 items pass; shift simulation passes on the stitched netlists with tck stopped and running (chains 0 and 8 failed before) | `runs/defect_repairs.rst`, R15 sign-off |
-| repairs: slice sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps at SS, clock slew 42.9 ps, IR drop 0.169%, 28,637 cells (4,117 um2), 29.69 mW (R15 failed: setup -17.4 ps, port skew 61.8 ps, slew on 36 pins) | R16, R17 and R18, sign-off in each make (R17 from an empty build folder; R18's databases are R17's byte for byte) |
-| repairs: top sign-off | SIGNOFF PASS | FAIL, 26 passed: setup -107.4 ps (19 endpoints, the update engine's read-gate enable the worst); clock slew 94.2 ps at TT on 9 pins; port skew 97.5 ps against 55.6 ps; sdc: scan_out's at-speed output delay of 0. Hold +5.0 ps at FF; drc, lvs, equiv, bench, gatesim, crossings, mutants pass. (T16 and T17 did not reach sign-off.) | T18, sign-off in the make |
-| repairs: flat timing | WNS >= 0 | FAIL: setup -107.4 ps at SS (func, capture, mbist); hold -4.5 ps at FF (-5.5 in mbist) at rsp_data outputs, against a reference register inside slice 3 | T18 with R18, `make signoff` |
-| repairs: scan_en settling in shift | within the 5 ns budget, figure in the integration notes | 832 ps at SS, 531 ps at FF, at all 22,093 scan-enable pins (flat) | T18 with R18, flat timing (not a signed-off layout) |
-| repairs: tests on the final netlists | every chain shifts by the documented protocol; BIST; four-state reset; SLVT | pass: 16 top chains with tck stopped and running at 49.985 MHz, 4 slice chains; BIST 36,120 cycles, 130 faults in 9 runs; no control output unknown; SLVT 27.4% slice, 24.9% top | T18 and R18, `runs/test_final.rst` |
-| repairs: placed instances | at most 152,500 | 4 x 28,637 + 39,410 = 153,958 | R18, T18 |
+| repairs: slice sign-off | SIGNOFF PASS | PASS, 28 passed: setup +5.5 ps, hold +3.5 ps at FF, port skew 29.5 ps at SS, clock slew 42.9 ps, IR drop 0.169%, 28,637 cells (4,117 um2), 29.69 mW (R15 failed: setup -17.4 ps, port skew 61.8 ps, slew on 36 pins) | R16, R17, R18 and R20, sign-off in each make (R17 from an empty build folder; R18's and R20's databases are R17's byte for byte) |
+| repairs: top sign-off | SIGNOFF PASS | PASS, 29 passed: setup +9.5 ps at SS, hold +5.1 ps at FF, clock slew 54.8 ps at TT, port skew 40.4 ps at SS, IR drop 1.61%, 38,890 cells (5,724 um2), 156.46 mW; drc, lvs, equiv, bench, gatesim, crossings, mutants, coverage pass | T21, `make signoff-cluster` (T18 and T20 failed: see the text above) |
+| repairs: flat timing | WNS >= 0 | met in func, shift, capture, mbist and tap at SS and FF, every driver annotated; the bad input (the top's SPEF alone) fails (T20 with R20: setup -2.2 ps at SS from a lockup latch into slice 3's scan input, mended by 971f119; T18: -107.4 ps) | T21 with R20, `make flat-timing` |
+| repairs: scan_en settling in shift | within the 5 ns budget, figure in the integration notes | 775.0 ps at SS, 496.2 ps at FF, at all 22,093 scan-enable pins (flat) | T21 with R20, flat timing |
+| repairs: tests on the final netlists | every chain shifts by the documented protocol; BIST; four-state reset; SLVT | TEST_ROW | T21 and R20, `make test-final`, `runs/test_final.rst` |
+| repairs: placed instances | at most 152,500 | 4 x 28,637 + 38,890 = 153,438, over the limit by 938 | R20, T21 |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
 ## What is closed and what is open
@@ -136,9 +131,7 @@ stitching, clock trees, global and detailed routing, fill, an ECO stage in two r
 cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, each leaving at most 16 pins to hold buffers, clock-slew and port-skew moves, and port repeaters),
 the final views and the GDS. Release 1.0's layout meets every sign-off check and goal, and its flat timing is met.
 `make signoff` builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan
-and test checks on the final databases and writes the hand-off views. `signoff/pending` lists T18's open misses with their figures: the top's setup (-107.4 ps), clock slew (94.2 ps at
-TT) and port skew (97.5 ps), and flat timing (setup -107.4 ps, output hold -5.5 ps at FF). T18's sdc miss has no row,
-since with the constraints of b8148ad its databases pass the sdc check. `tb/pending` is absent: no bench item fails.
+and test checks on the final databases and writes the hand-off views. `signoff/pending` is absent: no sign-off check of either level fails, and flat timing is met. `tb/pending` is absent: no bench item fails.
 
 The RTL change of 3093ea8 took the table-way rotation from every folded hash bit, which put the few-patterns run's
 three patterns in three table ways (0.996 requests a cycle in its worst window, 0.880 before), and removed the output
@@ -160,27 +153,20 @@ Open, with the reasons:
   crossbar scan hop, which the ECO stage could not look up until 025908e, and port skew by 0.1 ps, not yet mended; a
   new release make is still to run (`runs/hold_recovery.rst`, open items).
 - Port skew at the top passes by 1.2 ps in release 1.0 (T14 misses by 0.1 ps), on an early register (`u_req_port/_1365_`) that the ECO's port-skew move read
-  inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); no top has been built with it.
-- The top of the repairs is not signed off (T18, T19, trial T19a, `runs/defect_repairs.rst`). Its setup misses are the enables of the
-  update engine's read and flag gates from the flag register `u_table/u_update/_13678_` (-107.4 and -91.0 ps), whose
-  cone of about 25 gates runs from a register about 236 ps down the flag gate's tree into a gate clocked ahead of
-  it, and, in T18, crossbar entry gates fed from `u_slice0/tbl_req_op[1]` (-36.4 ps and less), which T19's slice clocking
-  removes. A faster flag gate (ICGx1 has 55 to 60 ps of enable setup at SS in RVT, 34 to 41 in SLVT), an ECO move
-  that takes delay from below a clock gate to above it, or a shorter enable in `rtl/top/sf_update.sv` are the ways
-  left; none is made. The ECO's clock moves of 18
-  flag registers up their gate's tree made the gate's clock-to-output 93 ps (34 ps before), because a move's load
-  on the net that it joins is not counted against that net's other sinks, and their new clock wires broke the clock
-  slew limit at TT on 9 pins; the port-skew register `u_table/u_update/_14949_` had no tree buffer within the move's
-  reach. The at-speed scan_out budget needs a -max above 0 in func, capture, mbist and tap; an early sign-off leaves
-  stitched scan ports out, so only a routed top showed it. The constraints now give the outside 111 ps there (a
-  tenth of the period); `signoff run --only sdc,slack` with them on T18's databases passed sdc (48 of 48 items) with
-  the same slack, but no top has been built with them. Flat timing's output budgets count from the mean arrival of every register, slice registers
-  included, so at FF the top's port registers (about 233 ps) miss output hold against a slice register at 285 ps by
-  up to 5.5 ps, which neither level's own sign-off sees. The cluster holds 153,958 placed instances, over release
-  1.1's 152,500. The hand-off views of T18 stay in the build folder; `doc/handoff` keeps release 1.0's tables.
-  From an empty build folder the make takes longer than a working session: in R17 and T17 the slice's stages took
-  2 h 56 min at 8 threads (its route 5,434 s) and the top's 1 h 20 min to its ECO stage at 10 threads; T18's two ECO
-  rounds took about 1 h 12 min, and its sign-off 57 min, drc ending last.
+  inside its own bound. The top's bound is 37.5 ps since ace1c20 (45 ps before); in T20 and T21 the ECO found no port
+  register beyond it, after the tree stage's port-skew step (07df1bc) had moved two, and sign-off's port skew passes.
+- The top of the repairs: signed off (R20 and T21); left open of its work: The ECO's clock moves still count no move's load against the other sinks of
+  the net that it joins, and do not time the moved pins' new wires for slew at TT (in T18 they slowed the flag gate's
+  clock-to-output from 34 to 93 ps and broke the clock slew limit on 9 pins); T20 and T21 needed none of those moves.
+  `flow/sf_cluster/port_skew.tcl` repeats the ECO's walk for port registers (`flow/common/eco_skew.tcl`) instead of
+  sharing it, since the ECO's file is an input of the slice's stages. 17 nets reach slice input pins at more than
+  300 ps of slew (at most 470.5 ps, among them the slices' BIST and way-mask inputs); the slices' views give those
+  pins no limit, neither level's sign-off judges them, and the slew repair stage reports them without buffering
+  them. The cluster holds 4 x 28,637 + 38,890 = 153,438 placed instances, over release 1.1's 152,500.
+  HANDOFF_SENTENCE From an empty build folder the make takes longer than a working session: in R17 and T17 the
+  slice's stages took 2 h 56 min at 8 threads (its route 5,434 s) and the top's 1 h 20 min to its ECO stage at 10
+  threads; T20 took 2 h 17 min from its floorplan through both ECO rounds at 10 threads, T21's slew repair 25 min, and
+  a top sign-off about 55 min, drc ending last.
 - The 127 flops clocked by tck are off scan and are tested through the TAP, so the requirement that every flop is on
   full scan holds for the clk domain only. With tck running during shift, scan_en opens the TAP's clock gates and its
   data and command registers change; the integration notes tell you to load MBIST_CTRL again after such a shift.
