@@ -897,4 +897,13 @@ Setup is +9.5 ps at SS and hold +5.1 ps at FF in every mode; clock slew is
 in func, shift, capture, mbist and tap at SS and FF with every driver
 annotated, and the bad input (the top's SPEF alone) fails on its 115,680
 unannotated drivers as it should; in shift scan_en settles at all 22,093
-scan-enable pins in 775.0 ps at SS and 496.2 ps at FF. TESTS_T21
+scan-enable pins in 775.0 ps at SS and 496.2 ps at FF. The tests on T21's and R20's final netlists pass (``runs/test_final.rst``): 16 top chains
+shift with tck stopped and running at 49.985 MHz and 4 slice chains with no tck
+port, the chain description holds the 12 swapped lockup latches, BIST runs
+36,120 cycles and finds its 130 faults in 9 runs, no control output is unknown
+after reset, SLVT is 27.4% of the slice's cells and 23.3% of the top's, and each
+check fails on its bad input. The netlist BIST part ran again with ten runs at
+a time after its two-at-a-time run was stopped for time. ``make handoff``
+wrote both levels' views (``HANDOFF_RUNS="sf_slice=R20 sf_cluster=T21"``), and
+``doc/handoff`` now holds T21's tables. The cluster holds 4 x 28,637 + 38,890
+= 153,438 placed instances, over release 1.1's 152,500.

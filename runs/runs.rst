@@ -682,7 +682,7 @@ rest on the typical-only SRAM views are estimates.
    * - T21
      - 98cf29f (slew repair stage, sign-off and checks), a copy of T20's build folder (12 threads; sign-off 10)
      - sf_cluster
-     - T20's stages up to the ECO rounds kept by their hashes; the slew repair stage (two nets buffered, 8 nets routed incrementally, 0 DRC; 12 lockup latches into slice scan inputs swapped to SLVT), final, GDS; sign-off (SIGNOFF PASS, 29 passed), flat timing (met in every mode at SS and FF), tests on the final netlists (TESTS_ROW), hand-off
+     - T20's stages up to the ECO rounds kept by their hashes; the slew repair stage (two nets buffered, 8 nets routed incrementally, 0 DRC; 12 lockup latches into slice scan inputs swapped to SLVT), final, GDS; sign-off (SIGNOFF PASS, 29 passed), flat timing (met in every mode at SS and FF), tests on the final netlists (pass), hand-off
      - +9.5 (sign-off)
      - 0 (sign-off)
      - +5.1 (FF, sign-off)

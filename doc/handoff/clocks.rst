@@ -1,8 +1,8 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T12, /var/cache/waccamaw/build12/sf_cluster/final.odb, sha256 c1de982b71ec
-.. Source: /var/cache/waccamaw/build12/handoff.work/clock.SS.figures
-.. Source: /var/cache/waccamaw/build12/handoff.work/clock.TT.figures
-.. Source: /var/cache/waccamaw/build12/handoff.work/clock.FF.figures
+.. Source: run T21, /var/cache/waccamaw/r21/sf_cluster/final.odb, sha256 bb79e324183c
+.. Source: /var/cache/waccamaw/r21/handoff.work/clock.SS.figures
+.. Source: /var/cache/waccamaw/r21/handoff.work/clock.TT.figures
+.. Source: /var/cache/waccamaw/r21/handoff.work/clock.FF.figures
 
 .. list-table:: Clock latency at the port registers, functional mode
    :header-rows: 1
@@ -17,52 +17,52 @@
      - Mean of all registers (ps)
    * - ``clk``
      - SS
-     - 211
-     - 414.5
-     - 450.8
-     - 495.9
-     - 81.3
-     - 468.8
+     - 213
+     - 438.0
+     - 464.5
+     - 496.5
+     - 58.4
+     - 478.3
    * - ``clk``
      - TT
-     - 211
-     - 307.2
-     - 339.5
-     - 372.2
-     - 65.0
-     - 353.2
+     - 213
+     - 331.7
+     - 350.0
+     - 373.9
+     - 42.2
+     - 360.4
    * - ``clk``
      - FF
-     - 211
-     - 247.3
-     - 277.2
-     - 303.3
-     - 56.0
-     - 288.7
+     - 213
+     - 271.0
+     - 285.3
+     - 306.7
+     - 35.7
+     - 293.8
    * - ``tck``
      - SS
-     - 25
-     - 288.1
-     - 292.3
-     - 309.2
-     - 21.2
-     - 293.9
+     - 24
+     - 259.5
+     - 263.7
+     - 281.3
+     - 21.8
+     - 265.5
    * - ``tck``
      - TT
-     - 25
-     - 222.8
-     - 225.9
-     - 237.0
-     - 14.2
-     - 227.2
+     - 24
+     - 200.8
+     - 203.7
+     - 213.5
+     - 12.7
+     - 205.3
    * - ``tck``
      - FF
-     - 25
-     - 187.0
-     - 189.5
-     - 197.4
-     - 10.4
-     - 190.5
+     - 24
+     - 168.4
+     - 170.6
+     - 176.9
+     - 8.6
+     - 171.9
 
 .. list-table:: Clock arrival at the slices' clock pins
    :header-rows: 1
@@ -73,18 +73,18 @@
      - ``u_slice2/clk`` (ps)
      - ``u_slice3/clk`` (ps)
    * - SS
-     - 246.6
-     - 222.7
-     - 230.2
-     - 244.9
+     - 202.2
+     - 230.1
+     - 209.3
+     - 229.3
    * - TT
-     - 190.7
-     - 173.1
-     - 176.4
-     - 191.2
-   * - FF
      - 159.3
-     - 145.5
-     - 146.3
-     - 161.5
+     - 184.8
+     - 166.1
+     - 184.3
+   * - FF
+     - 135.2
+     - 159.0
+     - 141.6
+     - 158.5
 

@@ -1,5 +1,5 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T12, /var/cache/waccamaw/build12/sf_cluster/final.odb, sha256 c1de982b71ec
+.. Source: run T21, /var/cache/waccamaw/r21/sf_cluster/final.odb, sha256 bb79e324183c
 
 .. list-table:: Outlines
    :header-rows: 1

@@ -1,8 +1,8 @@
 .. Generated file, do not edit. Generator: scripts/handoff_figures.tcl
-.. Source: run T12, /var/cache/waccamaw/build12/sf_cluster/final.odb, sha256 c1de982b71ec
-.. Source: /var/cache/waccamaw/build12/handoff.work/clock.SS.figures
-.. Source: /var/cache/waccamaw/build12/handoff.work/clock.TT.figures
-.. Source: /var/cache/waccamaw/build12/handoff.work/clock.FF.figures
+.. Source: run T21, /var/cache/waccamaw/r21/sf_cluster/final.odb, sha256 bb79e324183c
+.. Source: /var/cache/waccamaw/r21/handoff.work/clock.SS.figures
+.. Source: /var/cache/waccamaw/r21/handoff.work/clock.TT.figures
+.. Source: /var/cache/waccamaw/r21/handoff.work/clock.FF.figures
 
 .. list-table:: TDO clock to pin
    :header-rows: 1
@@ -15,31 +15,31 @@
    * - SS
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 675.0
-     - 590.3
+     - 671.4
+     - 586.5
    * - SS
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 677.2
-     - 584.7
+     - 658.6
+     - 562.9
    * - TT
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 507.8
-     - 441.7
+     - 500.4
+     - 436.0
    * - TT
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 515.0
-     - 446.2
+     - 495.4
+     - 431.3
    * - FF
      - ``tap_tdo``
      - fall of tck at the tck pin
-     - 410.8
-     - 356.8
+     - 402.1
+     - 349.9
    * - FF
      - ``tap_tdo_en``
      - fall of tck at the tck pin
-     - 424.2
-     - 364.2
+     - 409.8
+     - 352.2
 

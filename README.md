@@ -40,7 +40,11 @@ at SS, hold +5.1 ps at FF, clock slew 54.8 ps at TT, port skew 40.4 ps at SS aga
 Flat timing of T21 with R20 (both final netlists, one stitched SPEF) is met in func, shift, capture, mbist and tap
 at SS and FF, and in shift scan_en settles at all 22,093 scan-enable pins within 775.0 ps at SS and 496.2 ps at
 FF, against its 5 ns (integration notes).
-TEST_RESULT
+The project's tests on T21's and R20's final netlists pass (`runs/test_final.rst`): the chain description of both
+levels checks (16 top chains with the swapped lockup latches, 4 slice chains), every chain shifts with tck stopped and
+with tck running at 49.985 MHz, memory BIST played from the delivered sequence runs 36,120 cycles and finds its 130 faults in 9 runs (each in its
+own macro's log or missed as expected), no control output is unknown after reset, and SLVT is 27.4% of the
+slice's cells and 23.3% of the top's; each check fails on its bad input.
 The slice's databases are R17's byte for byte, and `SIGNOFF PASS sf_slice` stands from R20's make at 46db0b4. No
 make from an empty build folder has run at this commit; the stages of R20 and T21 were kept or rebuilt by their
 content hashes from committed files.
@@ -56,7 +60,8 @@ constraints of aab81bc, built by the flow of bc5d581; see `runs/release_1_0.rst`
 The figures below come from that make. It built every stage from the RTL in 4 hours 57 minutes and wrote the same netlists,
 DEF, LEF and Liberty at both levels as runs R11 and T11 of c54cad3 (and R10 and T10 before them), and the same SPEF
 but for its date line, so the ECO code's rework changed no edit. The same make ran both sign-offs, flat timing, the
-floorplan and test checks on the final databases and the hand-off (`doc/handoff`). The top's mutant and coverage
+floorplan and test checks on the final databases and the hand-off (whose tables `doc/handoff` held until T21's
+replaced them). The top's mutant and coverage
 figures come from the release run at 6ed0139. Commits up to bf4b96b change only the top's bench (6ed0139), records,
 documents, the message model and the proofs; the bench is read by the sign-off and by no stage of the build. Release
 1.0 is rebuilt by `make signoff` at bf4b96b.
@@ -118,7 +123,7 @@ Every figure in the table below is release 1.0's unless its run is named otherwi
 | repairs: top sign-off | SIGNOFF PASS | PASS, 29 passed: setup +9.5 ps at SS, hold +5.1 ps at FF, clock slew 54.8 ps at TT, port skew 40.4 ps at SS, IR drop 1.61%, 38,890 cells (5,724 um2), 156.46 mW; drc, lvs, equiv, bench, gatesim, crossings, mutants, coverage pass | T21, `make signoff-cluster` (T18 and T20 failed: see the text above) |
 | repairs: flat timing | WNS >= 0 | met in func, shift, capture, mbist and tap at SS and FF, every driver annotated; the bad input (the top's SPEF alone) fails (T20 with R20: setup -2.2 ps at SS from a lockup latch into slice 3's scan input, mended by 971f119; T18: -107.4 ps) | T21 with R20, `make flat-timing` |
 | repairs: scan_en settling in shift | within the 5 ns budget, figure in the integration notes | 775.0 ps at SS, 496.2 ps at FF, at all 22,093 scan-enable pins (flat) | T21 with R20, flat timing |
-| repairs: tests on the final netlists | every chain shifts by the documented protocol; BIST; four-state reset; SLVT | TEST_ROW | T21 and R20, `make test-final`, `runs/test_final.rst` |
+| repairs: tests on the final netlists | every chain shifts by the documented protocol; BIST; four-state reset; SLVT | pass: 16 top chains with tck stopped and running at 49.985 MHz, 4 slice chains; BIST 36,120 cycles, 130 faults in 9 runs; no control output unknown; SLVT 27.4% slice, 23.3% top | T21 and R20, `make test-final`, `runs/test_final.rst` |
 | repairs: placed instances | at most 152,500 | 4 x 28,637 + 38,890 = 153,438, over the limit by 938 | R20, T21 |
 | release 1.1: functional power at TT (bench workload, estimate) | before and after | slice alone 24.45 to 24.11 mW; the cluster after recovery not measured (release 1.0: 117.2 mW) | `make power-functional` on R12/T12 and R14 |
 
@@ -163,7 +168,8 @@ Open, with the reasons:
   300 ps of slew (at most 470.5 ps, among them the slices' BIST and way-mask inputs); the slices' views give those
   pins no limit, neither level's sign-off judges them, and the slew repair stage reports them without buffering
   them. The cluster holds 4 x 28,637 + 38,890 = 153,438 placed instances, over release 1.1's 152,500.
-  HANDOFF_SENTENCE From an empty build folder the make takes longer than a working session: in R17 and T17 the
+  `make handoff` wrote the hand-off views of R20 and T21 in their build folder, and `doc/handoff` holds their tables
+  (generated). From an empty build folder the make takes longer than a working session: in R17 and T17 the
   slice's stages took 2 h 56 min at 8 threads (its route 5,434 s) and the top's 1 h 20 min to its ECO stage at 10
   threads; T20 took 2 h 17 min from its floorplan through both ECO rounds at 10 threads, T21's slew repair 25 min, and
   a top sign-off about 55 min, drc ending last.
