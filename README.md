@@ -134,7 +134,8 @@ pipeline), the RTL of both levels, the top-level bench with its reference model 
 own main bench, the constraints of every mode, and the flow from synthesis to GDS at both levels with scan swap and
 stitching, clock trees, global and detailed routing, fill, an ECO stage in two rounds (flavour swaps and hold buffers, with the new
 cells legalized and routed, and every net routed again when the incremental route fails; clock skew moves of failing registers, each leaving at most 16 pins to hold buffers, clock-slew and port-skew moves, and port repeaters),
-the final views and the GDS. Release 1.0's layout meets every sign-off check and goal, and its flat timing is met.
+a slew repair stage after the top's ECO rounds, the final views and the GDS. The repairs' layout (R20, T21) meets every
+sign-off check and goal at both levels, and its flat timing is met, as release 1.0's did.
 `make signoff` builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan
 and test checks on the final databases and writes the hand-off views. `signoff/pending` is absent: no sign-off check of either level fails, and flat timing is met. `tb/pending` is absent: no bench item fails.
 
