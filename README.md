@@ -137,7 +137,8 @@ cells legalized and routed, and every net routed again when the incremental rout
 a slew repair stage after the top's ECO rounds, the final views and the GDS. The repairs' layout (R20, T21) meets every
 sign-off check and goal at both levels, and its flat timing is met, as release 1.0's did.
 `make signoff` builds both levels, writes the bump feed points, runs the sign-off of each, flat timing, the floorplan
-and test checks on the final databases and writes the hand-off views. `signoff/pending` is absent: no sign-off check of either level fails, and flat timing is met. `tb/pending` is absent: no bench item fails.
+and test checks on the final databases and writes the hand-off views. No sign-off check of either level fails, and flat timing is met; `signoff/pending` lists two misses of the
+project's own with their figures: the placed instances over release 1.1's limit, and the slew at slice input pins. `tb/pending` is absent: no bench item fails.
 
 The RTL change of 3093ea8 took the table-way rotation from every folded hash bit, which put the few-patterns run's
 three patterns in three table ways (0.996 requests a cycle in its worst window, 0.880 before), and removed the output
